@@ -1,0 +1,404 @@
+=================================
+Totana-PA interface specification
+=================================
+
+Totana-PA connects four two-lane UFS links to the controller's core. This
+document gives what is seen at the block's ports and registers. Numbers in it
+are binding for the design and its testbench.
+
+1. Clocks and resets
+====================
+
+1.1 Clocks
+----------
+
+The following table lists the clock ports.
+
+============== ========= ============ =================================================
+Port           Direction Period (ns)  Use
+============== ========= ============ =================================================
+clk_core       in        0.88889      core logic, link interfaces
+clk_reg_out    out       1.77778      register port clock, forwarded
+clk_tx         in        1.71515      PHY transmit words of all lanes
+clk_rx0..7     in        1.71515      PHY receive words of lane n, recovered clock
+============== ========= ============ =================================================
+
+The register clock is derived on the block from ``clk_core`` by a clock gate
+that passes every other pulse. Its rising edges are rising edges of
+``clk_core``, and it is high for 0.444 ns of each 1.778 ns period (duty 25%).
+It leaves the block on ``clk_reg_out``, and every register port signal is
+timed against the rising edge of ``clk_reg_out``. ``clk_tx`` and the eight
+receive clocks are asynchronous to ``clk_core`` and to each other. The two
+receive clocks of one link come from one far end, so they have the same
+frequency and different phases.
+
+1.2 Resets
+----------
+
+Each clock domain has its own active-low reset. A reset is asserted
+asynchronously and released on the second rising edge of its clock after the
+port goes high. A reset port may be asserted while its clock is stopped.
+
+The following table gives what a reset of one domain alone does.
+
+============= ===========================================================================
+Port          Effect when asserted alone
+============= ===========================================================================
+rst_core_n    Link engines and the core side of every lane reset. ``linkK_tx_ready`` and
+              ``linkK_rx_valid`` are low. Transmit bursts end. Core registers (section
+              5.3) answer SLVERR. Configuration registers keep their values. After
+              release every enabled link starts a new burst and realigns.
+rst_reg_n     The register port resets: configuration registers return to their reset
+              values, so every link is disabled and ends its burst. No register access
+              completes while it is asserted. Core registers keep their values.
+rst_tx_n      The transmit side of every lane resets, ``phy_txN_burst`` falls and
+              ``phy_txN_data`` is zero. Words accepted on ``linkK_tx_data`` but not yet
+              sent are discarded. ``linkK_tx_ready`` is low until the transmit buffers are
+              out of reset on both sides, and every enabled link then starts a new burst.
+rst_rxN_n     The receive side of lane N resets and drops code-group lock. Link N/2
+              drops the received data of both its lanes, sets ``realign`` and realigns
+              at the next marker seen on both lanes.
+============= ===========================================================================
+
+The register clock divider is reset only while both ``rst_core_n`` and
+``rst_reg_n`` are asserted, so ``clk_reg_out`` runs during a reset of either
+alone. An elastic buffer whose other side is in reset accepts and delivers
+nothing. In the first cycle after a reset ends every port follows its normal
+rules, and a transfer that the rules allow in that cycle is accepted.
+
+2. Link interfaces
+==================
+
+2.1 Ports
+---------
+
+Each link K (0 to 3) has the following ports, all timed on ``clk_core``.
+
+================== ========= ==========================================================
+Port               Direction Description
+================== ========= ==========================================================
+linkK_tx_data      in        two symbols, symbol 0 in [16:0], symbol 1 in [33:17]
+linkK_tx_valid     in        [0] symbol 0 valid, [1] symbol 1 valid
+linkK_tx_ready     out       the block accepts a word in this cycle
+linkK_rx_data      out       two symbols, symbol 0 in [16:0], symbol 1 in [33:17]
+linkK_rx_valid     out       [0] symbol 0 valid, [1] symbol 1 valid
+linkK_rx_ready     in        the user accepts a word in this cycle
+================== ========= ==========================================================
+
+A word is transferred in a cycle in which ``valid[0]`` and ``ready`` are both
+high. ``valid[1]`` is high only together with ``valid[0]``; a transmit word with
+``valid`` equal to 2'b10 is ignored. Symbol 0 comes before symbol 1 in the
+stream. ``linkK_tx_ready`` does not depend on ``linkK_tx_valid`` in the same
+cycle. ``linkK_rx_data`` and ``linkK_rx_valid`` hold while ``linkK_rx_ready``
+is low.
+
+2.2 Symbols
+-----------
+
+A symbol has 17 bits: bit 16 is the control flag, bits 15:8 the first byte and
+bits 7:0 the second. A data symbol (bit 16 low) carries two data bytes. A
+control symbol (bit 16 high) carries a K code value in bits 15:8 and a data
+byte in bits 7:0. Each symbol travels on one lane as one lane word of two code
+groups, first byte first.
+
+The following table lists the K code values. Only the user values may be sent
+on ``linkK_tx_data``. A transmit control symbol with any other value is
+dropped, and the symbols after it close up.
+
+======= ======= ========== ================================================
+Code    Value   Name       Use
+======= ======= ========== ================================================
+K28.5   0xBC    COM        sync pattern and alignment sequence, comma
+K28.0   0x1C    SKP        skip, inserted and removed by the lanes
+K28.3   0x7C    MRK        alignment marker
+K28.4   0x9C    FLR        filler, removed by the receiver
+K27.7   0xFB    ESC_PA     first symbol of a PACP frame
+K30.7   0xFE    ERR        received in place of an invalid code group
+K28.2   0x5C    user       passed through
+K28.6   0xDC    user       passed through
+K23.7   0xF7    user       passed through
+K29.7   0xFD    user       passed through
+======= ======= ========== ================================================
+
+2.3 Striping
+------------
+
+Symbols are dealt to the two lanes of a link in turn: the first symbol of the
+stream goes to the even lane (2K), the next to the odd lane (2K+1), and so on.
+A transmit word with one valid symbol sends that symbol on the even lane and a
+filler symbol (FLR, second byte 0x00) on the odd lane. When the user has no
+word, both lanes carry filler. The receiver removes fillers, markers and PACP
+frames and delivers the remaining symbols in order, packed from symbol 0.
+
+2.4 Transmit flow control
+-------------------------
+
+``linkK_tx_ready`` is low while the link is disabled, in reset, changing its
+power mode (section 4), sending a PACP frame, or while either transmit buffer
+has less free space than the words already on their way to it. With the link
+in a burst and ``linkK_tx_valid`` always 2'b11, the link accepts one word in
+every 1.9295 core cycles on average, which is the line rate.
+
+2.5 Receive flow control
+------------------------
+
+Received words arrive at the line rate, one link word each 1.9295 core cycles
+on average (51.83% of cycles). The user must keep ``linkK_rx_ready`` high in at
+least 533 of every 1,024 consecutive cycles (52.05%, which covers a recovered
+clock up to 4,300 ppm fast) and must not hold it low for more than 64
+consecutive cycles. Under these rules no data is lost.
+
+If the user holds ``linkK_rx_ready`` low for longer, a receive buffer fills.
+Both lanes of the link then drop their data together, ``realign`` and
+``rx_overflow`` are set, and the link delivers data again from the next marker
+seen on both lanes. No partial or mismatched word is delivered.
+
+2.6 Latency
+-----------
+
+Once the lanes are aligned, a symbol leaves the receive elastic buffer and
+appears on ``linkK_rx_data`` seven core cycles later, while
+``linkK_rx_ready`` is high.
+
+3. PHY lanes
+============
+
+3.1 Ports
+---------
+
+Lane N (0 to 7) has the following ports. Lane N belongs to link N/2.
+
+================ ========= ========= ==================================================
+Port             Direction Clock     Description
+================ ========= ========= ==================================================
+phy_txN_data     out       clk_tx    two 10-bit code groups
+phy_txN_burst    out       clk_tx    high during a transmit burst
+phy_rxN_data     in        clk_rxN   two 10-bit code groups
+phy_rxN_burst    in        clk_rxN   high while the PHY receives a burst
+================ ========= ========= ==================================================
+
+3.2 Word format
+---------------
+
+Bits 9:0 hold the first code group on the line and bits 19:10 the second. In
+each code group bit 0 is ``a`` and bit 9 is ``j`` of the 8b10b code
+(``abcdei fghj``), sent ``a`` first. Coding is the standard 8b10b code with
+running disparity carried from code group to code group. Running disparity is
+negative at the start of each burst. ``phy_txN_data`` is zero outside a burst.
+
+3.3 Burst
+---------
+
+A transmit burst starts on the same ``clk_tx`` edge on both lanes of a link.
+Each lane sends, in order:
+
+1. the sync pattern, eight words of COM COM,
+2. one marker word, MRK MRK,
+3. lane words from the link, or filler words when there is nothing to send.
+
+When the skip interval S (register ``LANE_CFG``) is not zero, each lane sends
+one skip word, SKP SKP, after every S words of the burst. When the marker
+interval M is not zero, each lane sends an alignment sequence, COM COM, COM
+COM, MRK MRK, after every M words. Both lanes of a link count the same words,
+so skip words and alignment sequences leave both lanes on the same ``clk_tx``
+cycle. Every symbol pair 2n and 2n+1 leaves its two lanes on the same
+``clk_tx`` cycle.
+
+3.4 Scrambling
+--------------
+
+Data code groups are scrambled, K code groups are not. The scrambler is a
+16-bit Galois register ``s`` that is set to 0xFFFF by every COM. For each code
+group other than COM and SKP it makes eight steps; in each step the output bit
+is ``s[15]``, then ``s`` shifts left by one and, if the output bit was 1, is
+XORed with 0x0039. The output of step i (0 to 7) is XORed into bit i of the
+data byte. Data bytes are scrambled before encoding and descrambled after
+decoding.
+
+3.5 Receive lane
+----------------
+
+A lane without code-group lock searches both code groups of each word and the
+boundary between words for the comma of K28.5 (``abcdefg`` equal to 0011111 or
+1100000). It locks after four consecutive K28.5 code groups at one alignment,
+without a code or disparity error. It loses lock when ``phy_rxN_burst`` falls,
+and after four consecutive words that each hold a code error; the second case
+raises ``lock_lost``.
+
+In lock, COM and SKP code groups are removed and the rest are packed two to a
+word. A COM empties the packing register, so the first code group after a COM
+is the first of a word. A MRK that would be the second code group of a word
+drops the code group held before it, so that a marker is always the first code
+group of its word. Each lane word carries a marker flag when its first code
+group is MRK.
+
+3.6 Alignment
+-------------
+
+A link is aligned when both its lanes have delivered their marker words in the
+same link word. After an alignment loss the link drops received data on both
+lanes until each lane has shown a marker, holds the earlier lane at its marker
+and releases both lanes together. Marker words are not delivered to the user.
+
+The link drops its received data, sets ``realign`` and aligns again on the
+next markers after any of these:
+
+* a receive buffer overflow (also sets ``rx_overflow``),
+* loss of code-group lock or a reset of either receive lane,
+* a code error in a marker word (also sets ``marker_error``),
+* one lane waiting at its marker for more than 64 words of the other lane
+  (also sets ``marker_error``),
+* once aligned, a marker on one lane without a marker on the other lane in the
+  same link word (also sets ``marker_error``),
+* the ``realign`` command.
+
+A code or disparity error in any other code group does not drop data. The
+symbol is delivered, an invalid code group as ERR (K30.7), and ``code_error``
+or ``disparity_error`` is set.
+
+4. PACP and power modes
+=======================
+
+4.1 Frames
+----------
+
+A PACP frame is a run of symbols that starts in symbol position 0 of a link
+word:
+
+============ =============================================================
+Symbol       Content
+============ =============================================================
+0            control symbol, first byte ESC_PA (0xFB), second byte
+             ``{length[2:0], type[4:0]}``
+1 to length  data symbols, 16 bits each
+length + 1   data symbol holding the CRC-16
+============ =============================================================
+
+The length is 0 to 4. The CRC-16 has the polynomial 0x1021, starts at 0xFFFF,
+is not reflected and has no final XOR. It covers the bytes of symbols 0 to
+length, first byte first. A frame whose CRC does not match, or whose length is
+over 4, is dropped and sets ``pacp_crc_error``. The transmitter pads the last
+word of a frame with filler. User symbols are not sent while a frame is
+sent, and a received frame is not delivered on ``linkK_rx_data``.
+
+The following table lists the frame types.
+
+====== ========= ====== ========================================================
+Type   Name      Length Data symbol 1
+====== ========= ====== ========================================================
+1      PWR_REQ   1      requested gear in bits 2:0
+2      PWR_CNF   1      granted gear in bits 2:0
+other  user      0..4   from ``PACP_TX_DATA``, received into ``PACP_RX_DATA``
+====== ========= ====== ========================================================
+
+4.2 Power-mode change
+---------------------
+
+The two ends of a link run the same exchange. The end that starts it is the
+requester and the other is the responder.
+
+1. The ``pm_request`` command at the requester sends PWR_REQ with the gear from
+   ``LINK_CTRL``.
+2. A responder that has no request of its own outstanding answers with PWR_CNF
+   carrying that gear and enters the change.
+3. The requester enters the change when it receives PWR_CNF.
+4. In the change, an end lowers ``linkK_tx_ready``, sends the words already
+   accepted, ends its transmit burst, waits until both receive lanes have seen
+   the far end's burst end and ``linkK_rx_valid`` is low, and closes the three
+   regional clock gates of the link.
+5. After 64 core cycles the end reopens its gates by itself, takes the new
+   gear, starts a new burst, sets ``pm_done`` and realigns on the far end's
+   new burst. It reopens its gates earlier if a new burst is seen on a lane.
+
+If both ends send PWR_REQ, the end with ``LINK_CTRL.primary`` set ignores the
+other's request and waits for its PWR_CNF; the other end withdraws its own
+request and answers. The two ends of a link must have different ``primary``
+settings. A PWR_REQ or PWR_CNF that an end does not expect in its state is
+dropped and sets ``pm_unexpected``. A
+``pm_request`` while a change is in progress is ignored.
+
+5. Register port
+================
+
+5.1 Protocol
+------------
+
+The register port is AXI4-Lite with 12-bit byte addresses and 32-bit data, on
+``clk_reg_out``. Addresses are word aligned; bits 1:0 are ignored. Write
+strobes select bytes. The port serves one access at a time. When a write
+(address and data) and a read are both waiting, the write is served first.
+Each write gets exactly one response on B and each read one on R. The
+responses are OKAY (0), SLVERR (2) for a core register while the core is in
+reset, and DECERR (3) for an address that the map does not list. A write that
+gets SLVERR or DECERR changes nothing; a read that gets one returns zero.
+``reg_irq`` is high while any link has an event that is set and enabled.
+
+5.2 Map
+-------
+
+The following table gives the register map. Link K has its registers at
+0x100 * (K + 1) plus the offset.
+
+====== ================ ===== ======= ===========================================
+Offset Name             Type  Reset   Fields
+====== ================ ===== ======= ===========================================
+0x000  ID               RO    0x54504131 block identifier
+0x004  LANE_CFG         RW    0x00000480 [11:0] skip interval S; [27:16] marker
+                                       interval M; both in words, 0 is off
+0x008  IRQ_STATUS       RO    0       [3:0] link K has an enabled event set
+K00    LINK_CTRL        RW    0       [0] enable; [1] primary; [10:8] gear
+K04    LINK_CMD         WO    0       [0] pm_request; [1] pacp_send; [2] realign
+K08    LINK_STATUS      core  0       [0] aligned; [1] tx_burst; [3:2] rx_burst;
+                                      [5:4] rx_lock; [6] pm_busy;
+                                      [7] pacp_tx_busy; [10:8] gear;
+                                      [15:12] power-mode state
+K0C    LINK_EVENT       core  0       [0] realign; [1] rx_overflow;
+                                      [2] code_error; [3] disparity_error;
+                                      [4] lock_lost; [5] marker_error;
+                                      [6] pacp_rx; [7] pacp_crc_error;
+                                      [8] pm_done; [9] pm_unexpected
+K10    LINK_IRQ_EN      RW    0       [9:0] enable of each LINK_EVENT bit
+K14    PACP_TX_HDR      RW    0       [4:0] type; [10:8] length
+K18    PACP_TX_DATA01   RW    0       [15:0] data symbol 1; [31:16] symbol 2
+K1C    PACP_TX_DATA23   RW    0       [15:0] data symbol 3; [31:16] symbol 4
+K20    PACP_RX_HDR      core  0       [4:0] type; [10:8] length
+K24    PACP_RX_DATA01   core  0       [15:0] data symbol 1; [31:16] symbol 2
+K28    PACP_RX_DATA23   core  0       [15:0] data symbol 3; [31:16] symbol 4
+====== ================ ===== ======= ===========================================
+
+``LINK_CMD`` reads as zero and each bit written as 1 starts its command once.
+``pacp_send`` while a frame is being sent is ignored; ``LINK_STATUS.pacp_tx_busy``
+shows it. ``LINK_EVENT`` bits are set by the link and cleared by writing 1; when
+the link sets a bit in the same cycle as a write clears it, the bit stays set.
+Each event is seen once: an event that occurs while its bit is set leaves it
+set. A received user PACP frame overwrites ``PACP_RX_*`` and sets ``pacp_rx``
+again. ``gear`` in ``LINK_STATUS`` is the gear of the last completed change.
+
+5.3 Core registers
+------------------
+
+``LINK_STATUS``, ``LINK_EVENT`` and ``PACP_RX_*`` are held in the core clock
+domain. While ``rst_core_n`` is asserted, and for 8 register clock cycles after
+it is released, an access to them gets SLVERR. The other registers are held in
+the register domain and are served during a core reset.
+
+6. Test ports
+=============
+
+The following table lists the test ports.
+
+============ ========= =========================================================
+Port         Direction Description
+============ ========= =========================================================
+test_mode    in        0 in functional use; 1 bypasses reset synchronizers and
+                       opens every clock gate
+scan_en      in        scan shift enable
+scan_in      in        [30:0] chain inputs
+scan_out     out       [30:0] chain outputs
+============ ========= =========================================================
+
+Chains 0 to 23 are the lanes' chains, three per lane in the order core,
+transmit, receive (chain 3N + c). Chains 24 to 27 are the link engines, 28 the
+free-running core logic, 29 the transmit clock logic and 30 the register
+block. In functional use ``test_mode`` and ``scan_en`` are 0 and ``scan_out``
+has no meaning.
