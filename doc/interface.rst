@@ -339,32 +339,85 @@ gets SLVERR or DECERR changes nothing; a read that gets one returns zero.
 The following table gives the register map. Link K has its registers at
 0x100 * (K + 1) plus the offset.
 
-====== ================ ===== ======= ===========================================
-Offset Name             Type  Reset   Fields
-====== ================ ===== ======= ===========================================
-0x000  ID               RO    0x54504131 block identifier
-0x004  LANE_CFG         RW    0x00000480 [11:0] skip interval S; [27:16] marker
-                                       interval M; both in words, 0 is off
-0x008  IRQ_STATUS       RO    0       [3:0] link K has an enabled event set
-K00    LINK_CTRL        RW    0       [0] enable; [1] primary; [10:8] gear
-K04    LINK_CMD         WO    0       [0] pm_request; [1] pacp_send; [2] realign
-K08    LINK_STATUS      core  0       [0] aligned; [1] tx_burst; [3:2] rx_burst;
-                                      [5:4] rx_lock; [6] pm_busy;
-                                      [7] pacp_tx_busy; [10:8] gear;
-                                      [15:12] power-mode state
-K0C    LINK_EVENT       core  0       [0] realign; [1] rx_overflow;
-                                      [2] code_error; [3] disparity_error;
-                                      [4] lock_lost; [5] marker_error;
-                                      [6] pacp_rx; [7] pacp_crc_error;
-                                      [8] pm_done; [9] pm_unexpected
-K10    LINK_IRQ_EN      RW    0       [9:0] enable of each LINK_EVENT bit
-K14    PACP_TX_HDR      RW    0       [4:0] type; [10:8] length
-K18    PACP_TX_DATA01   RW    0       [15:0] data symbol 1; [31:16] symbol 2
-K1C    PACP_TX_DATA23   RW    0       [15:0] data symbol 3; [31:16] symbol 4
-K20    PACP_RX_HDR      core  0       [4:0] type; [10:8] length
-K24    PACP_RX_DATA01   core  0       [15:0] data symbol 1; [31:16] symbol 2
-K28    PACP_RX_DATA23   core  0       [15:0] data symbol 3; [31:16] symbol 4
-====== ================ ===== ======= ===========================================
+.. list-table::
+   :header-rows: 1
+   :widths: 8 18 6 12 56
+
+   * - Offset
+     - Name
+     - Type
+     - Reset
+     - Fields
+   * - 0x000
+     - ID
+     - RO
+     - 0x54504131
+     - block identifier
+   * - 0x004
+     - LANE_CFG
+     - RW
+     - 0x00000480
+     - [11:0] skip interval S; [27:16] marker interval M; both in words, 0 is off
+   * - 0x008
+     - IRQ_STATUS
+     - RO
+     - 0x00000000
+     - [3:0] link K has an enabled event set
+   * - K00
+     - LINK_CTRL
+     - RW
+     - 0x00000000
+     - [0] enable; [1] primary; [10:8] gear
+   * - K04
+     - LINK_CMD
+     - WO
+     - 0x00000000
+     - [0] pm_request; [1] pacp_send; [2] realign
+   * - K08
+     - LINK_STATUS
+     - core
+     - 0x00000000
+     - [0] aligned; [1] tx_burst; [3:2] rx_burst; [5:4] rx_lock; [6] pm_busy; [7] pacp_tx_busy; [10:8] gear; [15:12] power-mode state
+   * - K0C
+     - LINK_EVENT
+     - core
+     - 0x00000000
+     - [0] realign; [1] rx_overflow; [2] code_error; [3] disparity_error; [4] lock_lost; [5] marker_error; [6] pacp_rx; [7] pacp_crc_error; [8] pm_done; [9] pm_unexpected
+   * - K10
+     - LINK_IRQ_EN
+     - RW
+     - 0x00000000
+     - [9:0] enable of each LINK_EVENT bit
+   * - K14
+     - PACP_TX_HDR
+     - RW
+     - 0x00000000
+     - [4:0] type; [10:8] length
+   * - K18
+     - PACP_TX_DATA01
+     - RW
+     - 0x00000000
+     - [15:0] data symbol 1; [31:16] data symbol 2
+   * - K1C
+     - PACP_TX_DATA23
+     - RW
+     - 0x00000000
+     - [15:0] data symbol 3; [31:16] data symbol 4
+   * - K20
+     - PACP_RX_HDR
+     - core
+     - 0x00000000
+     - [4:0] type; [10:8] length
+   * - K24
+     - PACP_RX_DATA01
+     - core
+     - 0x00000000
+     - [15:0] data symbol 1; [31:16] data symbol 2
+   * - K28
+     - PACP_RX_DATA23
+     - core
+     - 0x00000000
+     - [15:0] data symbol 3; [31:16] data symbol 4
 
 ``LINK_CMD`` reads as zero and each bit written as 1 starts its command once.
 ``pacp_send`` while a frame is being sent is ignored; ``LINK_STATUS.pacp_tx_busy``

@@ -1,0 +1,368 @@
+==============================
+Totana-PA design specification
+==============================
+
+1. Design
+=========
+
+Totana-PA is the UniPro PHY adapter and the M-PHY lane adapters of a
+four-port UFS host, built in ASAP7. Four links of two lanes each run at up to
+HS-G4B (11.6608 Gb/s per lane, 8b10b). The block has two levels:
+
+* ``totana_pa``, the top, with the register block, the core clock trunk and
+  its regional gates, and four link engines with their eight deskew SRAMs;
+* ``pa_lane``, the lane partition, hardened once and placed eight times as
+  ``u_lane0`` to ``u_lane7`` in PHY lane order. Link k owns lanes 2k and 2k+1.
+
+The ports and registers are specified in the *Totana-PA interface
+specification*, and the pins between a lane and its link engine in *Lane
+partition boundary*. This document gives the structure behind them and
+derives its sizes and margins.
+
+The planned sizes are about 20,000 cells for each lane partition and about
+18,000 for the top's own logic, so 178,000 placed cells with the eight SRAMs.
+The elastic buffer depth ``EB_DEPTH`` (even, 32 to 64) is the sizing parameter
+of the lane. Section 12 records the cell counts at each depth tried.
+
+2. Data path and throughput
+===========================
+
+A lane carries one 20-bit word of two code groups per recovered-clock cycle
+at 583.04 MHz, which is one 17-bit symbol. A link of two lanes therefore
+carries 1,166.08 million symbols per second, or 583.04 million link words of
+two symbols. The link interface runs at 1,125 MHz, so it must move one link
+word every
+
+    1125 / 583.04 = 1.9295 core cycles,
+
+or 518.26 words per 1,000 cycles (51.83% of cycles). Every stage of the design
+accepts one word per cycle, so the line rate is the only limit. The
+specification's goal is at most 1.93 cycles per word, measured over at least
+5,000 words per link and direction in the workload run.
+
+3. Lane partition
+=================
+
+3.1 Receive path
+----------------
+
+The receive pipeline runs on the lane's recovered clock ``clk_rx``. The
+following table lists its stages.
+
+======================= =============================================================
+Stage                   Function
+======================= =============================================================
+input register          ``phy_rx_data`` and ``phy_rx_burst`` captured
+comma alignment         K28.5 searched over a 40-bit window of two words; offset
+                        chosen on lock, then held
+decoders                two 8b10b decoders, running disparity carried from the
+                        first to the second code group and to the next word; code
+                        and disparity errors flagged
+descrambler             16-bit scrambler reset by COM, eight steps per code group
+                        other than COM and SKP
+skip removal, packing   COM and SKP removed; code groups packed two to a word;
+                        word phase set by COM and by MRK
+elastic buffer write    word and flags written on ``clk_rx``
+elastic buffer read     read on ``clk_core`` by pop, word registered at the north
+                        edge
+======================= =============================================================
+
+Code-group lock follows the code group synchronization phase of *Critical
+Design Issues for a Functioning JESD204B Interface*, section "The Code Group
+Synchronization (CGS) Phase": four consecutive K28.5 without error. Its word phase rule
+covers a deserializer whose 20-bit boundary falls between the two code groups
+of a word. A COM empties the packing register, and a MRK is always made the
+first code group of its word, so both lanes of a link agree on the word
+boundary after the sync pattern and after every alignment sequence.
+
+3.2 Transmit path
+-----------------
+
+The transmit pipeline is the mirror of the receive pipeline on ``clk_tx``: the
+transmit elastic buffer written from the core clock, the burst sequencer (sync
+pattern, marker, data, skip words and alignment sequences), the scrambler, two
+8b10b encoders and the output register. The link's ``lane_tx_burst`` request is
+issued by one ``clk_tx`` register for both lanes, and skip and alignment
+counters start on that edge, so both lanes send every word slot on the same
+``clk_tx`` cycle.
+
+3.3 Elastic buffers
+-------------------
+
+Both elastic buffers are Gray-pointer FIFOs of ``EB_DEPTH`` = D entries. A
+binary pointer that counts 0 to 2D - 1 and wraps changes several bits of its
+Gray code at the wrap unless 2D is a power of two: for D = 48 the wrap from
+Gray(95) = 1110000 to Gray(0) changes three bits, and a synchronizer can catch
+any mixture of them. The pointer therefore runs through the middle 2D codes of
+a 7-bit reflected Gray code, codes 64 - D to 63 + D (16 to 111 for D = 48).
+The reflected code is symmetric about its middle, so code 63 + D and code
+64 - D differ in exactly one bit and every step, the wrap included, changes
+one bit. The depth must be even for the range to be symmetric.
+
+The write pointer crosses to the read side and the read pointer to the write
+side through two-stage synchronizers. Each crossing is bounded to 0.889 ns,
+the shorter of the two periods, so that no two steps of a core-clock pointer
+are in flight at once.
+
+4. Link engine
+==============
+
+4.1 Units
+---------
+
+The following table lists the units of each link engine.
+
+================ ======================================================= ==================
+Unit             Function                                                Clock
+================ ======================================================= ==================
+link_stripe      symbols to lane words, filler, transmit credits,        core, gated
+                 ``tx_ready``
+link_txstart     burst request to both lanes on one edge                 ``clk_tx``
+link_deskew      two deskew SRAMs, marker hold, joint release, drain,    core, gated
+                 joint pops, drops and realignment
+link_destripe    removal of filler and markers, PACP detection, packing, core, gated
+                 output register and skid buffer
+link_pacp        PACP frame build and parse, CRC-16                      core, gated
+link_pmc         power-mode controller and gate enables                  core, free-running
+================ ======================================================= ==================
+
+4.2 Deskew
+----------
+
+Each lane of a link has one deskew SRAM of 32 rows of 46 bits. A row holds two
+successive lane words of its lane, so each lane can hold 64 words. Each half
+row is written alone through the write mask. A word is present when the
+pointers say so, never from its stored valid bit alone.
+
+Lane alignment follows section "The ILAS Phase" of the same article: the
+transmitter sends the alignment marker K28.3 on every lane at the same symbol
+position, each lane is held at its marker, and all lanes are released
+together.
+
+Before alignment the engine pops each lane's elastic buffer whenever it holds
+a word, drops words until that lane's marker, and holds the lane at its marker
+by reading the same row again in every cycle. When both lanes show their
+markers in the read data, both read enables advance in the same cycle. This
+release loop, from both marker flags in SRAM read data to both read enables,
+closes in one cycle, so the two SRAMs of a link stand side by side with the
+release logic between them.
+
+After the release the engine pops only the late lane until the early lane's
+SRAM backlog is gone, and from then on pops both elastic buffers in the same
+cycle, only when both hold a word. The skew between the lanes then waits in
+the early lane's elastic buffer and the SRAMs are passed through in one cycle.
+
+The SRAM does not define a read of a row written on the same edge. Each lane
+keeps its last two written words (46 bits) in registers, and a read of a row
+that is written on the same edge takes both halves from them. With the read
+enable low the SRAM output is unknown, so a held lane reads its row again and
+every flag is qualified by a registered read-valid bit.
+
+4.3 Latency
+-----------
+
+Once the lanes are aligned every lane word reaches its link interface within
+seven core cycles of leaving its elastic buffer, as the following table gives.
+
+===== ==========================================================================
+Cycle Stage
+===== ==========================================================================
+0     both elastic buffers read, lane output registers
+1     link engine input registers beside the lanes
+2     SRAM write of one half row in each SRAM
+3     SRAM read or write-through, release decision
+4     read data register, half select
+5     destriping and PACP detection
+6     link interface output register, with a four-word skid buffer that is
+      empty while ``rx_ready`` is high
+===== ==========================================================================
+
+4.4 Flow control margins
+------------------------
+
+``rx_ready`` is registered before it reaches the pops, so the engine stops
+popping two cycles after ``rx_ready`` falls and words already in the pipeline
+go to the four-word skid buffer. While the user withholds ready, words collect
+in the elastic buffers at the line rate. With the interface rule of at most 64
+cycles low, 64 / 1.9295 = 34 words collect, below the 48 entries of each
+buffer. With the long-term share of at least 533 cycles in 1,024, the user
+takes 533 words per 1,024 cycles against 530.7 arriving at the line rate, and
+533 / 530.7 covers a recovered clock up to 4,300 ppm fast, well above the
+PHY's tolerance, so the backlog stays bounded.
+
+On the transmit side the engine holds ``EB_DEPTH`` credits for each lane and
+spends one on each write. A credit returns only after the word has been read
+on ``clk_tx`` and the read pointer has crossed back, so no word is ever
+written into a full buffer. The filler policy keeps a few words in each
+transmit buffer inside a burst, so the line is never starved while the user
+keeps ``tx_valid`` high.
+
+5. Memories
+===========
+
+The eight deskew buffers are the kit's two-port register file
+``fakeregfile_32x46`` behind the wrapper ``ram_2p_32x46``. Both ports run on
+the link's gated core clock, and the write port's clock is gated by its write
+enable. The SRAM's Liberty view is typical only, so it carries a 10% derate,
+and figures that rest on it are estimates. The view gives 1.345 pJ on each
+clock edge, so a read clock running every cycle at 1.125 GHz counts
+
+    1.345 pJ x 1.125 GHz = 1.51 mW
+
+for each SRAM in the power and IR analysis, which meets the 1.5 mW per SRAM
+of the requirements without an added figure.
+
+The kit's model ORs writes and ignores the mask, so the project uses its own
+model, which writes through the mask, returns unknown data with the read
+enable low, and returns unknown data for a read of a row written on the same
+edge.
+
+6. Clocks, modes and resets
+===========================
+
+6.1 Clocks
+----------
+
+The following table lists the clocks. The names are used in every mode.
+
+============ ================================================ ========== =====================
+Clock        Source                                           Period ns  Notes
+============ ================================================ ========== =====================
+clk_core     port, chip PLL                                   0.88889    trunk, regional gates
+clk_reg      generated at the divider gate, edges 1, 2, 5     1.77778    synchronous, high
+             of ``clk_core``                                              0.444 ns
+clk_tx       port, PHY PLL                                    1.71515    asynchronous
+clk_rx0..7   ports, one per lane                              1.71515    each asynchronous
+clk_reg_out  generated on its output port                     1.77778    forwarded
+============ ================================================ ========== =====================
+
+The modes are ``func`` (HS-G4B) and ``shift`` (scan shift, every clock port at
+100 MHz, ``test_mode`` and ``scan_en`` held at 1 by case analysis). Setup
+uncertainty is 3% of each period and hold uncertainty is 10 ps.
+
+6.2 Register clock
+------------------
+
+A toggle register on the free-running trunk opens the divider gate every
+other cycle, so the rising edges of ``clk_reg`` are rising edges of
+``clk_core``. Its test enable is ``test_mode``, so in scan shift the register
+clock equals the core clock. The divided clock leaves the block on
+``clk_reg_out`` from a leaf of the register clock tree balanced to the mean
+arrival at the register flops, so the forwarded clock's own latency does not
+come out of the 960 ps budget. A core event that the register block must see
+is held until it is read, and a register write strobe is qualified in the
+core domain by the divider phase, so no event is lost or doubled.
+
+6.3 Resets
+----------
+
+Each clock domain has its own active-low reset port, asserted asynchronously
+and released through a two-stage synchronizer of its domain. Datapath
+registers use a synchronous reset, because no ASAP7 scan flop has an
+asynchronous reset. The elastic buffer pointers and every status flop that
+crosses into the core use the kit's asynchronous-reset flop and stay off the
+chains, because a recovered clock may be stopped while its reset is asserted.
+Each side of an elastic buffer learns of the other side's reset through a
+synchronizer, and both pointers stay at zero until both sides are out of
+reset. The gate enable registers reset to open, so gated registers see clock
+edges during a core reset. The divider toggle is reset only while both
+``rst_core_n`` and ``rst_reg_n`` are asserted. What a reset of one domain
+alone does at the ports is given in the interface specification, section 1.2.
+
+6.4 Crossings
+-------------
+
+The following table lists the crossings and their bounds.
+
+============================== ======================= ===================
+Crossing                       Scheme                  Bound
+============================== ======================= ===================
+elastic buffer Gray pointers   two-stage synchronizer  0.889 ns
+lane status to the core        toggle or level, two    one destination
+                               stages                  period
+configuration to ``clk_tx``    two stages, static      one destination
+                                                       period
+burst request to ``clk_tx``    two stages              one destination
+                                                       period
+resets                         reset synchronizer      one destination
+                                                       period
+============================== ======================= ===================
+
+Each bound is a ``set_max_delay -ignore_clock_latency`` with the hold check
+removed. The core and register clocks are synchronous and are timed together.
+
+7. Clock trunk and regional gates
+=================================
+
+The core clock enters on the north edge at the midpoint between the
+outermost gates, near the die centre. A buffered trunk with fixed buffer
+places runs along the north strip on M6 and M7 with double width and spacing.
+Because the PLL keep-out moves link 0 apart from the other links, the branches
+differ in length and are balanced by buffer placement. The trunk feeds
+thirteen gates: one for each lane partition, one for each link engine and the
+divider gate. Their clock inputs must arrive within 30 ps of each other. Each
+lane's gate drives that lane's ``clk_core`` pin, and the trunk itself drives
+every lane's ``clk_core_free``.
+
+Only the power-mode controllers, the gate enable registers, the reset
+synchronizers, the divider, the core-domain register fields and the lanes'
+status synchronizers stay on the free-running trunk, so at least 90% of
+core-clock flops are behind a regional gate. Each gate's enable register
+stands beside its gate and is clocked from the same trunk tap. A power-mode
+change closes and reopens only its own link's three gates.
+
+The targets are a core insertion delay of at most 600 ps, core skew of at most
+100 ps over top and lane registers together, and at most 80 ps of skew on each
+lane clock.
+
+8. Power
+========
+
+The static IR drop limit of 3% per rail is shared out between the levels:
+1.0% for a lane partition and 2.0% for the top. The top's grid is fed from M9
+at bump positions, not over every strap. SLVT cells stay at or under 25% of
+cells at each level.
+
+9. Scan
+=======
+
+Every functional register is a scan flop except the synchronizers, the
+asynchronous-reset pointer and status flops, and the divider toggle. Chains
+never cross a clock domain, so no lockup latch is needed. Each lane has three
+chains (core, transmit, receive), and the top has one chain for each link
+engine, one for the free-running core logic, one for ``clk_tx`` and one for
+the register clock, so C = 8 x 3 + 7 = 31 chains. Chains are stitched by
+location after the first global placement, and no chain ends on a
+synchronizer's first stage.
+
+10. Floorplan
+=============
+
+The outline is a wide rectangle with the PHY on the south edge. The eight lane
+partitions stand in one row along the south edge in PHY lane order, with
+channels of 8 um between them. The 45 x 60 um keep-out for the PHY PLL and its
+bias stands on the south edge between lanes 1 and 2, with an 8 um channel on
+each side. The top's logic sits in a strip along the north edge, each link
+engine above its two lanes, so data flows from south to north, and the link
+interfaces leave from the north edge above their own link.
+
+Each link's two SRAMs stand above the channel between its lanes, the west one
+mirrored (MY) and the east one upright, so both pin edges face the release
+logic between them. Lane partitions route up to M5 and keep their supply pins
+on M5. The top routes signals up to M7, and its supply straps on M6 and M7
+cross the lanes, fed from an M8 and M9 mesh.
+
+11. Verification
+================
+
+The self-checking testbench drives ``totana_pa`` at its ports and tests every
+lane where it stands. A Python reference model of the lanes and the link
+engine is written from the interface specification, and two Murphi models
+check the PACP power-mode exchange and the deskew release pipeline (see
+*Protocol models*).
+
+12. Sizes
+=========
+
+The sizes of the first synthesis and the chosen ``EB_DEPTH`` are recorded
+here once that synthesis has run.
