@@ -228,9 +228,9 @@ raises ``lock_lost``.
 In lock, COM and SKP code groups are removed and the rest are packed two to a
 word. A COM empties the packing register, so the first code group after a COM
 is the first of a word. A MRK that would be the second code group of a word
-drops the code group held before it, so that a marker is always the first code
-group of its word. Each lane word carries a marker flag when its first code
-group is MRK.
+drops the code group held before it, unless that code group is also MRK, so
+that a marker word is always MRK MRK in that order. Each lane word carries a
+marker flag when its first code group is MRK.
 
 3.6 Alignment
 -------------

@@ -4,7 +4,7 @@ Lane partition boundary
 
 The lane partition ``pa_lane`` meets its link engine on the north edge. Every
 core-clock signal crossing that edge is registered on both sides. This
-document gives the protocol on those pins. ``EB_DEPTH`` is 48.
+document gives the protocol on those pins. ``EB_DEPTH`` is 64.
 
 1. Receive words
 ================
