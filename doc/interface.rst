@@ -199,7 +199,9 @@ Each lane sends, in order:
 When the skip interval S (register ``LANE_CFG``) is not zero, each lane sends
 one skip word, SKP SKP, after every S words of the burst. When the marker
 interval M is not zero, each lane sends an alignment sequence, COM COM, COM
-COM, MRK MRK, after every M words. Both lanes of a link count the same words,
+COM, MRK MRK, after every M words. Both intervals count only data and filler
+words, starting after the burst's marker word. When both fall due together
+the alignment sequence goes first. Both lanes of a link count the same words,
 so skip words and alignment sequences leave both lanes on the same ``clk_tx``
 cycle. Every symbol pair 2n and 2n+1 leaves its two lanes on the same
 ``clk_tx`` cycle.
@@ -221,7 +223,8 @@ decoding.
 A lane without code-group lock searches both code groups of each word and the
 boundary between words for the comma of K28.5 (``abcdefg`` equal to 0011111 or
 1100000). It locks after four consecutive K28.5 code groups at one alignment,
-without a code or disparity error. It loses lock when ``phy_rxN_burst`` falls,
+alternating in disparity, without a code or disparity error. The alignment
+does not change while the lane is locked. It loses lock when ``phy_rxN_burst`` falls,
 and after four consecutive words that each hold a code error; the second case
 raises ``lock_lost``.
 
@@ -254,7 +257,13 @@ next markers after any of these:
 
 A code or disparity error in any other code group does not drop data. The
 symbol is delivered, an invalid code group as ERR (K30.7), and ``code_error``
-or ``disparity_error`` is set.
+or ``disparity_error`` is set. A symbol whose second code group is a K code is
+delivered as ERR with a zero second byte.
+
+While ``linkK_rx_ready`` is low the link keeps taking words from the lanes
+into its deskew SRAMs, up to 62 words a lane, so the buffering behind the
+interface is the elastic buffer and the SRAM together. The seven-cycle
+latency of section 2.6 holds again once that backlog has drained.
 
 4. PACP and power modes
 =======================
@@ -277,7 +286,10 @@ length + 1   data symbol holding the CRC-16
 The length is 0 to 4. The CRC-16 has the polynomial 0x1021, starts at 0xFFFF,
 is not reflected and has no final XOR. It covers the bytes of symbols 0 to
 length, first byte first. A frame whose CRC does not match, or whose length is
-over 4, is dropped and sets ``pacp_crc_error``. The transmitter pads the last
+over 4, is dropped and sets ``pacp_crc_error``. So is a PWR frame whose
+length is not 1, a frame with a control symbol after its header, and a frame
+cut short by a new header (the new frame is then parsed). A ``pacp_send``
+with a length over 4 sends nothing. The transmitter pads the last
 word of a frame with filler. User symbols are not sent while a frame is
 sent, and a received frame is not delivered on ``linkK_rx_data``.
 
@@ -313,7 +325,10 @@ requester and the other is the responder.
 If both ends send PWR_REQ, the end with ``LINK_CTRL.primary`` set ignores the
 other's request and waits for its PWR_CNF; the other end withdraws its own
 request and answers. The two ends of a link must have different ``primary``
-settings. A PWR_REQ or PWR_CNF that an end does not expect in its state is
+settings. A ``pm_request`` acts only while the link is running. A PWR_REQ is
+unexpected in the states disabled, hold, burst ended, gates closed and
+reopening, and a PWR_CNF in every state but request sent. A PWR_REQ or
+PWR_CNF that an end does not expect in its state is
 dropped and sets ``pm_unexpected``. A
 ``pm_request`` while a change is in progress is ignored.
 
@@ -377,7 +392,7 @@ The following table gives the register map. Link K has its registers at
      - LINK_STATUS
      - core
      - 0x00000000
-     - [0] aligned; [1] tx_burst; [3:2] rx_burst; [5:4] rx_lock; [6] pm_busy; [7] pacp_tx_busy; [10:8] gear; [15:12] power-mode state
+     - [0] aligned; [1] tx_burst; [3:2] rx_burst; [5:4] rx_lock; [6] pm_busy; [7] pacp_tx_busy; [10:8] gear; [15:12] power-mode state (0 disabled, 1 running, 2 request sent, 3 hold, 4 burst ended, 5 gates closed, 6 reopening); pm_busy is high in states 2 to 6
    * - K0C
      - LINK_EVENT
      - core
