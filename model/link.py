@@ -1,0 +1,269 @@
+# ---------------------------------------------------------------------------
+# link.py  Link striping, deskew, destriping and PACP frames
+# ---------------------------------------------------------------------------
+
+from collections import deque
+
+from model.code8b10b import ESC_PA, FLR, USER_CONTROL
+from model.lane import RxWord
+from model.scrambler import crc16
+
+EB_DEPTH     = 48
+FRAME_MAX    = 4
+
+# After the release the skew waits in the early lane's elastic buffer, so a
+# lane waits at its marker for at most this many words.
+MARKER_WAIT  = EB_DEPTH - 2
+
+FILLER_SYMBOL = (1 << 16) | (0x9C << 8)
+
+PWR_REQ = 1
+PWR_CNF = 2
+
+
+# ---------------------------------------------------------------------------
+# Symbols
+# ---------------------------------------------------------------------------
+
+def control_symbol(code, byte=0):
+    return (1 << 16) | (code << 8) | byte
+
+
+def data_symbol(value):
+    return value & 0xFFFF
+
+
+def symbol_word(symbol):
+    """Lane word carrying one 17-bit symbol, first byte first."""
+    return (((symbol >> 16) & 1, (symbol >> 8) & 0xFF), (0, symbol & 0xFF))
+
+
+def word_symbol(word):
+    k, high = word.first
+    return (k << 16) | (high << 8) | word.second[1]
+
+
+def is_control(symbol):
+    return bool(symbol >> 16)
+
+
+def frame_symbols(frame_type, data):
+    """Symbols of one PACP frame: header, data symbols and CRC."""
+    header = ((len(data) & 7) << 5) | (frame_type & 0x1F)
+    symbols = [control_symbol(ESC_PA[1], header)] + [data_symbol(d) for d in data]
+    crc = crc16(b for s in symbols for b in ((s >> 8) & 0xFF, s & 0xFF))
+    return symbols + [data_symbol(crc)]
+
+
+# ---------------------------------------------------------------------------
+# Transmit striping
+# ---------------------------------------------------------------------------
+
+def user_symbols(symbols):
+    """Drop control symbols that the user may not send; the rest close up."""
+    kept = []
+    for symbol in symbols:
+        if is_control(symbol) and (symbol >> 8) & 0xFF not in USER_CONTROL:
+            continue
+        kept.append(symbol)
+    return kept
+
+
+def stripe(items):
+    """Deal link words over the even and odd lane.
+
+    An item is a list of one or two user symbols, ("frame", type, data) for a
+    PACP frame, or None for a cycle without a word. Returns the lane words of
+    the even and odd lane.
+    """
+    even = []
+    odd = []
+    for item in items:
+        if item is None:
+            words = [[FILLER_SYMBOL, FILLER_SYMBOL]]
+        elif isinstance(item, tuple) and item[0] == "frame":
+            symbols = frame_symbols(item[1], item[2])
+            if len(symbols) % 2:
+                symbols.append(FILLER_SYMBOL)
+            words = [symbols[n:n + 2] for n in range(0, len(symbols), 2)]
+        else:
+            symbols = user_symbols(item)
+            if not symbols:
+                continue
+            words = [symbols + [FILLER_SYMBOL] * (2 - len(symbols))]
+
+        for pair in words:
+            even.append(symbol_word(pair[0]))
+            odd.append(symbol_word(pair[1]))
+    return even, odd
+
+
+# ---------------------------------------------------------------------------
+# Receive alignment
+# ---------------------------------------------------------------------------
+
+class Deskew:
+    """Marker alignment of the two lanes of a link, at word level."""
+
+    def __init__(self):
+        self.events = []
+        self.aligned = False
+        self.queues = (deque(), deque())
+        self.held = [False, False]
+        self.burst_ended = [False, False]
+
+    def _drop(self, *events):
+        for queue in self.queues:
+            queue.clear()
+        self.held = [False, False]
+        self.aligned = False
+        self.events.extend(("realign",) + events)
+
+    def _search(self, lane, word):
+        queue = self.queues[lane]
+        if not self.held[lane]:
+            if word.marker and word.code_error:
+                self._drop("marker_error")
+            elif word.marker:
+                queue.append(word)
+                self.held[lane] = True
+            return
+
+        # the held lane keeps its marker and every word after it
+        queue.append(word)
+        if len(queue) > MARKER_WAIT + 1:
+            self._drop("marker_error")
+
+    def _release(self):
+        if self.held[0] and self.held[1]:
+            self.queues[0].popleft()
+            self.queues[1].popleft()
+            self.held = [False, False]
+            self.aligned = True
+
+    def _pairs(self):
+        out = []
+        even, odd = self.queues
+        while self.aligned and even and odd:
+            first = even.popleft()
+            second = odd.popleft()
+            if not first.marker and not second.marker:
+                out.append((first, second))
+                continue
+            if first.marker and second.marker and not (first.code_error or second.code_error):
+                continue
+
+            # A lone good marker is kept as that lane's next marker, so the
+            # link realigns on it instead of waiting for the following one.
+            lone = [w for w in (first, second) if w.marker and not w.code_error]
+            keep = [list(q) for q in self.queues]
+            self._drop("marker_error")
+            if len(lone) == 1 and not (first.marker and second.marker):
+                lane = 0 if first.marker else 1
+                for word in [lone[0]] + keep[lane]:
+                    self._search(lane, word)
+                for word in keep[1 - lane]:
+                    self._search(1 - lane, word)
+                self._release()
+        return out
+
+    def step(self, words, events=()):
+        """Take at most one word per lane for one step. Returns aligned pairs."""
+        if "overflow" in events:
+            self._drop("rx_overflow")
+        if "lock_lost" in events or "lane_reset" in events or "realign" in events:
+            self._drop()
+        if "burst_end" in events:
+            self.end_burst()
+
+        for lane, word in enumerate(words):
+            if word is None:
+                continue
+            if self.aligned:
+                self.queues[lane].append(word)
+            else:
+                self._search(lane, word)
+        if not self.aligned:
+            self._release()
+        return self._pairs()
+
+    def end_burst(self):
+        """Both lanes saw the burst end: what is left cannot pair up."""
+        for queue in self.queues:
+            queue.clear()
+        self.held = [False, False]
+        self.aligned = False
+
+
+# ---------------------------------------------------------------------------
+# Receive destriping and PACP parsing
+# ---------------------------------------------------------------------------
+
+class LinkReceiver:
+
+    def __init__(self):
+        self.deskew = Deskew()
+        self.events = []
+        self.frames = []
+        self.frame = None
+
+    def _end_frame(self):
+        symbols = self.frame
+        self.frame = None
+        header = symbols[0] & 0xFF
+        length = header >> 5
+        if length > FRAME_MAX:
+            self.events.append("pacp_crc_error")
+            return
+        data = symbols[:length + 1]
+        crc = crc16(b for s in data for b in ((s >> 8) & 0xFF, s & 0xFF))
+        if crc != symbols[length + 1]:
+            self.events.append("pacp_crc_error")
+            return
+        self.frames.append((header & 0x1F, [s & 0xFFFF for s in symbols[1:length + 1]]))
+        if header & 0x1F not in (PWR_REQ, PWR_CNF):
+            self.events.append("pacp_rx")
+
+    def _word(self, pair):
+        out = []
+        for position, word in enumerate(pair):
+            if word.code_error:
+                self.events.append("code_error")
+            if word.disparity_error:
+                self.events.append("disparity_error")
+
+            symbol = word_symbol(word)
+            code = (symbol >> 8) & 0xFF if is_control(symbol) else None
+            if code == FLR[1]:
+                continue
+
+            if self.frame is not None:
+                if not is_control(symbol):
+                    self.frame.append(symbol)
+                    if len(self.frame) == ((self.frame[0] & 0xFF) >> 5) + 2:
+                        self._end_frame()
+                    continue
+
+                # a control symbol cuts the frame short
+                self.frame = None
+                self.events.append("pacp_crc_error")
+
+            if code == ESC_PA[1]:
+                if position == 0:
+                    self.frame = [symbol]
+                else:
+                    self.events.append("pacp_crc_error")
+                continue
+            out.append(symbol)
+        return out
+
+    def step(self, words, events=()):
+        """Take at most one lane word per lane. Returns delivered link words."""
+        delivered = []
+        for pair in self.deskew.step(words, events):
+            symbols = self._word(pair)
+            if symbols:
+                delivered.append(symbols)
+        self.events.extend(self.deskew.events)
+        self.deskew.events.clear()
+        return delivered
