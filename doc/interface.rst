@@ -319,8 +319,11 @@ requester and the other is the responder.
    the far end's burst end and ``linkK_rx_valid`` is low, and closes the three
    regional clock gates of the link.
 5. After 64 core cycles the end reopens its gates by itself, takes the new
-   gear, starts a new burst, sets ``pm_done`` and realigns on the far end's
-   new burst. It reopens its gates earlier if a new burst is seen on a lane.
+   gear and starts a new burst. It reopens its gates earlier if a new burst is
+   seen on a lane.
+6. The change ends when the end is aligned on the far end's new burst:
+   ``pm_done`` is set and ``pm_busy`` falls. A PWR_REQ received before then
+   is answered as in the running state.
 
 If both ends send PWR_REQ, the end with ``LINK_CTRL.primary`` set ignores the
 other's request and waits for its PWR_CNF; the other end withdraws its own
@@ -392,7 +395,7 @@ The following table gives the register map. Link K has its registers at
      - LINK_STATUS
      - core
      - 0x00000000
-     - [0] aligned; [1] tx_burst; [3:2] rx_burst; [5:4] rx_lock; [6] pm_busy; [7] pacp_tx_busy; [10:8] gear; [15:12] power-mode state (0 disabled, 1 running, 2 request sent, 3 hold, 4 burst ended, 5 gates closed, 6 reopening); pm_busy is high in states 2 to 6
+     - [0] aligned; [1] tx_burst; [3:2] rx_burst; [5:4] rx_lock; [6] pm_busy; [7] pacp_tx_busy; [10:8] gear; [15:12] power-mode state (0 disabled, 1 running, 2 request sent, 3 hold, 4 burst ended, 5 gates closed, 6 reopening, 7 aligning); pm_busy is high in states 2 to 7
    * - K0C
      - LINK_EVENT
      - core
