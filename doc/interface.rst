@@ -249,8 +249,9 @@ next markers after any of these:
 * a receive buffer overflow (also sets ``rx_overflow``),
 * loss of code-group lock or a reset of either receive lane,
 * a code error in a marker word (also sets ``marker_error``),
-* one lane waiting at its marker for more than 64 words of the other lane
-  (also sets ``marker_error``),
+* one lane waiting at its marker for more than 62 words of the other lane
+  (also sets ``marker_error``), so lane skew up to 62 words (106 ns) is
+  aligned,
 * once aligned, a marker on one lane without a marker on the other lane in the
   same link word (also sets ``marker_error``),
 * the ``realign`` command.
