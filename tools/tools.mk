@@ -1,0 +1,41 @@
+# ==============================================================================
+# tools.mk : tool commands and their options
+# ==============================================================================
+
+# ------------------------------------------------------------------------------
+# Programs
+# ------------------------------------------------------------------------------
+SYNTH     := gatesyn
+PNR       := laypnr
+EQUIV     := eqcheck
+SIM       := poppy
+
+THREADS   ?= 8
+
+# ------------------------------------------------------------------------------
+# Synthesis
+# ------------------------------------------------------------------------------
+# The script reads its settings from the environment that the Makefile exports.
+synth_run = $(SYNTH) tools/synth.tcl > $(1) 2>&1
+
+# Text of the netlist header that changes with the build of the program.
+# Content stamps drop it, so a rebuilt program alone does not rerun layout.
+SYNTH_STAMP_LINE := generated-by:
+
+# ------------------------------------------------------------------------------
+# Place and route
+# ------------------------------------------------------------------------------
+# The log holds the whole output; on a failure its last lines are shown.
+pnr_run = $(PNR) -threads $(THREADS) -no_splash -exit -log $(1) $(2) > /dev/null || { tail -5 $(1); exit 1; }
+
+# ------------------------------------------------------------------------------
+# Equivalence
+# ------------------------------------------------------------------------------
+# Arguments: job folder, netlist, synthesis stages. The design comes from the
+# environment (TOP, RTL_FILES, LIB_FILES, MACRO_LIBS, BLACKBOXES, CLOCKS).
+equiv_run = tools/equiv.sh $(1) $(2) $(3)
+
+# ------------------------------------------------------------------------------
+# Version record
+# ------------------------------------------------------------------------------
+tool_versions = { $(SYNTH) --version; $(PNR) --version; $(EQUIV) --version; $(SIM) --version; } 2>&1
