@@ -1,0 +1,36 @@
+# ==============================================================================
+# place.tcl : port buffers, repair and detailed placement
+# ==============================================================================
+
+source flow/setup.tcl
+load_stage 3_2_scan.odb
+
+set padding $::env(PADDING)
+set_placement_padding -global -left $padding -right $padding
+estimate_parasitics -placement
+
+# ------------------------------------------------------------------------------
+# Ports and electrical limits
+# ------------------------------------------------------------------------------
+buffer_ports -inputs -outputs
+
+# scan_en is held by case analysis in the functional mode, where its slew is
+# not timed. A fanout limit and -case_ports give it a tree all the same.
+set_max_fanout $::env(MAX_FANOUT) [current_design]
+repair_design -case_ports
+detailed_placement
+
+# ------------------------------------------------------------------------------
+# Setup
+# ------------------------------------------------------------------------------
+estimate_parasitics -placement
+repair_timing -setup
+detailed_placement
+optimize_mirroring
+
+check_placement -verbose
+set stage 3_3_place
+source flow/report.tcl
+
+write_db  $build_dir/3_3_place.odb
+write_def $build_dir/3_3_place.def

@@ -1,0 +1,9 @@
+run,design,stage_reached,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,record
+r01_lane_depths,pa_lane,synthesis,,,,,,1842.3,r01_lane_depths.rst
+r02_lane_first_place,pa_lane,3_3_place,145.1,0.0,19.1,,,1644.0,r02_lane_first_place.rst
+r03_lane_equivalence,pa_lane,3_2_scan,,,,,,,r03_lane_equivalence.rst
+r04_top_grid,totana_pa,1_floorplan,,,,,,,r04_top_grid.rst
+r05_top_scan_pins,totana_pa,3_3_place,-26.3,-26.3,15.4,,,4372.4,r05_top_scan_pins.rst
+r06_flow_checks,pa_lane,3_2_scan,,,,,,,r06_flow_checks.rst
+r07_both_levels,pa_lane,3_3_place,225.9,0.0,15.7,,,2135.4,r07_both_levels.rst
+r07_both_levels,totana_pa,3_3_place,48.6,0.0,13.9,,,4400.3,r07_both_levels.rst
