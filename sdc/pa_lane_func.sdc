@@ -81,6 +81,11 @@ set free_reference [at_mean_arrival clk_core_free]
 set_output_delay {*}$free_reference -max $core_outside [get_ports sts_*]
 set_output_delay {*}$free_reference -min 0.0           [get_ports sts_*]
 
+# Configuration leaves register-clock flops at the top, which share the
+# core clock's edges; the crossing onto clk_tx keeps its own bound
+set_input_delay {*}$free_reference -max $core_outside [get_ports cfg_*]
+set_input_delay {*}$free_reference -min 0.0           [get_ports cfg_*]
+
 set burst_reference [at_mean_arrival clk_tx]
 set_input_delay {*}$burst_reference -max $line_outside [get_ports lane_tx_burst]
 set_input_delay {*}$burst_reference -min 0.0           [get_ports lane_tx_burst]
