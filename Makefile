@@ -245,6 +245,30 @@ $(PICTURE): $(TOP_DIR)/3_3_place.odb flow/picture.tcl
 	  DEF_FILE=$(TOP_DIR)/3_3_place.def PICTURE=$@ openroad -no_splash -exit flow/picture.tcl > $(TOP_DIR)/logs/picture.log 2>&1
 
 # ------------------------------------------------------------------------------
+# Continuous integration
+# ------------------------------------------------------------------------------
+# The model's tests, the bench with its mutants at both levels, the lane
+# through global placement with its checks, and the early sign-off runs.
+CI_DIR      := $(BUILD)/ci
+SIGNOFF     := signoff
+
+.PHONY: ci ci-model ci-bench ci-early model
+ci: ci-model ci-bench ci-flow ci-early
+
+ci-model:
+	$(PYTHON) -m pytest -q tests
+
+ci-bench:
+	$(SIGNOFF) run signoff/totana_pa.toml --only lock,design,bench,mutants --out $(CI_DIR)/totana_pa
+	$(SIGNOFF) run signoff/pa_lane.toml --only lock,design,mutants --out $(CI_DIR)/pa_lane
+
+ci-early: early-defs
+	$(SIGNOFF) run signoff/pa_lane.toml --early $(LANE_DIR)/early.def --out $(CI_DIR)/pa_lane.early
+	$(SIGNOFF) run signoff/totana_pa.toml --early $(TOP_DIR)/early.def --out $(CI_DIR)/totana_pa.early
+
+include mk/model.mk
+
+# ------------------------------------------------------------------------------
 # Housekeeping
 # ------------------------------------------------------------------------------
 versions:
