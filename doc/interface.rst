@@ -450,9 +450,13 @@ again. ``gear`` in ``LINK_STATUS`` is the gear of the last completed change.
 ------------------
 
 ``LINK_STATUS``, ``LINK_EVENT`` and ``PACP_RX_*`` are held in the core clock
-domain. While ``rst_core_n`` is asserted, and for 8 register clock cycles after
-it is released, an access to them gets SLVERR. The other registers are held in
-the register domain and are served during a core reset.
+domain, and ``LINK_CMD`` acts there. While ``rst_core_n`` is asserted, and for
+8 register clock cycles after it is released, an access to these four gets
+SLVERR: the access is decided on the register clock edge after its address
+is accepted, and one decided on the ninth edge after the release or later
+gets OKAY. The other registers are held in the register domain and are served
+during a core reset. A write to a read-only register gets OKAY and changes
+nothing.
 
 6. Test ports
 =============
