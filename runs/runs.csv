@@ -7,3 +7,5 @@ r05_top_scan_pins,totana_pa,3_3_place,-26.3,-26.3,15.4,,,4372.4,r05_top_scan_pin
 r06_flow_checks,pa_lane,3_2_scan,,,,,,,r06_flow_checks.rst
 r07_both_levels,pa_lane,3_3_place,225.9,0.0,15.7,,,2135.4,r07_both_levels.rst
 r07_both_levels,totana_pa,3_3_place,48.6,0.0,13.9,,,4400.3,r07_both_levels.rst
+r08_integrated_rtl,pa_lane,3_3_place,221.8,0.0,15.9,,,2135.4,r08_integrated_rtl.rst
+r08_integrated_rtl,totana_pa,3_3_place,47.0,0.0,15.3,,,4227.0,r08_integrated_rtl.rst
