@@ -290,9 +290,12 @@ length, first byte first. A frame whose CRC does not match, or whose length is
 over 4, is dropped and sets ``pacp_crc_error``. So is a PWR frame whose
 length is not 1, a frame with a control symbol after its header, and a frame
 cut short by a new header (the new frame is then parsed). A ``pacp_send``
-with a length over 4 sends nothing. The transmitter pads the last
-word of a frame with filler. User symbols are not sent while a frame is
-sent, and a received frame is not delivered on ``linkK_rx_data``.
+with a length over 4 sends nothing. The transmitter pads the last word of
+a frame with filler, and filler words may stand between the words of a frame,
+since the transmitter keeps its buffers from running empty. The receiver
+removes fillers before it parses, so a filler is not a control symbol of the
+frame. User symbols are not sent while a frame is sent, and a received frame
+is not delivered on ``linkK_rx_data``.
 
 The following table lists the frame types.
 
@@ -350,7 +353,11 @@ Each write gets exactly one response on B and each read one on R. The
 responses are OKAY (0), SLVERR (2) for a core register while the core is in
 reset, and DECERR (3) for an address that the map does not list. A write that
 gets SLVERR or DECERR changes nothing; a read that gets one returns zero.
-``reg_irq`` is high while any link has an event that is set and enabled.
+``reg_irq`` and ``IRQ_STATUS`` are registered on the register clock: they
+rise and fall one register clock cycle after the ``LINK_EVENT`` and
+``LINK_IRQ_EN`` state that sets them, and are then high while any link has an
+event that is set and enabled. A read of ``IRQ_STATUS`` in the response to a
+write that clears the last event may still show it.
 
 5.2 Map
 -------
