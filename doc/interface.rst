@@ -61,8 +61,11 @@ rst_rxN_n     The receive side of lane N resets and drops code-group lock. Link 
 ============= ===========================================================================
 
 The register clock divider is reset only while both ``rst_core_n`` and
-``rst_reg_n`` are asserted, so ``clk_reg_out`` runs during a reset of either
-alone. An elastic buffer whose other side is in reset accepts and delivers
+``rst_reg_n`` are asserted, so ``clk_reg_out`` keeps its period during a
+reset of either alone. While both are asserted ``clk_reg_out`` runs at the
+core clock rate, so the register block resets however the two resets are
+released; it divides again from the second core clock edge after either is
+released. An elastic buffer whose other side is in reset accepts and delivers
 nothing. In the first cycle after a reset ends every port follows its normal
 rules, and a transfer that the rules allow in that cycle is accepted.
 
@@ -143,10 +146,12 @@ every 1.9295 core cycles on average, which is the line rate.
 ------------------------
 
 Received words arrive at the line rate, one link word each 1.9295 core cycles
-on average (51.83% of cycles). The user must keep ``linkK_rx_ready`` high in at
-least 533 of every 1,024 consecutive cycles (52.05%, which covers a recovered
-clock up to 4,300 ppm fast) and must not hold it low for more than 64
-consecutive cycles. Under these rules no data is lost.
+on average (51.83% of cycles). The user must not hold ``linkK_rx_ready`` low
+for more than 64 consecutive cycles, and must follow every run of L low
+cycles with at least ⌈L x 533 / 491⌉ high cycles. This keeps ready high in at
+least 533 of every 1,024 cycles (52.05%, which covers a recovered clock up to
+4,300 ppm fast) and stops low runs from bunching into a backlog. Under these
+rules no data is lost.
 
 If the user holds ``linkK_rx_ready`` low for longer, a receive buffer fills.
 Both lanes of the link then drop their data together, ``realign`` and

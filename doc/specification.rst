@@ -180,15 +180,17 @@ Cycle Stage
 4.4 Flow control margins
 ------------------------
 
-``rx_ready`` is registered before it reaches the pops, so the engine stops
-popping two cycles after ``rx_ready`` falls and words already in the pipeline
-go to the four-word skid buffer. While the user withholds ready, words collect
-in the elastic buffers at the line rate. With the interface rule of at most 64
-cycles low, 64 / 1.9295 = 34 words collect, below the 48 entries of each
-buffer. With the long-term share of at least 533 cycles in 1,024, the user
-takes 533 words per 1,024 cycles against 530.7 arriving at the line rate, and
-533 / 530.7 covers a recovered clock up to 4,300 ppm fast, well above the
-PHY's tolerance, so the backlog stays bounded.
+``rx_ready`` is registered before the read side of the deskew SRAMs, and
+words already in the pipeline go to the four-word skid buffer. While the
+user withholds ready the engine keeps popping the elastic buffers into the
+SRAMs, up to 62 words a lane, so 64 + 62 words of each lane can wait behind
+the interface. With the interface rule of at most 64 cycles low, 64 / 1.9295
+= 34 words collect. Each run of L low cycles must be followed by at least
+L x 533 / 491 high cycles, in which the user takes 0.4817 words a cycle more
+than arrive, so the backlog of one low run is gone before the next and the
+ready share is at least 533 in 1,024. 533 against 530.7 words arriving at the
+line rate covers a recovered clock up to 4,300 ppm fast, well above the PHY's
+tolerance.
 
 On the transmit side the engine holds ``EB_DEPTH`` credits for each lane and
 spends one on each write. A credit returns only after the word has been read
