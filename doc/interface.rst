@@ -226,8 +226,9 @@ decoding.
 ----------------
 
 A lane without code-group lock searches both code groups of each word and the
-boundary between words for the comma of K28.5 (``abcdefg`` equal to 0011111 or
-1100000). It locks after four consecutive K28.5 code groups at one alignment,
+boundary between words for the comma of K28.5 (the first seven bits on the
+line, ``abcdeif``, equal to 0011111 or 1100000). It locks after four
+consecutive K28.5 code groups at one alignment,
 alternating in disparity, without a code or disparity error. The alignment
 does not change while the lane is locked. It loses lock when ``phy_rxN_burst`` falls,
 and after four consecutive words that each hold a code error; the second case
@@ -237,8 +238,10 @@ In lock, COM and SKP code groups are removed and the rest are packed two to a
 word. A COM empties the packing register, so the first code group after a COM
 is the first of a word. A MRK that would be the second code group of a word
 drops the code group held before it, unless that code group is also MRK, so
-that a marker word is always MRK MRK in that order. Each lane word carries a
-marker flag when its first code group is MRK.
+that a marker word is always MRK MRK in that order. The marker word keeps the
+code error of a code group dropped this way, so a marker whose first half was
+broken makes the link realign. Each lane word carries a marker flag when its
+first code group is MRK.
 
 3.6 Alignment
 -------------

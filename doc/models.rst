@@ -242,24 +242,24 @@ four threads reach the error in different orders. The whole target took 1 min 52
 ---------
 
 1. The comma is the first seven bits on the line (``abcdeif``) equal to
-   0011111 or 1100000. The interface specification writes ``abcdefg``.
+   0011111 or 1100000.
 2. During the comma search the running disparity is taken from the polarity
    of the first K28.5. The three after it must follow without a disparity
    error.
 3. The loss-of-lock count is four consecutive PHY words, each with a code
    error in either code group. The fourth word is still delivered, as ERR.
-4. A MRK in the second place of a lane word is a broken marker. The word gets
-   the marker and code error flags, and the link realigns. This replaces
-   "drops the code group held before it", which would split the MRK MRK
-   marker word. That rule would also shift the framing when the held code
-   group was a broken first MRK.
+4. A MRK in the second place of a lane word drops the code group held before
+   it, unless that code group is also MRK, so the MRK MRK marker word stays
+   together. The marker word keeps the dropped code group's code error: the
+   held code group may have been the marker's own broken first half, and the
+   link then realigns rather than trust a shifted framing.
 5. The skip interval S and marker interval M count lane words and filler
-   words only. When both fall due after the same word, the skip word goes
-   first.
+   words only. When both fall due after the same word, the alignment
+   sequence goes first.
 6. The scrambler steps on every code group except COM and SKP, K code groups
    included. The receiver also steps on invalid code groups.
 7. A K code group in the second place of a received lane word, which only a
-   line error can cause, is delivered as a data byte with ``code_error``.
+   line error can cause, is delivered as ERR with a zero second byte.
 
 5.4 Link words and PACP
 -----------------------

@@ -94,18 +94,19 @@ class LaneTransmitter:
         for slot in slots:
             out.append(self._encode_word(FILLER_WORD if slot is None else slot))
 
-            if self.skip_interval:
-                skip_count += 1
-                if skip_count == self.skip_interval:
-                    out.append(self._encode_word(SKIP_WORD))
-                    skip_count = 0
-
+            # the alignment sequence goes first when both fall due
             if self.marker_interval:
                 marker_count += 1
                 if marker_count == self.marker_interval:
                     for word in ALIGN_WORDS:
                         out.append(self._encode_word(word))
                     marker_count = 0
+
+            if self.skip_interval:
+                skip_count += 1
+                if skip_count == self.skip_interval:
+                    out.append(self._encode_word(SKIP_WORD))
+                    skip_count = 0
         return out
 
 
@@ -197,15 +198,18 @@ class LaneReceiver:
             self.hold = (value, code_error, disparity_error)
             return
 
-        # A MRK in the second place means a lost or broken code group, so
-        # the word is flagged as a marker with a code error and the link
-        # realigns. Dropping the held code group instead would shift the
-        # framing when that code group was the broken first MRK.
+        # A MRK in the second place drops the code group held before it, so
+        # that a marker always starts its word. It keeps the dropped code
+        # group's code error, since that code group may have been the
+        # marker's own broken first half, and the link then realigns.
         first, first_code_error, first_disparity_error = self.hold
-        broken = value == MRK and first != MRK
+        if value == MRK and first != MRK:
+            self.hold = (value, code_error or first_code_error, disparity_error)
+            return
+
         out.append(RxWord(first, value,
-                          marker=first == MRK or broken,
-                          code_error=first_code_error or code_error or broken,
+                          marker=first == MRK,
+                          code_error=first_code_error or code_error,
                           disparity_error=first_disparity_error or disparity_error,
                           skip=self.skip_seen))
         self.hold = None

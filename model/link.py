@@ -39,6 +39,10 @@ def symbol_word(symbol):
 
 
 def word_symbol(word):
+    # A K code in the second place, which only a line error makes, is
+    # delivered as ERR with a zero second byte
+    if word.second[0]:
+        return (1 << 16) | (0xFE << 8)
     k, high = word.first
     return (k << 16) | (high << 8) | word.second[1]
 

@@ -94,13 +94,21 @@ def test_lock_needs_four_commas():
     assert [(w.first, w.second) for w in out] == [((0, 1), (0, 2))]
 
 
-def test_marker_in_second_place_is_broken():
+def test_marker_in_second_place_sets_word_phase():
     values = [COM] * 4 + [(0, 0x11), MRK, MRK, (0, 0x22), (0, 0x33), (0, 0x44)]
     out, _ = run(encode_groups(values))
     assert [(w.first, w.second, w.marker, w.code_error) for w in out] == [
-        ((0, 0x11), MRK, True, True),
-        (MRK, (0, 0x22), True, False),
-        ((0, 0x33), (0, 0x44), False, False)]
+        (MRK, MRK, True, False),
+        ((0, 0x22), (0, 0x33), False, False)]
+
+
+def test_marker_dropping_a_broken_group_keeps_its_code_error():
+    values = [COM] * 4 + [(0, 0x99), MRK, (0, 0x22), (0, 0x33)]
+    phy = encode_groups(values)
+    phy[2] &= ~0x3FF
+    out, _ = run(phy)
+    assert [(w.first, w.second, w.marker, w.code_error) for w in out] == [
+        (MRK, (0, 0x22), True, True)]
 
 
 def test_com_empties_packing_register():
