@@ -1,0 +1,58 @@
+#!/usr/bin/env python3
+# ==============================================================================
+# measure_flat.py : flat timing of both levels against the top's own
+# ==============================================================================
+
+import argparse
+import pathlib
+import sys
+
+RUNS = [("func", "SS"), ("func", "FF"), ("shift", "SS"), ("shift", "FF")]
+FIGURES = ("setup_wns_ps", "setup_tns_ps", "hold_wns_ps", "hold_tns_ps")
+
+
+def read_summary(path):
+    summary = {}
+    for line in path.read_text().splitlines():
+        words = line.split(None, 1)
+        if len(words) == 2:
+            summary[words[0]] = words[1]
+    for figure in FIGURES:
+        summary[figure] = float(summary[figure])
+    return summary
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--flat", required=True, help="folder of the flat timing runs")
+    parser.add_argument("--top", required=True, help="folder of the runs of the top alone")
+    args = parser.parse_args()
+
+    failed = []
+    print(f"{'mode':<6} {'corner':<6} {'clocks':<10} {'setup WNS':>10} {'TNS':>10} {'hold WNS':>10} "
+          f"{'TNS':>10}   {'top setup':>10} {'top hold':>10}")
+    for mode, corner in RUNS:
+        try:
+            flat = read_summary(pathlib.Path(args.flat) / f"{mode}_{corner}.txt")
+            top = read_summary(pathlib.Path(args.top) / f"{mode}_{corner}.txt")
+        except (OSError, KeyError, ValueError) as error:
+            print(f"{mode:<6} {corner:<6} no result ({error})")
+            failed.append(f"{mode} {corner} missing")
+            continue
+        clocks = "propagated" if flat["tree"] == "built" else "ideal"
+        print(f"{mode:<6} {corner:<6} {clocks:<10} {flat['setup_wns_ps']:10.1f} {flat['setup_tns_ps']:10.1f} "
+              f"{flat['hold_wns_ps']:10.1f} {flat['hold_tns_ps']:10.1f}   "
+              f"{top['setup_wns_ps']:10.1f} {top['hold_wns_ps']:10.1f}")
+        if flat["setup_wns_ps"] < 0:
+            failed.append(f"{mode} {corner} setup")
+        if flat["hold_wns_ps"] < 0:
+            failed.append(f"{mode} {corner} hold")
+
+    if failed:
+        print(f"flat timing: FAIL, {', '.join(failed)}")
+        sys.exit(1)
+    print("flat timing: pass")
+
+
+if __name__ == "__main__":
+    main()
