@@ -348,6 +348,10 @@ each side. The top's logic sits in a strip along the north edge, each link
 engine above its two lanes, so data flows from south to north, and the link
 interfaces leave from the north edge above their own link.
 
+The lane's outline is sized for 58% utilization at the floorplan, counting
+scan cells and taps. Clock trees and repair buffers add to that, so the
+routed lane is held to 55% to 63%.
+
 Each link's two SRAMs stand above the channel between its lanes, the west one
 mirrored (MY) and the east one upright, so both pin edges face the release
 logic between them. Lane partitions route up to M5 and keep their supply pins
