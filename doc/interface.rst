@@ -228,11 +228,11 @@ decoding.
 A lane without code-group lock searches both code groups of each word and the
 boundary between words for the comma of K28.5 (the first seven bits on the
 line, ``abcdeif``, equal to 0011111 or 1100000). It locks after four
-consecutive K28.5 code groups at one alignment,
-alternating in disparity, without a code or disparity error. The alignment
-does not change while the lane is locked. It loses lock when ``phy_rxN_burst`` falls,
-and after four consecutive words that each hold a code error; the second case
-raises ``lock_lost``.
+consecutive K28.5 code groups at one alignment, alternating in disparity,
+without a code or disparity error. The alignment does not change while the
+lane is locked. It loses lock when ``phy_rxN_burst`` falls, and after four
+consecutive words that each hold a code error; the second case raises
+``lock_lost``.
 
 In lock, COM and SKP code groups are removed and the rest are packed two to a
 word. A COM empties the packing register, so the first code group after a COM
