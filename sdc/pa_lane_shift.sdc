@@ -64,8 +64,6 @@ set_output_delay {*}$core_reference -min 0.0      $core_outputs
 set free_reference [at_mean_arrival clk_core_free]
 set_output_delay {*}$free_reference -max $outside [get_ports sts_*]
 set_output_delay {*}$free_reference -min 0.0      [get_ports sts_*]
-set_input_delay  {*}$free_reference -max $outside [get_ports cfg_*]
-set_input_delay  {*}$free_reference -min 0.0      [get_ports cfg_*]
 
 set tx_reference [at_mean_arrival clk_tx]
 set tx_inputs  [get_ports {lane_tx_burst scan_in[1]}]
