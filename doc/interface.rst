@@ -201,6 +201,10 @@ Each lane sends, in order:
 2. one marker word, MRK MRK,
 3. lane words from the link, or filler words when there is nothing to send.
 
+The marker interval M must be zero or at least 120 words, more than twice
+the longest marker wait of section 3.6, so that a lane that lost words can
+never pair its marker with the other lane's marker one interval away.
+
 When the skip interval S (register ``LANE_CFG``) is not zero, each lane sends
 one skip word, SKP SKP, after every S words of the burst. When the marker
 interval M is not zero, each lane sends an alignment sequence, COM COM, COM
@@ -209,7 +213,8 @@ words, starting after the burst's marker word. When both fall due together
 the alignment sequence goes first. Both lanes of a link count the same words,
 so skip words and alignment sequences leave both lanes on the same ``clk_tx``
 cycle. Every symbol pair 2n and 2n+1 leaves its two lanes on the same
-``clk_tx`` cycle.
+``clk_tx`` cycle. A burst never ends inside the sync pattern, its marker word
+or an alignment sequence.
 
 3.4 Scrambling
 --------------
@@ -257,12 +262,16 @@ next markers after any of these:
 * a receive buffer overflow (also sets ``rx_overflow``),
 * loss of code-group lock or a reset of either receive lane,
 * a code error in a marker word (also sets ``marker_error``),
-* one lane waiting at its marker for more than 62 words of the other lane
-  (also sets ``marker_error``), so lane skew up to 62 words (106 ns) is
+* one lane waiting at its marker for more than 56 words of the other lane
+  (also sets ``marker_error``), so lane skew up to 56 words (96 ns) is
   aligned,
 * once aligned, a marker on one lane without a marker on the other lane in the
   same link word (also sets ``marker_error``),
 * the ``realign`` command.
+
+After the ``realign`` command the words still in the elastic buffers are
+searched for the next marker. After the other causes the link also skips
+the words that had reached the elastic buffers before it saw the cause.
 
 A code or disparity error in any other code group does not drop data. The
 symbol is delivered, an invalid code group as ERR (K30.7), and ``code_error``

@@ -212,18 +212,20 @@ four threads reach the error in different orders. The whole target took 1 min 52
 5.2 Deskew and alignment
 ------------------------
 
-1. A realign discards every word that the link engine holds a credit for in
-   either elastic buffer (by popping without writing), as well as its
-   pipeline and both deskew buffers. All words written before a lost word
-   are then discarded. This relies on the overflow pulse reaching the link
-   engine no earlier than the write pointer of the words before it, which
-   holds when both cross through two-stage synchronizers and the pulse's edge
-   detection follows them.
-2. A lane waits at its marker for at most ``EB_DEPTH`` - 2 = 46 words. More
-   than that sets ``marker_error``, replacing "64 words of the other lane".
-   Lane skew up to 46 words (about 79 ns) is aligned. This allows one word of
-   phase jitter and one word for the credit synchronizer, and it stays below
-   the 63-word limit that the row rule of 3.2 sets for the deskew buffer.
+1. A realign after a lost or broken stream (an overflow, a loss of lock, a
+   lane reset or a marker error) discards every word that the link engine
+   holds a credit for in either elastic buffer (by popping without writing),
+   as well as its pipeline and both deskew buffers. All words written before
+   a lost word are then discarded. This relies on the overflow pulse reaching
+   the link engine no earlier than the write pointer of the words before it,
+   which holds when both cross through two-stage synchronizers and the
+   pulse's edge detection follows them. The realign command and the end of a
+   burst lose no word, so they discard nothing.
+2. A lane waits at its marker for at most ``EB_DEPTH`` - 2 words in the model,
+   which runs with one word of phase jitter and one word for the credit
+   synchronizer. The design, whose credit loop holds more words in flight,
+   waits at most ``EB_DEPTH`` - 8 = 56 words; the model's bound is the upper
+   limit that it proves.
 3. The write-through register holds one word, the last word written, as
    planned.
 4. The seven-cycle latency of section 2.6 holds for words popped after the

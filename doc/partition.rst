@@ -74,7 +74,8 @@ A rising ``lane_tx_burst`` starts a burst: the sync pattern, the marker word
 and then words from the buffer, with skip words and alignment sequences at
 the intervals of the configuration. A word slot with the buffer empty sends a
 filler word (FLR, D0.0). A falling ``lane_tx_burst`` ends the burst after the
-current word. The link engine ends a burst only with the buffer empty.
+current word, or after the sync pattern, marker word or alignment sequence in
+progress. The link engine ends a burst only with the buffer empty.
 
 3. Status
 =========

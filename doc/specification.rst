@@ -84,7 +84,9 @@ pattern, marker, data, skip words and alignment sequences), the scrambler, two
 8b10b encoders and the output register. The link's ``lane_tx_burst`` request is
 issued by one ``clk_tx`` register for both lanes, and skip and alignment
 counters start on that edge, so both lanes send every word slot on the same
-``clk_tx`` cycle.
+``clk_tx`` cycle. A falling request ends the burst after the current word,
+unless the sync pattern, the burst's marker word or an alignment sequence is
+in progress. The burst then ends after it, so that no burst ends inside one.
 
 3.3 Elastic buffers
 -------------------
@@ -103,6 +105,11 @@ The write pointer crosses to the read side and the read pointer to the write
 side through two-stage synchronizers. Each crossing is bounded to 0.889 ns,
 the shorter of the two periods, so that no two steps of a core-clock pointer
 are in flight at once.
+
+On the core side the synchronized ``up`` flag of each buffer drives only its
+partition pin. The pointer clears take a registered copy, and a transfer
+needs both, so a buffer starts one core cycle after its pin shows it up and
+stops in the cycle in which the pin falls.
 
 4. Link engine
 ==============
@@ -151,6 +158,20 @@ After the release the engine pops only the late lane until the early lane's
 SRAM backlog is gone, and from then on pops both elastic buffers in the same
 cycle, only when both hold a word. The skew between the lanes then waits in
 the early lane's elastic buffer and the SRAMs are passed through in one cycle.
+
+A realign empties both deskew SRAMs and the pipeline. After a receive buffer
+overflow, a loss of lock, a lane reset or a marker error, the engine also
+reads past every word that it holds a credit for, and four more, without
+looking for a marker, because an overflow is seen only after the markers
+written before the lost word. After the ``realign`` command no queued word is
+skipped. Joint pops keep both lanes at the same link word, while skips of
+different lengths on the two lanes could pass a marker on one lane only.
+
+The far end's burst end takes lock away without an error. The engine still
+delivers every pair already buffered, however long ``rx_ready`` stays low,
+and ends the alignment once no pair is left and either 16 cycles pass
+without a pop or a lane locks on a new burst. No word is skipped, so the
+link aligns on the new burst's own marker word.
 
 The SRAM does not define a read of a row written on the same edge. Each lane
 keeps its last two written words (46 bits) in registers, and a read of a row
