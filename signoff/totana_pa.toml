@@ -135,3 +135,32 @@ VSS = [
     ["M9",   5.08,  56.16], ["M9",  91.48,  56.16], ["M9", 177.88,  56.16], ["M9", 264.28,  56.16], ["M9", 350.68,  56.16], ["M9", 437.08,  56.16],
     ["M9",  48.28,  96.16], ["M9", 134.68,  96.16], ["M9", 221.08,  96.16], ["M9", 307.48,  96.16], ["M9", 393.88,  96.16], ["M9", 480.28,  96.16],
 ]
+
+# ----------------------------------------------------------------------------
+# Planted faults: each of the RTL's own checks must fail the bench
+# ----------------------------------------------------------------------------
+
+# Gray pointer counting in plain binary: the one-bit-step assertion (R1)
+[[fault]]
+patch = "tests/faults/gray_binary_step.patch"
+fails = "bench"
+
+# Deskew one cycle late: the seven-cycle latency assertion (R3)
+[[fault]]
+patch = "tests/faults/deskew_extra_cycle.patch"
+fails = "bench"
+
+# One transmit credit too many: the full-buffer assertion (R6)
+[[fault]]
+patch = "tests/faults/stripe_extra_credit.patch"
+fails = "bench"
+
+# No write-through: the SRAM model's garbage reaches the data checks (R4)
+[[fault]]
+patch = "tests/faults/sram_no_write_through.patch"
+fails = "bench"
+
+# A command acting on two core cycles: the command-once assertion (R15)
+[[fault]]
+patch = "tests/faults/command_twice.patch"
+fails = "bench"
