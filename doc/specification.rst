@@ -391,5 +391,35 @@ check the PACP power-mode exchange and the deskew release pipeline (see
 12. Sizes
 =========
 
-The sizes of the first synthesis and the chosen ``EB_DEPTH`` are recorded
-here once that synthesis has run.
+The lane partition was synthesized at five even depths of its elastic
+buffers, with all registers kept and before scan (run r01). The following
+table gives the counts.
+
+========= ======= ==========
+EB_DEPTH  Cells   Registers
+========= ======= ==========
+32         7,831   1,901
+40         9,016   2,260
+48        10,319   2,596
+56        11,504   2,932
+64        12,557   3,268
+========= ======= ==========
+
+Each step of eight entries adds about 1,180 cells. The largest accepted depth,
+64, comes nearest the planned 20,000 cells and is set, so the lane stays
+about 37% under its plan; no function was added to make up the difference.
+With the final RTL the lane synthesizes to 12,627 cells and the top's own
+logic to 21,482 cells, 19% over its plan of 18,000: the CRC pipeline, the
+deskew write-through registers and the core-domain register fields are larger
+than the plan estimated. Scan cells, the ``scan_en`` tree, port buffers, clock
+trees and hold buffers add about 12% to the lane and more at the top, whose
+ports and SRAM inputs need buffering; the placed and routed counts are in
+``runs/``.
+
+The outline follows from these figures (run r07). At 58% utilization and the
+planned aspect of 1.667 the lane's core is 46.656 x 77.220 um and its die
+48.816 x 79.380 um. The top is 517.644 um wide: the eight lanes, six channels
+of 8 um between them, the keep-out with a channel on each side, and the edge
+channels and core margins. It is 112.320 um tall: the lanes, a south strip of
+5.4 um for port buffers, and a north strip of 25.12 um set by the SRAM's
+16.8 um, two halos of 2 um and rows above them.
