@@ -36,6 +36,15 @@ pnr_run = $(PNR) -threads $(THREADS) -no_splash -exit -log $(1) $(2) > /dev/null
 equiv_run = tools/equiv.sh $(1) $(2) $(3)
 
 # ------------------------------------------------------------------------------
+# Simulation
+# ------------------------------------------------------------------------------
+# Arguments: log, top module, include folders, sources. The run exits 1 on an
+# error of the testbench. A netlist adds sim_netlist, which leaves the cells'
+# timing out, so it runs from unknown values with zero delays.
+sim_run     = $(SIM) sim --threads $(THREADS) --seed 1 --top $(2) $(addprefix -I ,$(3)) $(4) > $(1) 2>&1
+sim_netlist := -nospecify
+
+# ------------------------------------------------------------------------------
 # Version record
 # ------------------------------------------------------------------------------
 tool_versions = { $(SYNTH) --version; $(PNR) --version; $(EQUIV) --version; $(SIM) --version; } 2>&1
