@@ -17,7 +17,7 @@ BUILD       := build
 STAMP        = $(PYTHON) scripts/stamp.py
 export THREADS
 
-.PHONY: all lane top ci-flow early-defs picture lane-depths clean FORCE
+.PHONY: all lane top views handoff signoff ci-flow early-defs picture lane-depths clean FORCE
 all: lane top
 
 # ------------------------------------------------------------------------------
@@ -41,6 +41,8 @@ $(LIB_DIR)/%.lib:
 
 TECH_LEF    := $(PLATFORM)/lef/asap7_tech_1x_201209.lef
 CELL_LEFS   := $(foreach vt,L R SL,$(PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+CELL_GDS    := $(foreach vt,L R SL,$(PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+KLAYOUT     ?= klayout
 SRAM        := fakeregfile_32x46
 SRAM_LIB    := $(PLATFORM)/lib/NLDM/$(SRAM).lib
 SRAM_LEF    := $(PLATFORM)/lef/$(SRAM).lef
@@ -141,6 +143,85 @@ $$($(1)_STAMP)/place: $$($(1)_STAMP)/scan FORCE
 $$($(1)_DIR)/3_3_place.odb: $$($(1)_STAMP)/place $$($(1)_DIR)/3_2_scan.odb
 	$$($(1)_ENV) $$(call pnr_run,$$($(1)_DIR)/logs/3_3_place.log,flow/place.tcl)
 
+# From the clock tree on, both corners are loaded for repair
+$(1)_LATE_ENV = $$($(1)_ENV) FAST_LIB_FILES="$(LIBS_FF) $$($(1)_MACRO_LIBS_FF)" \
+                HOLD_MARGIN=$$($(1)_HOLD_MARGIN)
+$(1)_LATE_TEXT = $$(subst ",,$$($(1)_LATE_ENV))
+
+# Clock trees and repair behind them
+$$($(1)_STAMP)/cts: $$($(1)_STAMP)/place $$($(1)_MACRO_LIBS_FF) FORCE
+	@$$(STAMP) $$@ $$< flow/setup.tcl flow/cts.tcl flow/clock_$(1).tcl flow/report.tcl \
+	  $$($(1)_SDC) $$($(1)_SDC_SOURCES) $$($(1)_MACRO_LIBS) $$($(1)_MACRO_LIBS_FF) $$($(1)_CLOCK_INPUTS) \
+	  --text "$$($(1)_LATE_TEXT)"
+
+$$($(1)_DIR)/4_cts.odb: $$($(1)_STAMP)/cts $$($(1)_DIR)/3_3_place.odb $(LIBS_FF) $$($(1)_MACRO_LIBS_FF)
+	$$($(1)_LATE_ENV) $$(call pnr_run,$$($(1)_DIR)/logs/4_cts.log,flow/cts.tcl)
+
+# Global routing and repair on its wires
+$$($(1)_STAMP)/grt: $$($(1)_STAMP)/cts FORCE
+	@$$(STAMP) $$@ $$< flow/global_route.tcl $$(wildcard flow/global_route_$(1).tcl)
+
+$$($(1)_DIR)/5_1_grt.odb: $$($(1)_STAMP)/grt $$($(1)_DIR)/4_cts.odb
+	$$($(1)_LATE_ENV) $$(call pnr_run,$$($(1)_DIR)/logs/5_1_grt.log,flow/global_route.tcl)
+
+# Detailed routing
+$$($(1)_STAMP)/route: $$($(1)_STAMP)/grt FORCE
+	@$$(STAMP) $$@ $$< flow/detail_route.tcl
+
+$$($(1)_DIR)/5_2_route.odb: $$($(1)_STAMP)/route $$($(1)_DIR)/5_1_grt.odb
+	$$($(1)_LATE_ENV) $$(call pnr_run,$$($(1)_DIR)/logs/5_2_route.log,flow/detail_route.tcl)
+
+# Scripted changes on the routed database, where the level has them
+$(1)_ECO    = $$(wildcard flow/eco_$(1).tcl)
+$(1)_ROUTED = $$(if $$($(1)_ECO),5_3_eco.odb,5_2_route.odb)
+
+$$($(1)_STAMP)/eco: $$($(1)_STAMP)/route FORCE
+	@$$(STAMP) $$@ $$< flow/eco.tcl $$($(1)_ECO)
+
+$$($(1)_DIR)/5_3_eco.odb: $$($(1)_STAMP)/eco $$($(1)_DIR)/5_2_route.odb
+	$$($(1)_LATE_ENV) $$(call pnr_run,$$($(1)_DIR)/logs/5_3_eco.log,flow/eco.tcl)
+
+# Fill, final database, DEF, netlist and parasitics
+$$($(1)_STAMP)/final: $$($(1)_STAMP)/$$(if $$($(1)_ECO),eco,route) FORCE
+	@$$(STAMP) $$@ $$< flow/final.tcl --text "$$($(1)_ROUTED)"
+
+$$($(1)_DIR)/6_final.odb: $$($(1)_STAMP)/final $$($(1)_DIR)/$$($(1)_ROUTED)
+	$$($(1)_LATE_ENV) ROUTED_ODB=$$($(1)_ROUTED) \
+	  $$(call pnr_run,$$($(1)_DIR)/logs/6_final.log,flow/final.tcl)
+
+# GDS, merged from the cells' and blocks' streams
+$$($(1)_DIR)/final.gds: $$($(1)_DIR)/6_final.odb flow/stream.py $$($(1)_BLOCK_GDS)
+	$(KLAYOUT) -zz -r flow/stream.py -rd design=$(1) -rd def=$$($(1)_DIR)/final.def \
+	  -rd lyt=$(PLATFORM)/KLayout/asap7.lyt -rd lefs="$(TECH_LEF) $(CELL_LEFS) $$($(1)_MACRO_LEFS)" \
+	  -rd cells="$(CELL_GDS)" -rd blocks="$$($(1)_BLOCK_GDS)" -rd allow_empty='$$($(1)_EMPTY_CELLS)' \
+	  -rd pins_drawn=$$($(1)_PINS_DRAWN) -rd out=$$@.tmp > $$($(1)_DIR)/logs/final_gds.log 2>&1 \
+	  || { tail -5 $$($(1)_DIR)/logs/final_gds.log; exit 1; }
+	mv $$@.tmp $$@
+
+# Hand-off views: abstract LEF and one Liberty view for each corner
+$(1)_VIEWS = $(BUILD)/$(1)/views
+
+$$($(1)_STAMP)/views: $$($(1)_STAMP)/final FORCE
+	@$$(STAMP) $$@ $$< flow/abstract.tcl $$($(1)_SDC) $$($(1)_SDC_SOURCES)
+
+$$($(1)_VIEWS)/abstract.sdc: $$($(1)_STAMP)/views
+	@mkdir -p $$(@D)
+	grep -v '^ *set_driving_cell' $$($(1)_SDC) > $$@
+
+$$($(1)_VIEWS)/$(1).lef: $$($(1)_STAMP)/views $$($(1)_DIR)/6_final.odb
+	$$($(1)_ENV) CORNER=none OUT_DIR=$$($(1)_VIEWS) \
+	  $$(call pnr_run,$$($(1)_DIR)/logs/abstract_lef.log,flow/abstract.tcl)
+
+$$($(1)_VIEWS)/$(1)_%.lib: $$($(1)_STAMP)/views $$($(1)_DIR)/6_final.odb $$($(1)_VIEWS)/abstract.sdc \
+                           $(LIBS_SS) $(LIBS_FF) $(LIBS_TT) \
+                           $$($(1)_MACRO_LIBS_ss) $$($(1)_MACRO_LIBS_ff) $$($(1)_MACRO_LIBS_tt)
+	$$($(1)_ENV) CORNER=$$* OUT_DIR=$$($(1)_VIEWS) VIEW_SDC=$$($(1)_VIEWS)/abstract.sdc \
+	  CORNER_LIBS="$$(call corner_libs,$$(shell echo $$* | tr a-z A-Z)) $$($(1)_MACRO_LIBS_$$*)" \
+	  $$(call pnr_run,$$($(1)_DIR)/logs/abstract_$$*.log,flow/abstract.tcl)
+
+$(1)_HANDOFF = $$($(1)_DIR)/final.gds $$($(1)_VIEWS)/$(1).lef \
+               $$(foreach c,ss ff tt,$$($(1)_VIEWS)/$(1)_$$(c).lib)
+
 # Flow checks: endpoints, constraints, macros and supplies
 $$($(1)_DIR)/reports/checks.ok: $$($(1)_STAMP)/scan flow/checks.tcl $$($(1)_DIR)/3_2_scan.odb
 	rm -f $$@
@@ -180,26 +261,13 @@ $(eval $(call level,totana_pa))
 LANE_DIR    := $(BUILD)/pa_lane
 LANE_VIEWS  := $(LANE_DIR)/views
 
-lane: $(LANE_DIR)/3_3_place.odb $(LANE_VIEWS)/pa_lane.lef \
-      $(foreach c,ss ff tt,$(LANE_VIEWS)/pa_lane_$(c).lib)
+# The lane's plan comes with its floorplan
+$(LANE_DIR)/floorplan/plan.json: $(LANE_DIR)/1_floorplan.odb
+	@test -f $@
 
-# Views for the top, each corner in a session of its own, from constraints
-# without set_driving_cell, which would count the port's driver into every arc.
-$(LANE_DIR)/views/abstract.sdc: $(pa_lane_STAMP)/views
-	@mkdir -p $(@D)
-	grep -v '^ *set_driving_cell' $(pa_lane_SDC) > $@
-
-$(pa_lane_STAMP)/views: $(pa_lane_STAMP)/place FORCE
-	@$(STAMP) $@ $< flow/abstract.tcl $(pa_lane_SDC) $(pa_lane_SDC_SOURCES)
-
-$(LANE_VIEWS)/pa_lane.lef: $(pa_lane_STAMP)/views $(LANE_DIR)/3_3_place.odb
-	$(pa_lane_ENV) CORNER=none OUT_DIR=$(LANE_VIEWS) \
-	  $(call pnr_run,$(LANE_DIR)/logs/abstract_lef.log,flow/abstract.tcl)
-
-$(LANE_VIEWS)/pa_lane_%.lib: $(pa_lane_STAMP)/views $(LANE_DIR)/3_3_place.odb $(LANE_VIEWS)/abstract.sdc $(LIBS_SS) $(LIBS_FF) $(LIBS_TT)
-	$(pa_lane_ENV) CORNER=$* OUT_DIR=$(LANE_VIEWS) VIEW_SDC=$(LANE_VIEWS)/abstract.sdc \
-	  CORNER_LIBS="$(call corner_libs,$(shell echo $* | tr a-z A-Z))" \
-	  $(call pnr_run,$(LANE_DIR)/logs/abstract_$*.log,flow/abstract.tcl)
+# Routed lane to GDS, with the views that the top is built on
+lane: $(pa_lane_HANDOFF)
+views: $(pa_lane_HANDOFF)
 
 # Cell counts at each elastic buffer depth, from copies of the package
 LANE_DEPTHS ?= 32 40 48 56 64
@@ -221,7 +289,34 @@ $(BUILD)/flow/depth/%/pa_lane.v: $(pa_lane_RTL) $(pa_lane_SDC) tools/synth.tcl $
 # ------------------------------------------------------------------------------
 TOP_DIR     := $(BUILD)/totana_pa
 
-top: $(TOP_DIR)/3_3_place.odb
+top: $(totana_pa_HANDOFF)
+
+# ------------------------------------------------------------------------------
+# Hand-off and sign-off
+# ------------------------------------------------------------------------------
+HANDOFF_DIR := $(BUILD)/handoff
+MODES       := func shift
+
+handoff: $(pa_lane_HANDOFF) $(totana_pa_HANDOFF)
+	@mkdir -p $(HANDOFF_DIR)
+	for level in pa_lane totana_pa; do \
+	  mkdir -p $(HANDOFF_DIR)/$$level; \
+	  cp $(BUILD)/$$level/final.gds $(BUILD)/$$level/final.v $(BUILD)/$$level/final.spef \
+	     $(BUILD)/$$level/views/$$level.lef $(BUILD)/$$level/views/$${level}_*.lib \
+	     $(HANDOFF_DIR)/$$level/; \
+	  for mode in $(MODES); do cp sdc/$${level}_$$mode.sdc $(HANDOFF_DIR)/$$level/; done; \
+	  cp sdc/$${level}_crossings.sdc $(HANDOFF_DIR)/$$level/; \
+	done
+
+# Every level from a clean build to GDS, then the sign-off runs, lane first,
+# one at a time since each needs most of the memory
+SIGNOFF_JOBS ?= 4
+
+signoff:
+	$(MAKE) clean
+	$(MAKE) lane top handoff picture
+	$(SIGNOFF) run signoff/pa_lane.toml -j $(SIGNOFF_JOBS)
+	$(SIGNOFF) run signoff/totana_pa.toml -j $(SIGNOFF_JOBS)
 
 # ------------------------------------------------------------------------------
 # Continuous integration
@@ -239,10 +334,10 @@ PICTURE     := runs/figures/totana_pa.png
 
 picture: $(PICTURE)
 
-$(PICTURE): $(TOP_DIR)/3_3_place.odb flow/picture.tcl
+$(PICTURE): $(TOP_DIR)/6_final.odb flow/picture.tcl
 	@mkdir -p $(@D)
 	QT_QPA_PLATFORM=offscreen LEF_FILES="$(TECH_LEF) $(CELL_LEFS) $(totana_pa_MACRO_LEFS)" \
-	  DEF_FILE=$(TOP_DIR)/3_3_place.def PICTURE=$@ openroad -no_splash -exit flow/picture.tcl > $(TOP_DIR)/logs/picture.log 2>&1
+	  DEF_FILE=$(TOP_DIR)/final.def PICTURE=$@ openroad -no_splash -exit flow/picture.tcl > $(TOP_DIR)/logs/picture.log 2>&1
 
 # ------------------------------------------------------------------------------
 # Continuous integration
@@ -259,8 +354,8 @@ ci-model:
 	$(PYTHON) -m pytest -q tests
 
 ci-bench:
-	$(SIGNOFF) run signoff/totana_pa.toml --only lock,design,bench,mutants --out $(CI_DIR)/totana_pa
-	$(SIGNOFF) run signoff/pa_lane.toml --only lock,design,mutants --out $(CI_DIR)/pa_lane
+	$(SIGNOFF) run signoff/totana_pa.toml --only lock,design,bench,coverage,mutants --out $(CI_DIR)/totana_pa
+	$(SIGNOFF) run signoff/pa_lane.toml --only lock,design,coverage,mutants --out $(CI_DIR)/pa_lane
 
 ci-early: early-defs
 	$(SIGNOFF) run signoff/pa_lane.toml --early $(LANE_DIR)/early.def --out $(CI_DIR)/pa_lane.early
@@ -277,7 +372,17 @@ versions:
 print-%:
 	@echo $($*)
 
+# A script of one's own on a level's databases, as in
+# make pnr-totana_pa SCRIPT=path/to/script.tcl
+pnr-%: FORCE
+	$($*_LATE_ENV) $(PNR) -threads $(THREADS) -no_splash -exit $(SCRIPT)
+
 clean:
-	rm -rf $(BUILD)/pa_lane $(BUILD)/totana_pa $(BUILD)/flow/depth
+	rm -rf $(BUILD)/pa_lane $(BUILD)/totana_pa $(BUILD)/flow/depth $(BUILD)/handoff
 
 FORCE:
+
+# ------------------------------------------------------------------------------
+# Measurements
+# ------------------------------------------------------------------------------
+include mk/measure.mk

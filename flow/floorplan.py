@@ -230,6 +230,20 @@ def on_site(value, origin):
     return round(origin + round((value - origin) / SITE_WIDTH) * SITE_WIDTH, 3)
 
 
+def on_grid(value, step, offset=0.0):
+    return round(offset + math.ceil(round((value - offset) / step, 6)) * step, 3)
+
+
+# Lanes stand on the sites and on the top's M5 tracks (0.012 + k * 0.048 um),
+# which their pins then meet: upright at multiples of 0.432 um, mirrored half
+# a step off. SRAM pins are on M4 at 0.108 + k * 0.096 um from the macro's
+# corner, so the SRAM stands at a multiple of 0.048 um in y, and in x where
+# an M5 track crosses its pin edge.
+LANE_GRID = 0.432
+TRACK_PITCH = 0.048
+SRAM_X_OFFSET = {"R0": 0.0, "MY": 0.040}
+
+
 def place_group(pins, start, end, pitch, taken=()):
     """Spread over [start, end], or centred there at the pitch if that is wider."""
     need = len(pins) * pitch
@@ -258,6 +272,7 @@ def plan_top(args):
     x = on_site(margin + channel, margin)
     keepout = None
     for index, name in enumerate(lanes):
+        x = on_grid(x, LANE_GRID, LANE_GRID / 2 if index % 2 else 0.0)
         places[name] = {"x": x, "y": lane_y, "orient": "MY" if index % 2 else "R0"}
         x += lane_width + channel
         if index == args.keepout_after:
@@ -275,15 +290,16 @@ def plan_top(args):
         srams[(link, side)] = name
     if len(srams) != 8:
         raise SystemExit(f"floorplan: expected eight SRAMs, found {len(srams)}")
-    sram_y = on_row(lane_top + args.sram_halo, margin)
+    sram_y = on_grid(on_row(lane_top + args.sram_halo, margin), TRACK_PITCH)
     channels = []
     for link in range(4):
         west = places[lanes[2 * link]]
         centre = west["x"] + lane_width + channel / 2
         channels.append(centre)
-        places[srams[(link, 0)]] = {"x": on_site(centre - args.sram_gap / 2 - sram.width, margin),
+        places[srams[(link, 0)]] = {"x": on_grid(centre - args.sram_gap / 2 - sram.width - TRACK_PITCH,
+                                                 TRACK_PITCH, SRAM_X_OFFSET["MY"]),
                                     "y": sram_y, "orient": "MY"}
-        places[srams[(link, 1)]] = {"x": on_site(centre + args.sram_gap / 2, margin),
+        places[srams[(link, 1)]] = {"x": on_grid(centre + args.sram_gap / 2, TRACK_PITCH, SRAM_X_OFFSET["R0"]),
                                     "y": sram_y, "orient": "R0"}
 
     # North strip: tall enough for the SRAMs and the top's cells at the

@@ -124,26 +124,9 @@ proc place_gate {name x y} {
   set y [expr {round($y * $dbu)}]
   set next [fix_at $gate [expr {round($x * $dbu)}] $y]
 
-  # Enable register, behind at most one inverter or buffer
-  set net [[$gate findITerm ENA] getNet]
-  for {set depth 0} {$depth < 2} {incr depth} {
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
-      }
-    }
-    if {[regexp {^(SDF|DFF)} [[$driver getMaster] getName]]} {
-      fix_at $driver $next $y
-      return
-    }
-    foreach iterm [$driver getITerms] {
-      if {[$iterm isInputSignal]} {
-        set net [$iterm getNet]
-      }
-    }
-  }
-  error "floorplan: no enable register found for $name"
+  fix_at [enable_register $gate] $next $y
 }
+
 
 if {[file exists $plan_dir/gates.tcl]} {
   source $plan_dir/gates.tcl

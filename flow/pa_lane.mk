@@ -14,6 +14,7 @@ pa_lane_CLOCKS       = clk_core clk_core_free clk_tx clk_rx
 pa_lane_BLACKBOXES   =
 pa_lane_MACRO_LIBS   =
 pa_lane_MACRO_LEFS   =
+pa_lane_MACRO_LIBS_FF =
 
 # ------------------------------------------------------------------------------
 # Floorplan
@@ -46,3 +47,19 @@ pa_lane_CHAINS       = --chain 0:clk_core,clk_core_free --chain 1:clk_tx --chain
 # ------------------------------------------------------------------------------
 pa_lane_DENSITY      = 0.66
 pa_lane_PADDING      = 1
+
+# ------------------------------------------------------------------------------
+# Clock tree and routing
+# ------------------------------------------------------------------------------
+# Hold margin at the fast corner over the constraints' 10 ps, for the few ps
+# that flat timing of the placed lanes reads worse than the lane alone
+pa_lane_HOLD_MARGIN  = 8
+pa_lane_CLOCK_INPUTS =
+
+# ------------------------------------------------------------------------------
+# GDS
+# ------------------------------------------------------------------------------
+# Pin shapes are drawn metal too, for the top's wires that end on them
+pa_lane_BLOCK_GDS    =
+pa_lane_EMPTY_CELLS  = ^$$
+pa_lane_PINS_DRAWN   = 1

@@ -2,7 +2,14 @@
 # report.tcl : placed timing, area and Vt mix
 # ==============================================================================
 
-estimate_parasitics -placement
+# Placed stages estimate from the placement, later ones say what they read
+if {![info exists parasitics]} {
+  set parasitics placement
+}
+switch $parasitics {
+  placement      { estimate_parasitics -placement }
+  global_routing { estimate_parasitics -global_routing }
+}
 set block [ord::get_db_block]
 
 # ------------------------------------------------------------------------------
@@ -15,11 +22,21 @@ report_checks -path_delay max -group_path_count 30 -sort_by_slack -format end \
 report_checks -path_delay min -group_path_count 3 -format full_clock_expanded \
   -fields {slew capacitance fanout} -digits 1 > $reports/$stage.hold.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/$stage.limits.rpt
+if {[info exists ::clock_tree_built]} {
+  report_clock_skew -digits 1 > $reports/$stage.skew.rpt
+  report_clock_min_period > $reports/$stage.period.rpt
+}
 
 set metrics [dict create stage $stage]
 dict set metrics setup_wns_ps [format %.1f [worst_slack -max]]
 dict set metrics setup_tns_ps [format %.1f [total_negative_slack -max]]
 dict set metrics hold_wns_ps  [format %.1f [worst_slack -min]]
+if {[info exists ::env(FAST_LIB_FILES)]} {
+  foreach corner {slow fast} {
+    dict set metrics setup_${corner}_ps [format %.1f [worst_slack -max -corner $corner]]
+    dict set metrics hold_${corner}_ps  [format %.1f [worst_slack -min -corner $corner]]
+  }
+}
 foreach clock [all_clocks] {
   set name [get_name $clock]
   set paths [find_timing_paths -path_delay max -path_group $name -group_path_count 1]
@@ -40,6 +57,9 @@ foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock]} {
     set macro_area [expr {$macro_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+    continue
+  }
+  if {[string match FILLER* [$master getName]]} {
     continue
   }
   incr cells

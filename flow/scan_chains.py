@@ -86,8 +86,9 @@ def matches(rule, port, gates):
     return any(fnmatch.fnmatch(gate, rule["gate"]) for gate in gates)
 
 
-def order_by_location(flops, start, places):
-    """Nearest neighbour from the scan input pin."""
+def order_by_location(flops, start, places, inner=()):
+    """Nearest neighbour from the scan input pin, with no register of inner at
+    either end of the chain."""
     left = set(flops)
     x, y = start
     order = []
@@ -96,6 +97,15 @@ def order_by_location(flops, start, places):
         order.append(best)
         left.remove(best)
         x, y = places[best]
+    # The gates' enable registers are fixed beside their gates on the trunk
+    # taps, a tree earlier than the other registers, so they must not meet
+    # the scan ports, whose budgets count from the tree's mean arrival
+    for end, step in ((0, 1), (len(order) - 1, -1)):
+        spare = end
+        while 0 <= spare < len(order) and order[spare] in inner:
+            spare += step
+        if spare != end and 0 <= spare < len(order):
+            order[end], order[spare] = order[spare], order[end]
     return order
 
 
@@ -144,7 +154,8 @@ def main():
         scan_in = design.pins.get(f"scan_in[{index}]")
         if scan_in is None:
             raise SystemExit(f"scan: no port scan_in[{index}]")
-        order = order_by_location(flops, (scan_in.x, scan_in.y), places)
+        fixed = {f for f in flops if design.components[f].status == "FIXED"}
+        order = order_by_location(flops, (scan_in.x, scan_in.y), places, fixed)
         length = sum(math.dist(places[a], places[b]) for a, b in zip(order, order[1:]))
         result[index] = {"flops": order, "wire_um": round(length, 1),
                          "domain": sorted({" ".join(domains[f]) for f in order})}

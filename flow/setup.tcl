@@ -11,8 +11,19 @@ file mkdir $reports
 foreach lef $::env(LEF_FILES) {
   read_lef $lef
 }
-foreach lib $::env(LIB_FILES) {
-  read_liberty $lib
+# The slow corner alone up to placement, slow and fast from the clock tree on
+if {[info exists ::env(FAST_LIB_FILES)]} {
+  define_corners slow fast
+  foreach lib $::env(LIB_FILES) {
+    read_liberty -corner slow $lib
+  }
+  foreach lib $::env(FAST_LIB_FILES) {
+    read_liberty -corner fast $lib
+  }
+} else {
+  foreach lib $::env(LIB_FILES) {
+    read_liberty $lib
+  }
 }
 set_dont_use $::env(DONT_USE)
 
@@ -33,9 +44,48 @@ proc read_constraints {} {
 # ------------------------------------------------------------------------------
 # Stage start
 # ------------------------------------------------------------------------------
+# Stages behind the clock tree read the constraints with the tree built, so
+# that port delays count from the registers' mean clock arrival.
 proc load_stage {odb} {
   read_db $::build_dir/$odb
+  if {[regexp {^[456]_} $odb]} {
+    set ::clock_tree_built 1
+  }
   read_constraints
+  if {[info exists ::clock_tree_built]} {
+    set_propagated_clock [all_clocks]
+  }
   source $::platform/setRC.tcl
+  set_wire_rc -clock -layer M5
   set_routing_layers -signal $::env(MIN_LAYER)-$::env(MAX_LAYER)
+}
+
+# ------------------------------------------------------------------------------
+# Regional gates
+# ------------------------------------------------------------------------------
+# A gate's enable register is the nearest register behind its ENA pin,
+# through the inverters, buffers and gates that form the enable.
+proc enable_register {gate} {
+  set frontier [list [[$gate findITerm ENA] getNet]]
+  for {set depth 0} {$depth < 4} {incr depth} {
+    set inputs {}
+    foreach net $frontier {
+      foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} {
+          continue
+        }
+        set driver [$iterm getInst]
+        if {[regexp {^(SDF|DFF)} [[$driver getMaster] getName]]} {
+          return $driver
+        }
+        foreach input [$driver getITerms] {
+          if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+            lappend inputs [$input getNet]
+          }
+        }
+      }
+    }
+    set frontier $inputs
+  }
+  error "no enable register found for [$gate getName]"
 }

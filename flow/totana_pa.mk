@@ -15,6 +15,10 @@ totana_pa_CLOCKS       = clk_core clk_tx $(foreach n,0 1 2 3 4 5 6 7,clk_rx$(n))
 totana_pa_BLACKBOXES   = pa_lane
 totana_pa_MACRO_LIBS   = $(BUILD)/pa_lane/views/pa_lane_ss.lib $(SRAM_LIB)
 totana_pa_MACRO_LEFS   = $(BUILD)/pa_lane/views/pa_lane.lef $(SRAM_LEF)
+totana_pa_MACRO_LIBS_FF = $(BUILD)/pa_lane/views/pa_lane_ff.lib $(SRAM_LIB)
+totana_pa_MACRO_LIBS_ss = $(totana_pa_MACRO_LIBS)
+totana_pa_MACRO_LIBS_ff = $(totana_pa_MACRO_LIBS_FF)
+totana_pa_MACRO_LIBS_tt = $(BUILD)/pa_lane/views/pa_lane_tt.lib $(SRAM_LIB)
 
 # ------------------------------------------------------------------------------
 # Floorplan
@@ -44,3 +48,17 @@ totana_pa_CHAINS       = $(foreach k,0 1 2 3,--chain $(shell echo $$((24 + $(k))
 # ------------------------------------------------------------------------------
 totana_pa_DENSITY      = 0.62
 totana_pa_PADDING      = 1
+
+# ------------------------------------------------------------------------------
+# Clock trunk, trees and routing
+# ------------------------------------------------------------------------------
+totana_pa_HOLD_MARGIN  = 5
+totana_pa_CLOCK_INPUTS = $(BUILD)/pa_lane/views/pa_lane_ss.lib
+
+# ------------------------------------------------------------------------------
+# GDS
+# ------------------------------------------------------------------------------
+# The lane's stream goes in whole. The SRAM model has no layout.
+totana_pa_BLOCK_GDS    = $(BUILD)/pa_lane/final.gds
+totana_pa_EMPTY_CELLS  = ^fakeregfile_
+totana_pa_PINS_DRAWN   = 0

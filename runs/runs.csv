@@ -9,3 +9,8 @@ r07_both_levels,pa_lane,3_3_place,225.9,0.0,15.7,,,2135.4,r07_both_levels.rst
 r07_both_levels,totana_pa,3_3_place,48.6,0.0,13.9,,,4400.3,r07_both_levels.rst
 r08_integrated_rtl,pa_lane,3_3_place,221.8,0.0,15.9,,,2135.4,r08_integrated_rtl.rst
 r08_integrated_rtl,totana_pa,3_3_place,47.0,0.0,15.3,,,4227.0,r08_integrated_rtl.rst
+r09_lane_routed,pa_lane,gds,184.4,0.0,8.7,0,0,2161.5,r09_lane_routed.rst
+r10_top_trunk,totana_pa,gds,34.1,0.0,7.0,2,0,4584.6,r10_top_trunk.rst
+r11_macro_tracks,totana_pa,5_1_grt,,,,,,,r11_macro_tracks.rst
+r12_lane_signoff,pa_lane,signoff,206.2,0.0,9.5,0,0,2145.8,r12_lane_signoff.rst
+r13_top_signoff,totana_pa,signoff,16.2,0.0,7.3,2,0,4763.7,r13_top_signoff.rst

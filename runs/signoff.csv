@@ -1,0 +1,15 @@
+name,figure,value
+pa_lane,bench_cycles_per_word,1.9297
+pa_lane,cell_area_um2,2145.84
+pa_lane,core_area_um2,3602.78
+pa_lane,die_area_um2,3875.01
+pa_lane,excepted_endpoints,710
+pa_lane,exceptions,22
+pa_lane,hold_slack_ns,0.009545
+pa_lane,max_delays_ns,2.60404
+pa_lane,period_ns,0.88889
+pa_lane,power_mw,5.28082
+pa_lane,setup_slack_ns,0.206201
+pa_lane,synth_cells,12627
+pa_lane,timed_endpoints,12876
+pa_lane,wire_length_um,57994.6
