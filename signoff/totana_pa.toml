@@ -78,6 +78,16 @@ gds  = "build/pa_lane/final.gds"
 lib  = { slow = "build/pa_lane/views/pa_lane_ss.lib", typical = "build/pa_lane/views/pa_lane_tt.lib", fast = "build/pa_lane/views/pa_lane_ff.lib" }
 
 # ----------------------------------------------------------------------------
+# Netlist structure
+# ----------------------------------------------------------------------------
+
+# Register accesses are word aligned: the register block decodes bits 11 to 2
+[[allow]]
+what   = "unread_input"
+names  = ["reg_awaddr[0]", "reg_awaddr[1]", "reg_araddr[0]", "reg_araddr[1]"]
+reason = "AXI4-Lite accesses are word aligned and the interface specification ignores address bits 1:0"
+
+# ----------------------------------------------------------------------------
 # Crossings
 # ----------------------------------------------------------------------------
 
