@@ -312,11 +312,15 @@ handoff: $(pa_lane_HANDOFF) $(totana_pa_HANDOFF)
 # one at a time since each needs most of the memory
 SIGNOFF_JOBS ?= 4
 
+# A failing level does not stop the others; the target fails at the end.
 signoff:
 	$(MAKE) clean
 	$(MAKE) lane top handoff picture
-	$(SIGNOFF) run signoff/pa_lane.toml -j $(SIGNOFF_JOBS)
-	$(SIGNOFF) run signoff/totana_pa.toml -j $(SIGNOFF_JOBS)
+	@status=0; \
+	$(SIGNOFF) run signoff/pa_lane.toml -j $(SIGNOFF_JOBS) || status=1; \
+	$(SIGNOFF) run signoff/totana_pa.toml -j $(SIGNOFF_JOBS) || status=1; \
+	$(MAKE) measure || status=1; \
+	exit $$status
 
 # ------------------------------------------------------------------------------
 # Continuous integration
@@ -357,7 +361,8 @@ ci-bench:
 	$(SIGNOFF) run signoff/totana_pa.toml --only lock,design,bench,coverage,mutants --out $(CI_DIR)/totana_pa
 	$(SIGNOFF) run signoff/pa_lane.toml --only lock,design,coverage,mutants --out $(CI_DIR)/pa_lane
 
-ci-early: early-defs
+# The top's early run reads the lane's timing views, so the lane is built first
+ci-early: early-defs views
 	$(SIGNOFF) run signoff/pa_lane.toml --early $(LANE_DIR)/early.def --out $(CI_DIR)/pa_lane.early
 	$(SIGNOFF) run signoff/totana_pa.toml --early $(TOP_DIR)/early.def --out $(CI_DIR)/totana_pa.early
 
