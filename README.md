@@ -18,18 +18,20 @@ north strip.
 ## Status
 
 **The design is not signed off.** Both levels reach GDS and have had a whole
-sign-off run in both modes at SS and FF. The lane passes every layout,
-timing, DRC and LVS check (r12). The top passes timing in every mode and
-corner, DRC, LVS, power, clocks and its planted faults (r13), and every
-netlist run of both levels passes since the testbench gives every reset an
-edge at power-up (r14). The top is open on the items below, each listed in
-`signoff/pending`:
+sign-off run in both modes at SS and FF. The lane partition `pa_lane` is
+signed off: its whole run ended SIGNOFF PASS (r15, 27 checks passed). The
+top passes timing in every mode and corner, DRC, LVS, power, clocks and its
+planted faults (r13), and every netlist run of both levels passes since the
+testbench gives every reset an edge at power-up (r14). The top is open on the
+items below, each listed in `signoff/pending`.
 
 | Item | Figure | Cause and next step |
 |---|---|---|
 | Static IR drop of the top | 3.79% against the top's 2.0% share | the lower grid at the SRAMs' M4 supply pins and the dense link logic between each SRAM pair; the SRAM straps and the M6/M7 straps over the north strip must be strengthened |
 | Mutants of the top | 24 of 30 caught, 85% needed | survivors in logic whose effect the ports cannot show (an unread disparity flag, a redundant COM detection, registers without reset) |
-| `levels` at the top | no whole lane run on this GDS has passed | the lane's run of r12 failed only on pending rows that no longer applied; a clean whole run of the lane, then of the top, is the next step |
+
+The top's next whole run reads the lane's passing run of r15 for its check
+`levels`, which failed in r13 for want of it.
 
 The RTL is frozen at commit `a90c5bb`: from then on an RTL change needs a
 reason from a report, a review or a failing test.
@@ -44,8 +46,8 @@ results. Layout figures come from the routed databases of commit `8567db2`
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | Cycles per link word, workload | at most 1.93 | 1.9297 | bench, workload run |
-| Setup slack, both modes, SS | not negative | lane +206.2 ps, top +16.2 ps | r12, r13 |
-| Hold slack, both modes, FF | not negative | lane +9.5 ps, top +7.3 ps | r12, r13 |
+| Setup slack, both modes, SS | not negative | lane +206.2 ps, top +16.2 ps | r15, r13 |
+| Hold slack, both modes, FF | not negative | lane +9.5 ps, top +7.3 ps | r15, r13 |
 | Flat timing across both levels | not negative | setup +7.2 ps (func SS), hold +7.2 ps (FF) | `make measure-flat` |
 | Core insertion delay | at most 600 ps | 424.2 ps | `make measure-clocks` |
 | Regional and divider gate input spread | within 30 ps | 7.2 ps | `make measure-clocks` |
@@ -55,7 +57,7 @@ results. Layout figures come from the routed databases of commit `8567db2`
 | SLVT share | at most 25% | lane 0.3%, top 3.6% | `make measure-vt` |
 | Lane utilization | 58% planned | 60.1% routed | `make measure-floorplan` |
 | Channels between partitions | at most 10 um | 7.99 to 8.13 um | `make measure-floorplan` |
-| Static IR drop | lane 1.0%, top 2.0% | lane under 1.0%, top 3.79% | r12, r13 |
+| Static IR drop | lane 1.0%, top 2.0% | lane under 1.0%, top 3.79% | r15, r13 |
 | SRAM power in the IR run | at least 1.5 mW each | 4.73 to 4.76 mW | `make measure-sram-power` |
 | Scan chains | 31, shift intact | 31 chains, 28,598 cells, all intact | `make measure-scan` |
 | Control outputs after reset, four-state | none unknown | 0 of 512 checks | `make measure-reset` |
