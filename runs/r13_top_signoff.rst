@@ -4,8 +4,8 @@ r13: Whole sign-off run of the top
 
 The routed top (``make lane top``, with the lane of r12) went through a
 timing run (``--only slack,clocks,electrical``, 22 minutes) and then a whole
-run (``signoff run signoff/totana_pa.toml -j 4 --record``, about 80 minutes,
-most of it in DRC).
+run (``signoff run signoff/totana_pa.toml -j 4 --record``, 82 minutes,
+most of it in DRC and the mutants).
 
 1. Timing run
 =============
@@ -54,6 +54,19 @@ The whole run ended::
             fail drop/VSS: 7.0916 % (at most 2), 49.6 mV at u_link2.u_deskew.g_lane[1].u_ram.u_ram
     FAIL  gatesim      0 of 22 items passed, 2490 s
     PASS  drc          3 of 3 items passed, 4152 s
+    FAIL  mutants      1 of 2 items passed, 4342 s
+            fail all: 80 % (at least 85), 24 of 30 caught (2 others proved equivalent)
+    FAIL  levels       0 of 1 items passed, 0 s
+            fail pa_lane: no run of its own has judged this GDS
+    SIGNOFF FAIL totana_pa (not signed off): 24 passed; failed: mutants, gatesim,
+            structure, crossings, ir, levels
+
+The crossings check failed only on a pending row under which nothing failed
+any more, and structure on the two unread low address bits of each register
+port channel. The levels check ran in the first second, while the lane's own
+last run was still going, and found no report. Run alone afterwards
+(``--only levels``) it read the lane's verdict, FAIL on a stale pending row of
+its mutants. Every other miss is listed in the pending file with its figure.
 
 The following table gives the top's figures at sign-off.
 
@@ -63,6 +76,8 @@ Figure                       Value
 Setup slack, SS              +16.2 ps
 Hold slack, FF               +7.3 ps
 Setup slack, FF              +205.0 ps
+Power (typical, workload)    54.6 mW
+Wire length                  240.5 mm
 Cells (final)                41,463
 SLVT share                   2.9%
 Gate clock input spread      6.5 ps (SS), 5.5 ps (FF)
