@@ -16,3 +16,4 @@ r12_lane_signoff,pa_lane,signoff,206.2,0.0,9.5,0,0,2145.8,r12_lane_signoff.rst
 r13_top_signoff,totana_pa,signoff,16.2,0.0,7.3,2,0,4524.7,r13_top_signoff.rst
 r14_gatesim_and_ci,totana_pa,gatesim,,,,,,,r14_gatesim_and_ci.rst
 r15_lane_signoff_pass,pa_lane,signoff,206.2,0.0,9.5,0,0,2145.8,r15_lane_signoff_pass.rst
+r16_measurements,totana_pa,measure,7.2,0.0,7.2,,,,r16_measurements.rst

@@ -40,7 +40,7 @@ reason from a report, a review or a failing test.
 
 The following table gives the specification's targets against the measured
 results. Layout figures come from the routed databases of commit `8567db2`
-(runs r12 and r13, and `make measure` on them); bench figures from commit
+(runs r13 and r15, and `make measure` on them, r16); bench figures from commit
 `a90c5bb` onwards.
 
 | Target | Limit | Measured | Source |
@@ -48,19 +48,19 @@ results. Layout figures come from the routed databases of commit `8567db2`
 | Cycles per link word, workload | at most 1.93 | 1.9297 | bench, workload run |
 | Setup slack, both modes, SS | not negative | lane +206.2 ps, top +16.2 ps | r15, r13 |
 | Hold slack, both modes, FF | not negative | lane +9.5 ps, top +7.3 ps | r15, r13 |
-| Flat timing across both levels | not negative | setup +7.2 ps (func SS), hold +7.2 ps (FF) | `make measure-flat` |
-| Core insertion delay | at most 600 ps | 424.2 ps | `make measure-clocks` |
-| Regional and divider gate input spread | within 30 ps | 7.2 ps | `make measure-clocks` |
-| Core skew, top and lanes together | at most 100 ps | 52.8 ps | `make measure-clocks` |
-| Each lane clock's skew | at most 80 ps | clk_tx 21.2 ps, each clk_rx 5.8 ps | `make measure-clocks` |
-| Core-clock flops behind a regional gate | at least 90% | 93.2% of 16,035 | `make measure-gating` |
-| SLVT share | at most 25% | lane 0.3%, top 3.6% | `make measure-vt` |
-| Lane utilization | 58% planned | 60.1% routed | `make measure-floorplan` |
-| Channels between partitions | at most 10 um | 7.99 to 8.13 um | `make measure-floorplan` |
+| Flat timing across both levels | not negative | setup +7.2 ps (func SS), hold +7.2 ps (FF) | r16, `make measure-flat` |
+| Core insertion delay | at most 600 ps | 424.2 ps | r16, `make measure-clocks` |
+| Regional and divider gate input spread | within 30 ps | 7.2 ps | r16, `make measure-clocks` |
+| Core skew, top and lanes together | at most 100 ps | 52.8 ps | r16, `make measure-clocks` |
+| Each lane clock's skew | at most 80 ps | clk_tx 21.2 ps, each clk_rx 5.8 ps | r16, `make measure-clocks` |
+| Core-clock flops behind a regional gate | at least 90% | 93.2% of 16,035 | r16, `make measure-gating` |
+| SLVT share | at most 25% | lane 0.3%, top 3.6% | r16, `make measure-vt` |
+| Lane utilization | 58% planned | 60.1% routed | r16, `make measure-floorplan` |
+| Channels between partitions | at most 10 um | 7.99 to 8.13 um | r16, `make measure-floorplan` |
 | Static IR drop | lane 1.0%, top 2.0% | lane under 1.0%, top 3.79% | r15, r13 |
 | SRAM power in the IR run | at least 1.5 mW each | 4.73 to 4.76 mW | `make measure-sram-power` |
-| Scan chains | 31, shift intact | 31 chains, 28,598 cells, all intact | `make measure-scan` |
-| Control outputs after reset, four-state | none unknown | 0 of 512 checks | `make measure-reset` |
+| Scan chains | 31, shift intact | 31 chains, 28,598 cells, all intact | r16, `make measure-scan` |
+| Control outputs after reset, four-state | none unknown | 0 of 512 checks | r16, `make measure-reset` |
 | Coverage, lines and branches | at least 90% | top 98.2% / 97.1%, lane 98.9% / 98.7% | sign-off coverage |
 | Mutants caught | 85% of 30, 70% of 20 | top 80% / 90%, lane 87% / 80% | sign-off mutants |
 | Lane cells | about 20,000 planned | 12,627 synthesized (EB_DEPTH 64) | r01, r12 |
