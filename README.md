@@ -45,7 +45,7 @@ results. Layout figures come from the routed databases of commit `8567db2`
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Cycles per link word, workload | at most 1.93 | 1.9297 | bench, workload run |
+| Cycles per link word, workload | at most 1.93 | 1.9297 | workload run in r13 and r15 |
 | Setup slack, both modes, SS | not negative | lane +206.2 ps, top +16.2 ps | r15, r13 |
 | Hold slack, both modes, FF | not negative | lane +9.5 ps, top +7.3 ps | r15, r13 |
 | Flat timing across both levels | not negative | setup +7.2 ps (func SS), hold +7.2 ps (FF) | r16, `make measure-flat` |
@@ -61,8 +61,8 @@ results. Layout figures come from the routed databases of commit `8567db2`
 | SRAM power in the IR run | at least 1.5 mW each | 4.73 to 4.76 mW | `make measure-sram-power` |
 | Scan chains | 31, shift intact | 31 chains, 28,598 cells, all intact | r16, `make measure-scan` |
 | Control outputs after reset, four-state | none unknown | 0 of 512 checks | r16, `make measure-reset` |
-| Coverage, lines and branches | at least 90% | top 98.2% / 97.1%, lane 98.9% / 98.7% | sign-off coverage |
-| Mutants caught | 85% of 30, 70% of 20 | top 80% / 90%, lane 87% / 80% | sign-off mutants |
+| Coverage, lines and branches | at least 90% | top 98.2% / 97.1%, lane 98.9% / 98.7% | coverage checks, passed in r13 and r15 |
+| Mutants caught | 85% of 30, 70% of 20 | top 80% / 90%, lane 87% / 80% | mutants checks of r13 and r15 |
 | Lane cells | about 20,000 planned | 12,627 synthesized (EB_DEPTH 64) | r01, r12 |
 | Top's own cells | about 18,000 planned | 21,482 synthesized | r13 |
 
