@@ -7,7 +7,10 @@ Totana-PA design review
 
 The plan was reviewed before design work against the requirements alone, by
 reviewers with no part in it, in three passes: ordinary operation, limits and
-mode changes, and budgets. A second review of the plan followed. Each finding
+mode changes, and budgets. A second review of the plan followed. Two further
+findings (T) came from the mutants that survived the top's first whole
+sign-off run, where logic whose effect reached no port was reviewed against
+the specification. Each finding
 below was shown with a concrete failing case, and the plan was changed where
 the finding held. The cover column names the test, assertion or run that
 shows the fix; the runs are those of the top-level testbench.
@@ -15,8 +18,8 @@ shows the fix; the runs are those of the top-level testbench.
 2. Findings
 ===========
 
-The following table lists the findings of the first review (R) and the second
-review (S).
+The following table lists the findings of the first review (R), the second
+review (S) and the review of the surviving mutants (T).
 
 .. list-table::
    :header-rows: 1
@@ -214,3 +217,22 @@ review (S).
        least L x 533 / 491 high cycles (52.05%).
      - skew run at the minimum ready pattern (35 low, 38 high) for 20,100
        cycles with no loss.
+   * - T1
+     - A disparity error on a marker word was stored with the word through the
+       receive elastic buffer and the deskew SRAM, but no logic read it, so a
+       marker whose code group arrived in the wrong disparity column was
+       trusted for alignment.
+     - minor
+     - A code or disparity error in either code group of a marker word is a
+       marker error and realigns the link, like a code error.
+     - errors run with the second MRK of a marker word sent in the wrong
+       disparity column on every lane; the reference model's marker tests.
+   * - T2
+     - The transmit scrambler was reset by a COM in either code group, but the
+       lane sends COM only in COM COM words, so the detector of code group 0
+       decided nothing.
+     - minor
+     - The detector of code group 0 is removed. A COM in code group 1 resets
+       the scrambler, which gives the same state after every COM COM word.
+     - every run's receiver descrambles each burst after its sync pattern and
+       alignment sequences; the lane's equivalence run.

@@ -261,7 +261,8 @@ next markers after any of these:
 
 * a receive buffer overflow (also sets ``rx_overflow``),
 * loss of code-group lock or a reset of either receive lane,
-* a code error in a marker word (also sets ``marker_error``),
+* a code or disparity error in either code group of a marker word (also
+  sets ``marker_error``),
 * one lane waiting at its marker for more than 56 words of the other lane
   (also sets ``marker_error``), so lane skew up to 56 words (96 ns) is
   aligned,

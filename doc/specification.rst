@@ -88,6 +88,11 @@ counters start on that edge, so both lanes send every word slot on the same
 unless the sync pattern, the burst's marker word or an alignment sequence is
 in progress. The burst then ends after it, so that no burst ends inside one.
 
+On transmit, COM leaves the lane only in the sequencer's COM COM words, since
+the link drops any control symbol other than the user values. The scrambler is
+therefore reset by a COM in the second code group alone, which gives the same
+state as a reset by either code group.
+
 3.3 Elastic buffers
 -------------------
 

@@ -126,7 +126,7 @@ class Deskew:
     def _search(self, lane, word):
         queue = self.queues[lane]
         if not self.held[lane]:
-            if word.marker and word.code_error:
+            if word.marker and (word.code_error or word.disparity_error):
                 self._drop("marker_error")
             elif word.marker:
                 queue.append(word)
@@ -154,12 +154,14 @@ class Deskew:
             if not first.marker and not second.marker:
                 out.append((first, second))
                 continue
-            if first.marker and second.marker and not (first.code_error or second.code_error):
+            if first.marker and second.marker and not (first.code_error or second.code_error
+                                                       or first.disparity_error or second.disparity_error):
                 continue
 
             # A lone good marker is kept as that lane's next marker, so the
             # link realigns on it instead of waiting for the following one.
-            lone = [w for w in (first, second) if w.marker and not w.code_error]
+            lone = [w for w in (first, second)
+                    if w.marker and not (w.code_error or w.disparity_error)]
             keep = [list(q) for q in self.queues]
             self._drop("marker_error")
             if len(lone) == 1 and not (first.marker and second.marker):
