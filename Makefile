@@ -296,17 +296,98 @@ top: $(totana_pa_HANDOFF)
 # ------------------------------------------------------------------------------
 HANDOFF_DIR := $(BUILD)/handoff
 MODES       := func shift
+CORNERS     := ss tt ff
+upper        = $(shell echo $(1) | tr a-z A-Z)
 
-handoff: $(pa_lane_HANDOFF) $(totana_pa_HANDOFF)
-	@mkdir -p $(HANDOFF_DIR)
-	for level in pa_lane totana_pa; do \
-	  mkdir -p $(HANDOFF_DIR)/$$level; \
-	  cp $(BUILD)/$$level/final.gds $(BUILD)/$$level/final.v $(BUILD)/$$level/final.spef \
-	     $(BUILD)/$$level/views/$$level.lef $(BUILD)/$$level/views/$${level}_*.lib \
-	     $(HANDOFF_DIR)/$$level/; \
-	  for mode in $(MODES); do cp sdc/$${level}_$$mode.sdc $(HANDOFF_DIR)/$$level/; done; \
-	  cp sdc/$${level}_crossings.sdc $(HANDOFF_DIR)/$$level/; \
-	done
+.PHONY: handoff-check handoff-docs
+
+# Views of one level under plain names. The netlists and the parasitics come
+# from the final database, the rest from the flow's own products.
+handoff_views = $(addprefix $(HANDOFF_DIR)/$(1)/$(1),.gds .lef .v _physical.v .spef \
+                  $(foreach corner,$(CORNERS),_$(corner).lib) \
+                  $(foreach mode,$(MODES) crossings,_$(mode).sdc))
+
+define handoff_level
+$(HANDOFF_DIR)/$(1)/$(1).gds: $$($(1)_DIR)/final.gds
+	@mkdir -p $$(@D)
+	cp $$< $$@
+
+$(HANDOFF_DIR)/$(1)/$(1).lef: $$($(1)_VIEWS)/$(1).lef
+	@mkdir -p $$(@D)
+	cp $$< $$@
+
+$(HANDOFF_DIR)/$(1)/$(1)_%.lib: $$($(1)_VIEWS)/$(1)_%.lib
+	@mkdir -p $$(@D)
+	cp $$< $$@
+
+# Extracted from the final database in the session that wrote it
+$(HANDOFF_DIR)/$(1)/$(1).spef: $$($(1)_DIR)/6_final.odb
+	@mkdir -p $$(@D)
+	cp $$($(1)_DIR)/final.spef $$@
+
+$(HANDOFF_DIR)/$(1)/$(1).v $(HANDOFF_DIR)/$(1)/$(1)_physical.v &: $$($(1)_DIR)/6_final.odb flow/handoff_netlist.tcl
+	@mkdir -p $$(@D)
+	DESIGN=$(1) BUILD_DIR=$$($(1)_DIR) OUT_DIR=$(HANDOFF_DIR)/$(1) \
+	  $$(call pnr_run,$$($(1)_DIR)/logs/handoff_netlist.log,flow/handoff_netlist.tcl)
+
+# The mode files read the crossings file beside them
+$(HANDOFF_DIR)/$(1)/$(1)_%.sdc: sdc/$(1)_%.sdc
+	@mkdir -p $$(@D)
+	sed -E 's|^( *source +)sdc/($(1)_crossings\.sdc)|\1\2|' $$< > $$@
+endef
+
+$(eval $(call handoff_level,pa_lane))
+$(eval $(call handoff_level,totana_pa))
+
+# Clock entries and gate arrivals at one corner, both levels flat from their
+# hand-off netlists and parasitics
+HANDOFF_TOP  := $(HANDOFF_DIR)/totana_pa
+HANDOFF_LANE := $(HANDOFF_DIR)/pa_lane
+
+$(HANDOFF_TOP)/arrivals_%.tsv: $(call handoff_views,pa_lane) $(call handoff_views,totana_pa) \
+                               flow/handoff_arrivals.tcl $(LIBS_SS) $(LIBS_FF)
+	CORNER=$(call upper,$*) OUT_FILE=$@ SDC_DIR=$(HANDOFF_TOP) SDC_FILE=totana_pa_func.sdc \
+	  LANE_NETLIST=$(HANDOFF_LANE)/pa_lane.v LANE_SPEF=$(HANDOFF_LANE)/pa_lane.spef \
+	  TOP_NETLIST=$(HANDOFF_TOP)/totana_pa.v TOP_SPEF=$(HANDOFF_TOP)/totana_pa.spef \
+	  LIB_FILES="$(call corner_libs,$(call upper,$*)) $(SRAM_LIB)" \
+	  $(call pnr_run,$(HANDOFF_TOP)/arrivals_$*.log,flow/handoff_arrivals.tcl)
+
+# Trunk plan and lane pin order, read from the routed databases
+$(HANDOFF_TOP)/trunk_plan.rst: $(HANDOFF_TOP)/arrivals_ss.tsv $(HANDOFF_TOP)/arrivals_ff.tsv \
+                               $(TOP_DIR)/6_final.odb scripts/trunk_plan.py
+	$(PYTHON) scripts/trunk_plan.py --def $(TOP_DIR)/final.def \
+	  --lef $(TECH_LEF) $(CELL_LEFS) $(totana_pa_MACRO_LEFS) \
+	  --late $(HANDOFF_TOP)/arrivals_ss.tsv --early $(HANDOFF_TOP)/arrivals_ff.tsv \
+	  --database totana_pa/final.def --out $@
+
+$(HANDOFF_LANE)/lane_pins.rst: $(LANE_DIR)/6_final.odb $(TOP_DIR)/6_final.odb scripts/lane_pins.py
+	@mkdir -p $(@D)
+	$(PYTHON) scripts/lane_pins.py --def $(LANE_DIR)/final.def --top-def $(TOP_DIR)/final.def \
+	  --database pa_lane/final.def --out $@
+
+HANDOFF_DOCS := $(HANDOFF_TOP)/trunk_plan.rst $(HANDOFF_LANE)/lane_pins.rst
+
+handoff: $(call handoff_views,pa_lane) $(call handoff_views,totana_pa) $(HANDOFF_DOCS)
+
+# The generated documents are committed with their generators
+handoff-docs: $(HANDOFF_DOCS)
+	cp $(HANDOFF_TOP)/trunk_plan.rst doc/trunk_plan.rst
+	cp $(HANDOFF_LANE)/lane_pins.rst doc/lane_pins.rst
+
+# Each level's views read back in fresh timing sessions: the netlist with its
+# constraints and parasitics, then the abstract and timing views as one cell
+HANDOFF_CHECK := $(HANDOFF_DIR)/check
+check_lefs     = $(TECH_LEF) $(CELL_LEFS) $(if $(filter totana_pa,$(1)),$(SRAM_LEF) $(HANDOFF_LANE)/pa_lane.lef)
+check_libs     = $(LIBS_SS) $(if $(filter totana_pa,$(1)),$(SRAM_LIB) $(HANDOFF_LANE)/pa_lane_ss.lib)
+
+handoff-check: $(HANDOFF_CHECK)/pa_lane/pass $(HANDOFF_CHECK)/totana_pa/pass
+
+$(HANDOFF_CHECK)/%/pass: $(call handoff_views,pa_lane) $(call handoff_views,totana_pa) \
+                         scripts/handoff_check.py flow/handoff_check.tcl
+	rm -f $@
+	$(PYTHON) scripts/handoff_check.py --level $* --views $(HANDOFF_DIR)/$* --out-dir $(@D) \
+	  --lef $(call check_lefs,$*) --lib $(call check_libs,$*)
+	touch $@
 
 # Every level from a clean build to GDS, then the sign-off runs, lane first,
 # one at a time since each needs most of the memory

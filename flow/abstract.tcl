@@ -20,6 +20,6 @@ if {$corner eq "none"} {
   set ::clock_tree_built 1
   read_sdc $::env(VIEW_SDC)
   set_propagated_clock [all_clocks]
-  extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
   write_timing_model -library_name ${design}_$corner -cell_name $design $out_dir/${design}_$corner.lib
 }
