@@ -374,9 +374,14 @@ each side. The top's logic sits in a strip along the north edge, each link
 engine above its two lanes, so data flows from south to north, and the link
 interfaces leave from the north edge above their own link.
 
-The lane's outline is sized for 58% utilization at the floorplan, counting
-scan cells and taps. Clock trees and repair buffers add to that, so the
-routed lane is held to 55% to 63%.
+The lane's outline is sized for 58% utilization. The figure is taken at the
+floorplan, as the floorplan script computes it: the cell area of the
+synthesized netlist with every scan flop swapped in and the tap cells of the
+rows counted, over the core area. It must lie within 0.5 points of 58%,
+which covers the rounding of the outline to whole rows and sites. Clock trees
+and repair buffers are added after the floorplan, so the routed utilization
+is higher (60.1% in run r16). It is reported beside the floorplan figure and
+is not held to a band.
 
 Each link's two SRAMs stand above the channel between its lanes, the west one
 mirrored (MY) and the east one upright, so both pin edges face the release
@@ -411,20 +416,39 @@ EB_DEPTH  Cells   Registers
 ========= ======= ==========
 
 Each step of eight entries adds about 1,180 cells. The largest accepted depth,
-64, comes nearest the planned 20,000 cells and is set, so the lane stays
-about 37% under its plan; no function was added to make up the difference.
-With the final RTL the lane synthesizes to 12,627 cells and the top's own
-logic to 21,482 cells, 19% over its plan of 18,000: the CRC pipeline, the
-deskew write-through registers and the core-domain register fields are larger
-than the plan estimated. Scan cells, the ``scan_en`` tree, port buffers, clock
-trees and hold buffers add about 12% to the lane and more at the top, whose
-ports and SRAM inputs need buffering; the placed and routed counts are in
-``runs/``.
+64, comes nearest the planned 20,000 cells and is set. With the final RTL the
+lane synthesizes to 12,627 cells and the top's own logic to 21,482 cells, 19%
+over its plan of 18,000: the CRC pipeline, the deskew write-through registers
+and the core-domain register fields are larger than the plan estimated.
+
+The following table gives the estimates of the requirements against the
+placed cells of the routed databases (run r16), counted without fill, decap
+and tap cells.
+
+=========================== ========== ==========
+Level                       Estimate   Placed
+=========================== ========== ==========
+pa_lane, one placement          20,000     13,444
+pa_lane, eight placements      160,000    107,552
+totana_pa, own cells            18,000     33,267
+Both levels                    178,000    140,819
+=========================== ========== ==========
+
+The lane stays 33% under its estimate with ``EB_DEPTH`` at 64, the top of its
+accepted range of 32 to 64. The estimate allowed for more logic than the
+receive and transmit paths need, and the only parameter that sets the lane's
+size is at its limit. The lane is not padded to the estimate, because every
+cell must serve the function. Scan cells, the ``scan_en`` tree, port buffers,
+clock trees and hold buffers add 817 cells (6%) to the lane's synthesized
+count and 11,785 (55%) to the top's, whose ports and SRAM inputs need
+buffering.
 
 The outline follows from these figures (run r07). At 58% utilization and the
 planned aspect of 1.667 the lane's core is 46.656 x 77.220 um and its die
-48.816 x 79.380 um. The top is 517.644 um wide: the eight lanes, six channels
-of 8 um between them, the keep-out with a channel on each side, and the edge
-channels and core margins. It is 112.320 um tall: the lanes, a south strip of
+48.816 x 79.380 um. The top is 517.752 um wide: the eight lanes, six channels
+of about 8 um between them, the keep-out with a channel on each side, and the
+edge channels and core margins. It is 112.320 um tall: the lanes, a south strip of
 5.4 um for port buffers, and a north strip of 25.12 um set by the SRAM's
-16.8 um, two halos of 2 um and rows above them.
+16.8 um, two halos of 2 um and rows above them. Both outlines are fixed from
+RTL freeze on, as the goals of at most 3,876 um2 for the lane's die
+(3,875.0 um2) and 58,160 um2 for the top's (58,153.9 um2).

@@ -16,7 +16,7 @@ LANE_DB        ?= $(call measure_db,pa_lane)
 TOP_DB         ?= $(call measure_db,totana_pa)
 
 MEASURE_TARGETS := measure-clocks measure-gating measure-vt measure-floorplan measure-sram-power \
-                   measure-flat measure-scan measure-reset measure-reset-netlist trunk-plan lane-pins
+                   measure-flat measure-scan measure-reset measure-reset-netlist
 
 .PHONY: measure $(MEASURE_TARGETS)
 
@@ -96,7 +96,8 @@ measure-vt: $(LANE_LAYOUT) $(TOP_LAYOUT)
 	$(PYTHON) scripts/measure_vt.py --def pa_lane=$(LANE_LAYOUT) totana_pa=$(TOP_LAYOUT)
 
 measure-floorplan: $(LANE_LAYOUT) $(TOP_LAYOUT)
-	$(PYTHON) scripts/measure_floorplan.py --lane-def $(LANE_LAYOUT) --top-def $(TOP_LAYOUT) --lef $(MEASURE_LEFS)
+	$(PYTHON) scripts/measure_floorplan.py --lane-plan $(BUILD)/pa_lane/floorplan/plan.json \
+	  --lane-def $(LANE_LAYOUT) --top-def $(TOP_LAYOUT) --lef $(MEASURE_LEFS)
 
 measure-sram-power:
 	$(PYTHON) scripts/measure_sram_power.py --report $(POWER_REPORT)
@@ -142,13 +143,3 @@ measure-reset-netlist: $(CELL_MODELS) $(NETLISTS)
 	  $(NETLISTS) tests/reset/reset_tb.sv) || status=$$?; \
 	grep -E '^ .* ns |^reset|ERROR' $(MEASURE)/reset/netlist.log || tail -n 20 $(MEASURE)/reset/netlist.log; \
 	exit $${status:-0}
-
-# ------------------------------------------------------------------------------
-# Hand-off documents
-# ------------------------------------------------------------------------------
-trunk-plan: $(TOP_LAYOUT) $(MEASURE)/flat/func_SS.txt
-	$(PYTHON) scripts/trunk_plan.py --def $(TOP_LAYOUT) --lef $(MEASURE_LEFS) \
-	  --arrivals $(MEASURE)/flat/func_SS.arrivals.tsv --database $(TOP_DB) --out doc/trunk_plan.rst
-
-lane-pins: $(LANE_LAYOUT)
-	$(PYTHON) scripts/lane_pins.py --def $(LANE_LAYOUT) --database $(LANE_DB) --out doc/lane_pins.rst
