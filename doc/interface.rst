@@ -272,7 +272,10 @@ next markers after any of these:
 
 After the ``realign`` command the words still in the elastic buffers are
 searched for the next marker. After the other causes the link also skips
-the words that had reached the elastic buffers before it saw the cause.
+the words that had reached the elastic buffers before it saw the cause. Each
+lane skips the words of its own buffer, so with skewed lanes one lane can
+skip past the marker at which the other waits, and ``marker_error`` can then
+follow the cause before the link aligns on a later marker.
 
 A code or disparity error in any other code group does not drop data. The
 symbol is delivered, an invalid code group as ERR (K30.7), and ``code_error``

@@ -94,6 +94,54 @@ def test_marker_code_error_realigns():
     assert symbols_of(words)[-20:] == sent[-20:]
 
 
+def marker_disparity(word, group):
+    """Put a disparity error alone into one code group of a MRK MRK word.
+
+    The second K28.3 sent from the first one's column is valid but has the
+    wrong disparity. Swapping the two halves puts the error in the first
+    code group, and the second then matches the disparity it leaves.
+    """
+    first = word & 0x3FF
+    second = word >> 10
+    if group == 0:
+        return second | first << 10
+    return first | first << 10
+
+
+@pytest.mark.parametrize("lane,group", [(0, 0), (0, 1), (1, 0), (1, 1)])
+def test_marker_disparity_error_realigns(lane, group):
+    rng = random.Random(3 + 2 * lane + group)
+    items, sent = random_items(rng, 100)
+    lanes = send(items, marker_interval=20)
+
+    marker = 8 + 1 + 20 + 2
+    assert {lanes[lane][marker] & 0x3FF, lanes[lane][marker] >> 10} == {encode(MRK, 0)[0], encode(MRK, 1)[0]}
+    lanes[lane][marker] = marker_disparity(lanes[lane][marker], group)
+    words, link, receivers = receive(lanes)
+    assert link.events.count("marker_error") == 1
+    assert "code_error" not in link.events
+    assert set(symbols_of(words)) <= set(sent)
+    assert symbols_of(words)[-20:] == sent[-20:]
+    assert len(symbols_of(words)) < len(sent)
+
+
+@pytest.mark.parametrize("lane,group", [(0, 0), (0, 1), (1, 0), (1, 1)])
+def test_burst_marker_disparity_error_waits_for_next(lane, group):
+    rng = random.Random(9 + 2 * lane + group)
+    items, sent = random_items(rng, 300)
+    lanes = send(items, marker_interval=120)
+
+    # the burst's own marker word; the link aligns on the first alignment
+    # sequence and delivers every symbol from there
+    lanes[lane][8] = marker_disparity(lanes[lane][8], group)
+    words, link, _ = receive(lanes)
+    assert "marker_error" in link.events
+    assert "pacp_crc_error" not in link.events
+    received = symbols_of(words)
+    assert len(sent) // 2 < len(received) < len(sent)
+    assert received == sent[len(sent) - len(received):]
+
+
 def test_marker_on_one_lane_only():
     rng = random.Random(4)
     items, sent = random_items(rng, 120)
