@@ -17,3 +17,6 @@ r13_top_signoff,totana_pa,signoff,16.2,0.0,7.3,2,0,4524.7,r13_top_signoff.rst
 r14_gatesim_and_ci,totana_pa,gatesim,,,,,,,r14_gatesim_and_ci.rst
 r15_lane_signoff_pass,pa_lane,signoff,206.2,0.0,9.5,0,0,2145.8,r15_lane_signoff_pass.rst
 r16_measurements,totana_pa,measure,7.2,0.0,7.2,,,,r16_measurements.rst
+r17_top_ir,totana_pa,signoff,29.8,0.0,4.9,,0,,r17_top_ir.rst
+r18_mutants,totana_pa,rtl,,,,,,,r18_mutants.rst
+r19_view_readback,totana_pa,handoff,,,,,,,r19_view_readback.rst
