@@ -14,16 +14,16 @@ pa_lane,synth_cells,12627
 pa_lane,timed_endpoints,12876
 pa_lane,wire_length_um,57994.6
 totana_pa,bench_cycles_per_word,1.9297
-totana_pa,cell_area_um2,4524.7
+totana_pa,cell_area_um2,4509.2
 totana_pa,core_area_um2,56797.6
 totana_pa,die_area_um2,58153.9
 totana_pa,excepted_endpoints,856
 totana_pa,exceptions,12
-totana_pa,hold_slack_ns,0.007262
+totana_pa,hold_slack_ns,0.006903
 totana_pa,max_delays_ns,2.60404
 totana_pa,period_ns,0.88889
-totana_pa,power_mw,54.6227
-totana_pa,setup_slack_ns,0.016228
-totana_pa,synth_cells,21482
-totana_pa,timed_endpoints,23471
-totana_pa,wire_length_um,240542
+totana_pa,power_mw,97.0708
+totana_pa,setup_slack_ns,0.029657
+totana_pa,synth_cells,21301
+totana_pa,timed_endpoints,23567
+totana_pa,wire_length_um,242835
