@@ -415,14 +415,22 @@ early-defs: $(LANE_DIR)/early.def $(TOP_DIR)/early.def
 # ------------------------------------------------------------------------------
 # Layout picture
 # ------------------------------------------------------------------------------
-PICTURE     := runs/figures/totana_pa.png
+PICTURE      := runs/figures/totana_pa.png
+LANE_PICTURE := runs/figures/pa_lane.png
 
-picture: $(PICTURE)
+picture: $(PICTURE) $(LANE_PICTURE)
 
 $(PICTURE): $(TOP_DIR)/6_final.odb flow/picture.tcl
 	@mkdir -p $(@D)
 	QT_QPA_PLATFORM=offscreen LEF_FILES="$(TECH_LEF) $(CELL_LEFS) $(totana_pa_MACRO_LEFS)" \
-	  DEF_FILE=$(TOP_DIR)/final.def PICTURE=$@ openroad -no_splash -exit flow/picture.tcl > $(TOP_DIR)/logs/picture.log 2>&1
+	  DEF_FILE=$(TOP_DIR)/final.def PICTURE=$@ WIDTH=1400 \
+	  openroad -no_splash -exit flow/picture.tcl > $(TOP_DIR)/logs/picture.log 2>&1
+
+$(LANE_PICTURE): $(LANE_DIR)/6_final.odb flow/picture.tcl
+	@mkdir -p $(@D)
+	QT_QPA_PLATFORM=offscreen LEF_FILES="$(TECH_LEF) $(CELL_LEFS)" \
+	  DEF_FILE=$(LANE_DIR)/final.def PICTURE=$@ WIDTH=500 \
+	  openroad -no_splash -exit flow/picture.tcl > $(LANE_DIR)/logs/picture.log 2>&1
 
 # ------------------------------------------------------------------------------
 # Continuous integration

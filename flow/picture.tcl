@@ -12,4 +12,4 @@ set hidden {}
 foreach control {Layers/M4 Layers/M5 Layers/M6 Layers/M7 Layers/M8 Layers/M9 Nets/Power Nets/Ground} {
   lappend hidden -display_option [list $control false]
 }
-save_image -width 1400 {*}$hidden $::env(PICTURE)
+save_image -width $::env(WIDTH) {*}$hidden $::env(PICTURE)
