@@ -2,76 +2,281 @@
 Totana-PA integration notes
 ===========================
 
-1. Deliverables
-===============
+1. Block
+========
 
-Totana-PA is delivered as one hard block, ``totana_pa``, which contains eight
-placements of the hardened lane partition ``pa_lane``. ``make handoff``
-writes the following views into ``build/handoff/`` from a clean checkout.
+Totana-PA is delivered as one hard block, ``totana_pa``, 517.752 um wide and
+112.320 um tall (run r19). It contains eight placements of the hardened lane
+partition ``pa_lane``, 48.816 x 79.380 um, and eight deskew SRAMs. The PHY
+lanes connect on the south edge, each lane's PHY pins at its own lane
+partition in PHY lane order 0 to 7. The link interfaces, the register port,
+the core clock, ``clk_reg_out``, ``rst_core_n``, ``rst_reg_n`` and the test
+ports leave from the north edge, each link's pins above its own link. Every
+signal pin is on M5. The block routes signals up to M7, and its supply mesh
+is on M8 and M9. The lane partitions route up to M5.
 
-================= ==============================================================
-View              Content
-================= ==============================================================
-GDS               ``totana_pa`` with the lane partition merged; the SRAM cells
-                  are the kit's abstract register files
-LEF               abstract of ``totana_pa``; abstract of ``pa_lane``
-Liberty           timing views of ``totana_pa`` and ``pa_lane`` at the SS, TT and
-                  FF corners, each written in its own session
-Netlist           final netlists of both levels, with scan
-SPEF              extracted parasitics of both levels
-SDC               constraints of both levels in the modes ``func`` and
-                  ``shift``
-Documents         the trunk plan with gate input arrivals, the lane pin order,
-                  this document and the interface specification
-================= ==============================================================
+The *Core clock trunk plan* gives the trunk and its gate arrivals, and *Lane
+partition pin order* gives every lane pin for the upright and the mirrored
+placements. Both are generated from the routed layouts. The ports and the
+registers are specified in the *Totana-PA interface specification*.
 
-2. Placement in the chip
-========================
+2. PHY PLL keep-out
+===================
 
-The block is a wide rectangle. The PHY lanes connect on the south edge, each
-lane's PHY pins above its own lane partition in PHY lane order 0 to 7. The
-link interfaces, the register port, the core clock and the resets enter from
-the north edge, each link's pins above its own link. The PHY PLL and its bias
-sit in the 45 x 60 um keep-out on the south edge between lanes 1 and 2, which
-the block leaves free of cells and of routing on M1 to M7.
+The PHY PLL and its bias sit in a 45 x 60 um keep-out on the south edge
+between lanes 1 and 2, from x = 122.696 um to 167.696 um and from the die
+edge to y = 60.000 um. The block holds a placement blockage and routing
+blockages on M1 to M7 over it, so it contains no cell and no wire below M8.
+The top's M8 and M9 supply straps cross it. The channels on either side are
+8.00 um and 8.13 um wide (run r19).
 
-The block routes signals up to M7. Its supply is fed from an M8 and M9 mesh
-at the bump positions given in the top's sign-off configuration
-(``power.sources``); the chip's bumps must land on those straps.
+3. Power
+========
 
-3. Clocks
+3.1 Bumps
+---------
+
+The block is fed from micro-bumps on a 43.2 x 40 um array, VDD and VSS
+alternating in a checkerboard. Each bump lands on an M9 strap of its own
+rail, and its 16 um pad feeds the strap along its length. The bump centres
+follow the M9 straps of the top's grid and move with them. The list that the
+IR analysis uses is the top's sign-off configuration (``power.sources``), and
+the chip's bumps must land on those points. The lane partitions are fed over
+their M5 supply straps, which the top's M6 straps cross every 5.4 um.
+
+3.2 IR drop
+-----------
+
+The specification's static IR drop limit of 3% per rail is shared out between
+the levels, because their drops add at a lane's cells: 1.0% inside a lane
+partition and 2.0% in the top's grid. The following table gives the share of
+each level, the last figure measured and the figure of the release run.
+
+=============================== ====== ================================= =====================================
+Drop                            Share  Last measured                     Release run
+=============================== ====== ================================= =====================================
+Lane partition, own grid        1.0%   under 1.0%, check passed (r15)    *to be filled from the release run*
+Top grid, at the worst instance 2.0%   3.79% at the link 2 SRAMs (r13)   *to be filled from the release run*
+Both, at a lane's cells         3.0%   not measured                      *to be filled from the release run*
+=============================== ====== ================================= =====================================
+
+The top's figure of r13 misses its share, and its grid is to be strengthened
+at the SRAMs and over the north strip. The block is not signed off until the
+release run fills the table.
+
+4. Clocks
 =========
 
-``clk_core`` (1.125 GHz) enters at the midpoint of the outermost regional
-gates. The chip supplies ``clk_tx`` from the PHY PLL and one recovered clock
-for each lane. The register port is timed against ``clk_reg_out``, the
-forwarded register clock at half the core rate and 25% duty: the register
-master in the chip must capture and launch on its rising edge. While both
-``rst_core_n`` and ``rst_reg_n`` are asserted, ``clk_reg_out`` runs at the core
-rate.
+4.1 Entries
+-----------
 
-4. Resets
+The following table gives each clock pin of the block, all on M5.
+
+=============== ========= ====== ============================================== ==========
+Clock           Direction Edge   x (um)                                         Period ns
+=============== ========= ====== ============================================== ==========
+``clk_core``    in        north  258.876                                        0.88889
+``clk_reg_out`` out       north  273.996                                        1.77778
+``clk_tx``      in        south  118.716, between lane 1 and the keep-out       1.71515
+``clk_rx0..7``  in        south  33.948, 89.820, 200.700, 256.572, 314.316,     1.71515
+                                 370.188, 427.932, 483.804
+=============== ========= ====== ============================================== ==========
+
+4.2 Latency
+-----------
+
+The port budgets count from the mean clock arrival at the registers. The
+registers that meet the ports are the top's own core-clock registers for the
+link interfaces and the lanes' registers for the PHY ports, so the chip must
+budget their mean as the clock's latency to the block's pin and clock its side
+of the interface that much after the pin. The following table gives the arrival of the rising
+edge from each pin, in ps, from the hand-off netlists and parasitics of both
+levels timed flat with the 5% derates (run r19). At SS the earliest arrival is
+early and the latest late, and the mean is taken midway between the two of
+each register. The transition is that of the constraints' driving cell
+(BUFx8_ASAP7_75t_R) at the pin, and the chip must deliver an edge at least as
+fast.
+
+=================== ========= ============= =========== ======= ========= =========== =======
+Clock               Registers Transition SS SS earliest SS mean SS latest FF earliest FF mean
+=================== ========= ============= =========== ======= ========= =========== =======
+``clk_core``, top   4,955     15.3          104.9       372.8   421.1     66.8        221.3
+``clk_core``, all   16,035    15.3          104.9       375.0   424.2     66.8        220.3
+``clk_tx``          1,574     37.0          295.7       325.4   357.6     179.8       203.1
+``clk_rxN``, each   1,691     15.1          103.6       116.3   130.0     62.7        71.4
+=================== ========= ============= =========== ======= ========= =========== =======
+
+The earliest core-clock registers are the gate enable registers, which stand
+at the trunk taps by design. The thirteen gate inputs of the trunk arrive
+within 7.2 ps of each other at SS and 4.9 ps at FF (r19), against the
+specification's 30 ps. Core skew over top and lanes together is 52.8 ps, the
+skew of ``clk_tx`` 21.2 ps and that of each ``clk_rxN`` 5.8 ps (r16).
+
+4.3 Core clock
+--------------
+
+``clk_core`` (1.125 GHz) comes from the chip PLL. The link interfaces keep
+445 ps outside the block on each side, counted from a mean arrival of 372.8 ps
+at SS and 221.3 ps at FF. The core clock enters at the midpoint of the
+outermost regional gates, and the block's own insertion delay to its latest
+register is 424.2 ps at SS, against the specification's 600 ps.
+
+4.4 Register clock
+------------------
+
+The register port is timed against ``clk_reg_out``, the register clock
+forwarded from a leaf of its own tree. It is ``clk_core`` divided by two on
+the block, 562.5 MHz with a 25% duty cycle: it rises on every other rising
+edge of ``clk_core`` and is high for one core phase. The rising
+edge reaches the pin 450.7 ps (late) and 388.3 ps (early) after the
+``clk_core`` pin at SS, and 259.8 ps and 225.8 ps at FF (r19). The register
+port keeps 960 ps outside the block on each side, counted from the rising
+edge at the ``clk_reg_out`` pin, so the chip's register master must launch
+and capture on that edge and bring its own clock latency to the pin into its
+budget.
+
+The Liberty view of the top carries ``clk_reg_out`` as a combinational arc
+from ``clk_core``, without the division. A chip timed with the view must
+define ``clk_reg_out`` as a clock generated on the block's pin from the
+``clk_core`` source with edges 1, 2 and 5, as the hand-off check of r19 does.
+While both ``rst_core_n`` and ``rst_reg_n`` are asserted, ``clk_reg_out`` runs
+at the core rate.
+
+4.5 PHY clocks
+--------------
+
+The PHY supplies ``clk_tx`` from its PLL to all eight lanes and one recovered
+clock ``clk_rxN`` to each lane. Both are asynchronous to ``clk_core`` and to
+each other. The PHY ports keep 600 ps outside the block, counted from the
+mean arrival of their own clock at the lane registers: 325.4 ps for
+``clk_tx`` and 116.3 ps for each ``clk_rxN`` at SS. The PHY must launch
+``phy_rxN_data`` and capture ``phy_txN_data`` with these latencies in its
+budget.
+
+5. Resets
 =========
 
-Each clock domain has its own active-low reset, which may be asserted with
-its clock stopped and is released inside the block through a synchronizer.
-The interface specification, section 1.2, gives what a reset of each domain
-alone does at the ports. The chip may release the resets in any order.
+Each clock domain has its own active-low reset port. A reset is asserted
+asynchronously, may be asserted while its clock is stopped, and is released
+through a two-stage synchronizer on the second rising edge of its clock after
+the port goes high, so the clock must run at the release. The chip may release
+the resets in any order. The following table gives the release of each port.
 
-5. Test
+================ ==================== ====================================================
+Port             Released on          After the release
+================ ==================== ====================================================
+``rst_core_n``   ``clk_core``         every enabled link starts a new burst and
+                                      realigns; core registers answer SLVERR for 8
+                                      more register clock cycles
+``rst_reg_n``    ``clk_reg``          configuration registers at their reset values, so
+                                      every link stays disabled until it is enabled
+``rst_tx_n``     ``clk_tx``           ``linkK_tx_ready`` rises once both sides of the
+                                      transmit buffers are out of reset, and every
+                                      enabled link starts a new burst
+``rst_rxN_n``    ``clk_rxN``          lane N searches for code-group lock, and its link
+                                      realigns at the next marker on both lanes
+================ ==================== ====================================================
+
+The register clock divider is reset only while both ``rst_core_n`` and
+``rst_reg_n`` are asserted, so ``clk_reg_out`` keeps its period during a
+reset of either alone, and divides again from the second core clock edge after
+either is released. The interface specification, section 1.2, gives what a
+reset of each domain alone does at the ports. In the first cycle after a
+reset ends every port follows its normal rules.
+
+At power-up every reset must be asserted. Datapath registers reset
+synchronously, so each clock must run while its reset is asserted. The
+elastic buffer pointers and the status flops reset asynchronously and clear
+without a clock. A chip simulation must give each reset port a falling edge
+before the first clock edge, because a port that starts low has no edge and
+the simulated flops act on the edge (r14).
+
+6. Test
 =======
 
-``test_mode`` opens every clock gate and takes every reset straight from its
-port. ``scan_en`` selects shift. The block has 31 scan chains on
-``scan_in[30:0]`` and ``scan_out[30:0]``: chain 3N + c for lane N (core,
-transmit, receive) and chains 24 to 30 for the top (links 0 to 3, free-running
-core, transmit clock, register clock). Chains never cross a clock domain. In
-shift mode every clock runs at 100 MHz.
+The block has 31 scan chains on ``scan_in[30:0]`` and ``scan_out[30:0]``.
+Chain 3N + c belongs to lane N (c = 0 core, 1 transmit, 2 receive), chains 24
+to 27 to the link engines, 28 to the free-running core logic, 29 to the
+transmit clock and 30 to the register clock. Chains never cross a clock
+domain, so no lockup latch is needed. Their 28,598 cells shifted intact in
+the simulation of r16.
 
-6. Memories
+The following table gives the test inputs in each mode.
+
+========= =========== ========= ================================ ==============
+Mode      test_mode   scan_en   Reset ports                      Clock ports
+========= =========== ========= ================================ ==============
+func      0           0         free                             as section 4
+shift     1           1         held at 1 by the tester          all 100 MHz
+========= =========== ========= ================================ ==============
+
+``test_mode`` opens every clock gate, lets the register clock follow the core
+clock and takes every reset straight from its port. In shift mode every port
+keeps 3,000 ps outside, 30% of the shift period, against the clock of its
+chain. A capture cycle with ``test_mode`` high and ``scan_en`` low is covered
+by neither mode's constraints.
+
+7. Memories
 ===========
 
-The eight deskew buffers are the kit's ``fakeregfile_32x46``, whose Liberty
-view is typical only. Timing figures that rest on it carry a 10% derate and
-are estimates; a production memory with its own corners replaces it behind
-the wrapper ``ram_2p_32x46`` without a change elsewhere.
+The eight deskew buffers are the kit's ``fakeregfile_32x46`` behind the
+wrapper ``ram_2p_32x46``. Its Liberty view is typical only, so every figure
+that rests on it is an estimate: timing through the SRAMs carries a 10%
+derate at every corner, the specification's 1.51 mW for each SRAM comes from
+its typical clock energy, and the IR analysis of the top counted 4.73 to
+4.76 mW for each SRAM (r16). A production memory with its own corners
+replaces it behind the wrapper without a change elsewhere, and the SRAM
+figures must then be measured again.
+
+8. Hand-off views
+=================
+
+``make handoff`` builds both levels from the final databases and writes every
+view under ``$(BUILD)/handoff/`` (``build/handoff/`` by default), one folder
+for each level. The following table gives the views of a level ``L``
+(``pa_lane`` or ``totana_pa``).
+
+============================== ============================ =============================== ====================
+View                           Path under ``handoff/``      Corner or mode                  Target
+============================== ============================ =============================== ====================
+GDS, lane merged into the top  ``L/L.gds``                  none                            ``make handoff``
+Abstract                       ``L/L.lef``                  none                            ``make handoff``
+Timing view                    ``L/L_ss.lib``               SS, 0.63 V, 100 C, func         ``make handoff``
+Timing view                    ``L/L_tt.lib``               TT, 0.70 V, 25 C, func          ``make handoff``
+Timing view                    ``L/L_ff.lib``               FF, 0.77 V, 0 C, func           ``make handoff``
+Netlist for timing             ``L/L.v``                    no fill, tap or decap cells     ``make handoff``
+Netlist for layout             ``L/L_physical.v``           every cell, supply pins joined  ``make handoff``
+Parasitics                     ``L/L.spef``                 SS, TT and FF                   ``make handoff``
+Constraints                    ``L/L_func.sdc``             func                            ``make handoff``
+Constraints                    ``L/L_shift.sdc``            shift                           ``make handoff``
+Crossings                      ``L/L_crossings.sdc``        read by both modes              ``make handoff``
+Core clock trunk plan          ``totana_pa/trunk_plan.rst`` SS late, FF early               ``make handoff``
+Lane partition pin order       ``pa_lane/lane_pins.rst``    none                            ``make handoff``
+Readback of the views          ``check/L/``                 func and shift, SS, TT and FF   ``make handoff-check``
+============================== ============================ =============================== ====================
+
+``make handoff-docs`` copies the trunk plan and the lane pin order into the
+documents. The following notes apply to the views.
+
+* Each timing view is written in a session of its own corner, from the
+  functional constraints without their driving cells, so that no arc counts
+  a port's driver. The views model the functional mode only, and
+  ``test_mode`` and ``scan_en`` have no arcs in them.
+* ASAP7 has one set of extraction rules, so one extraction serves all three
+  corners, as it does at sign-off, which extracts afresh with the same rules.
+* The mode files source the crossings file by its bare name, so they are read
+  from their own folder. They also source the sign-off command's SDC helper
+  (``/opt/signoff/sdc.tcl``) for ``at_mean_arrival``, which gives each port
+  budget its reference: the clock alone before a clock tree exists, and the
+  register nearest the mean arrival as ``-reference_pin`` once
+  ``clock_tree_built`` is set. A flow without the helper must provide that
+  procedure.
+* The top's constraints name pins inside the block (the divider gate's
+  output for ``clk_reg``, the lanes' ``cfg_*`` pins) and the SRAM's library
+  cell, so they are read with the netlist, not with the timing view.
+* ``make handoff-check`` reads each level's netlist, constraints and
+  parasitics in a fresh timing session, and its LEF and timing views as one
+  cell in a wrapper with the clocks of the functional constraints. It
+  requires that every object of the constraints matches, that every loaded
+  net is annotated, and that the views' pins, clock pins and arcs agree with
+  the netlist's ports. Run r19 records it.
