@@ -225,8 +225,8 @@ review (S) and the review of the surviving mutants (T).
      - minor
      - A code or disparity error in either code group of a marker word is a
        marker error and realigns the link, like a code error.
-     - errors run with the second MRK of a marker word sent in the wrong
-       disparity column on every lane; the reference model's marker tests.
+     - errors run with a disparity error alone in either code group of a
+       marker word, on every lane; the reference model's marker tests.
    * - T2
      - The transmit scrambler was reset by a COM in either code group, but the
        lane sends COM only in COM COM words, so the detector of code group 0
