@@ -49,20 +49,25 @@ their M5 supply straps, which the top's M6 straps cross every 5.4 um.
 
 The specification's static IR drop limit of 3% per rail is shared out between
 the levels, because their drops add at a lane's cells: 1.0% inside a lane
-partition and 2.0% in the top's grid. The following table gives the share of
-each level, the last figure measured and the figure of the release run.
+partition and 2.0% in the top's grid. The following table gives each level's
+share and the drops of the release run (r20), with the bumps of section 3.1
+as ideal sources and the SRAMs at the 4.7 mW of their typical-only model, so
+the SRAM figures are estimates.
 
-=============================== ====== ================================= =====================================
-Drop                            Share  Last measured                     Release run
-=============================== ====== ================================= =====================================
-Lane partition, own grid        1.0%   under 1.0%, check passed (r15)    *to be filled from the release run*
-Top grid, at the worst instance 2.0%   3.79% at the link 2 SRAMs (r13)   *to be filled from the release run*
-Both, at a lane's cells         3.0%   not measured                      *to be filled from the release run*
-=============================== ====== ================================= =====================================
+=============================== ====== ============== ==============
+Drop                            Share  VDD            VSS
+=============================== ====== ============== ==============
+Lane partition, own grid        1.0%   0.21%          0.19%
+Top grid, worst instance        2.0%   1.33%          1.18%
+Top grid, at a lane's pins      none   0.81% (lane 6) 0.92% (lane 7)
+Both, at a lane's cells         3.0%   1.02%          1.12%
+=============================== ====== ============== ==============
 
-The top's figure of r13 misses its share, and its grid is to be strengthened
-at the SRAMs and over the north strip. The block is not signed off until the
-release run fills the table.
+The lanes enter the top's analysis as one load each, so the last row adds the
+top's drop at the worst lane's pins to the lane's own worst drop. The chip's
+own drop up to the bumps is not part of these figures. Within the 3% per rail
+it may reach 1.67% on VDD and 1.82% on VSS, taken at the block's worst
+points. The split of the top's drop by metal and via level is in run r17.
 
 4. Clocks
 =========
@@ -91,7 +96,7 @@ link interfaces and the lanes' registers for the PHY ports, so the chip must
 budget their mean as the clock's latency to the block's pin and clock its side
 of the interface that much after the pin. The following table gives the arrival of the rising
 edge from each pin, in ps, from the hand-off netlists and parasitics of both
-levels timed flat with the 5% derates (run r19). At SS the earliest arrival is
+levels timed flat with the 5% derates (release run r20). At SS the earliest arrival is
 early and the latest late, and the mean is taken midway between the two of
 each register. The transition is that of the constraints' driving cell
 (BUFx8_ASAP7_75t_R) at the pin, and the chip must deliver an edge at least as
@@ -100,26 +105,26 @@ fast.
 =================== ========= ============= =========== ======= ========= =========== =======
 Clock               Registers Transition SS SS earliest SS mean SS latest FF earliest FF mean
 =================== ========= ============= =========== ======= ========= =========== =======
-``clk_core``, top   4,955     15.3          104.9       372.8   421.1     66.8        221.3
-``clk_core``, all   16,035    15.3          104.9       375.0   424.2     66.8        220.3
-``clk_tx``          1,574     37.0          295.7       325.4   357.6     179.8       203.1
-``clk_rxN``, each   1,691     15.1          103.6       116.3   130.0     62.7        71.4
+``clk_core``, top   4,979     15.4          107.6       357.3   400.8     68.4        212.6
+``clk_core``, all   16,059    15.4          107.6       381.8   435.2     68.4        226.1
+``clk_tx``          1,574     39.8          304.4       359.9   394.4     183.9       219.0
+``clk_rxN``, each   1,691     15.0          128.4       143.5   158.0     79.4        89.3
 =================== ========= ============= =========== ======= ========= =========== =======
 
 The earliest core-clock registers are the gate enable registers, which stand
 at the trunk taps by design. The thirteen gate inputs of the trunk arrive
-within 7.2 ps of each other at SS and 4.9 ps at FF (r19), against the
-specification's 30 ps. Core skew over top and lanes together is 52.8 ps, the
-skew of ``clk_tx`` 21.2 ps and that of each ``clk_rxN`` 5.8 ps (r16).
+within 8.0 ps of each other at SS and 6.2 ps at FF (r20), against the
+specification's 30 ps. Core skew over top and lanes together is 64.3 ps, the
+skew of ``clk_tx`` 48.6 ps and that of each ``clk_rxN`` 5.6 ps (r20).
 
 4.3 Core clock
 --------------
 
 ``clk_core`` (1.125 GHz) comes from the chip PLL. The link interfaces keep
-445 ps outside the block on each side, counted from a mean arrival of 372.8 ps
-at SS and 221.3 ps at FF. The core clock enters at the midpoint of the
+445 ps outside the block on each side, counted from a mean arrival of 357.3 ps
+at SS and 212.6 ps at FF. The core clock enters at the midpoint of the
 outermost regional gates, and the block's own insertion delay to its latest
-register is 424.2 ps at SS, against the specification's 600 ps.
+register is 435.2 ps at SS, against the specification's 600 ps.
 
 4.4 Register clock
 ------------------
@@ -128,8 +133,8 @@ The register port is timed against ``clk_reg_out``, the register clock
 forwarded from a leaf of its own tree. It is ``clk_core`` divided by two on
 the block, 562.5 MHz with a 25% duty cycle: it rises on every other rising
 edge of ``clk_core`` and is high for one core phase. The rising
-edge reaches the pin 450.7 ps (late) and 388.3 ps (early) after the
-``clk_core`` pin at SS, and 259.8 ps and 225.8 ps at FF (r19). The register
+edge reaches the pin 422.9 ps (late) and 363.7 ps (early) after the
+``clk_core`` pin at SS, and 247.1 ps and 214.5 ps at FF (r20). The register
 port keeps 960 ps outside the block on each side, counted from the rising
 edge at the ``clk_reg_out`` pin, so the chip's register master must launch
 and capture on that edge and bring its own clock latency to the pin into its
@@ -148,8 +153,8 @@ at the core rate.
 The PHY supplies ``clk_tx`` from its PLL to all eight lanes and one recovered
 clock ``clk_rxN`` to each lane. Both are asynchronous to ``clk_core`` and to
 each other. The PHY ports keep 600 ps outside the block, counted from the
-mean arrival of their own clock at the lane registers: 325.4 ps for
-``clk_tx`` and 116.3 ps for each ``clk_rxN`` at SS. The PHY must launch
+mean arrival of their own clock at the lane registers: 359.9 ps for
+``clk_tx`` and 143.5 ps for each ``clk_rxN`` at SS. The PHY must launch
 ``phy_rxN_data`` and capture ``phy_txN_data`` with these latencies in its
 budget.
 
@@ -224,7 +229,7 @@ wrapper ``ram_2p_32x46``. Its Liberty view is typical only, so every figure
 that rests on it is an estimate: timing through the SRAMs carries a 10%
 derate at every corner, the specification's 1.51 mW for each SRAM comes from
 its typical clock energy, and the IR analysis of the top counted 4.73 to
-4.76 mW for each SRAM (r16). A production memory with its own corners
+4.75 mW for each SRAM (r20). A production memory with its own corners
 replaces it behind the wrapper without a change elsewhere, and the SRAM
 figures must then be measured again.
 
