@@ -20,3 +20,4 @@ r16_measurements,totana_pa,measure,7.2,0.0,7.2,,,,r16_measurements.rst
 r17_top_ir,totana_pa,signoff,29.8,0.0,4.9,,0,,r17_top_ir.rst
 r18_mutants,totana_pa,rtl,,,,,,,r18_mutants.rst
 r19_view_readback,totana_pa,handoff,,,,,,,r19_view_readback.rst
+r20_release_run,totana_pa,signoff,29.7,0.0,6.9,,0,4509.2,r20_release_run.rst
