@@ -10,61 +10,68 @@ and placed eight times along the PHY edge.
 
 ![Routed top level](runs/figures/totana_pa.png)
 
-The picture shows the routed top of run r13: eight lanes in PHY lane order
-along the south edge, the PLL keep-out between lanes 1 and 2, each link's
-SRAM pair above the channel between its lanes, and the top's logic in the
-north strip.
+The picture shows the routed top of the clean-checkout run r20: eight lanes in PHY
+lane order along the south edge, the PLL keep-out between lanes 1 and 2, each
+link's SRAM pair above the channel between its lanes, and the top's logic in
+the north strip. The routed lane is in `runs/figures/pa_lane.png`.
 
 ## Status
 
-**The design is not signed off.** Both levels reach GDS and have had a whole
-sign-off run in both modes at SS and FF. The lane partition `pa_lane` is
-signed off: its whole run ended SIGNOFF PASS (r15, 27 checks passed). The
-top passes timing in every mode and corner, DRC, LVS, power, clocks and its
-planted faults (r13), and every netlist run of both levels passes since the
-testbench gives every reset an edge at power-up (r14). The top is open on the
-items below, each listed in `signoff/pending`.
+**The design is not fully signed off.** One `make signoff` from a clean
+checkout of commit `b1019de` (run r20) rebuilt both levels to GDS with their
+hand-off views and ended **SIGNOFF PASS** for `pa_lane` (28 checks passed)
+and for `totana_pa` (30 checks passed). `make measure` passed every
+measurement but flat timing across both levels, which misses setup by 1.8 ps
+in the functional mode at SS on two link inputs (`link2_rx_ready`,
+`link3_rx_ready`). That is the only row of `signoff/pending`:
 
 | Item | Figure | Cause and next step |
 |---|---|---|
-| Static IR drop of the top | 3.79% against the top's 2.0% share | the lower grid at the SRAMs' M4 supply pins and the dense link logic between each SRAM pair; the SRAM straps and the M6/M7 straps over the north strip must be strengthened |
-| Mutants of the top | 24 of 30 caught, 85% needed | survivors in logic whose effect the ports cannot show (an unread disparity flag, a redundant COM detection, registers without reset) |
+| Flat timing, func SS setup (`make measure-flat`) | -1.8 ps, TNS -7.4 ps | the flat run takes the link ports' budget from the mean clock arrival over all 16,059 core registers, lanes included (381.8 ps), the top's own run from its 4,979 registers (357.3 ps); the top's own timing passes at +29.7 ps. Settle the reference or give those input paths slack, then run again |
 
-The top's next whole run reads the lane's passing run of r15 for its check
-`levels`, which failed in r13 for want of it.
+Release 1.0 is therefore not marked. Since r13 the top's power grid was
+rebuilt from a split of its IR drop by level (r17), the surviving mutants
+were answered with better tests and two review findings, T1 and T2 (r18),
+and the hand-off views gained a readback check (r19). The RTL is frozen at
+commit `a90c5bb`; the one change since (`f02ad31`) carries findings T1 and
+T2. The planted faults are no longer listed in the top's configuration since
+commit `8567db2`, so r20 did not judge them.
 
-The RTL is frozen at commit `a90c5bb`: from then on an RTL change needs a
-reason from a report, a review or a failing test.
+Not checked: the lanes are timed at the top by their Liberty views, so flat
+timing is the project's own measurement; IR drop is static, and the SRAM
+figures rest on a typical-only model, so SRAM power, IR drop and SRAM timing
+are estimates; the four surviving top mutants (r18) change no port that the
+specification defines.
 
 ## Targets
 
 The following table gives the specification's targets against the measured
-results. Layout figures come from the routed databases of commit `8567db2`
-(runs r13 and r15, and `make measure` on them, r16); bench figures from commit
-`a90c5bb` onwards.
+results. Every figure comes from run r20, a clean checkout of commit
+`b1019de`, through `make signoff` (the sign-off command at both levels and
+`make measure`).
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Cycles per link word, workload | at most 1.93 | 1.9297 | workload run in r13 and r15 |
-| Setup slack, both modes, SS | not negative | lane +206.2 ps, top +16.2 ps | r15, r13 |
-| Hold slack, both modes, FF | not negative | lane +9.5 ps, top +7.3 ps | r15, r13 |
-| Flat timing across both levels | not negative | setup +7.2 ps (func SS), hold +7.2 ps (FF) | r16, `make measure-flat` |
-| Core insertion delay | at most 600 ps | 424.2 ps | r16, `make measure-clocks` |
-| Regional and divider gate input spread | within 30 ps | 7.2 ps | r16, `make measure-clocks` |
-| Core skew, top and lanes together | at most 100 ps | 52.8 ps | r16, `make measure-clocks` |
-| Each lane clock's skew | at most 80 ps | clk_tx 21.2 ps, each clk_rx 5.8 ps | r16, `make measure-clocks` |
-| Core-clock flops behind a regional gate | at least 90% | 93.2% of 16,035 | r16, `make measure-gating` |
-| SLVT share | at most 25% | lane 0.3%, top 3.6% | r16, `make measure-vt` |
-| Lane utilization | 58% planned | 60.1% routed | r16, `make measure-floorplan` |
-| Channels between partitions | at most 10 um | 7.99 to 8.13 um | r16, `make measure-floorplan` |
-| Static IR drop | lane 1.0%, top 2.0% | lane under 1.0%, top 3.79% | r15, r13 |
-| SRAM power in the IR run | at least 1.5 mW each | 4.73 to 4.76 mW | `make measure-sram-power` |
-| Scan chains | 31, shift intact | 31 chains, 28,598 cells, all intact | r16, `make measure-scan` |
-| Control outputs after reset, four-state | none unknown | 0 of 512 checks | r16, `make measure-reset` |
-| Coverage, lines and branches | at least 90% | top 98.2% / 97.1%, lane 98.9% / 98.7% | coverage checks, passed in r13 and r15 |
-| Mutants caught | 85% of 30, 70% of 20 | top 80% / 90%, lane 87% / 80% | mutants checks of r13 and r15 |
-| Lane cells | about 20,000 planned | 12,627 synthesized (EB_DEPTH 64) | r01, r12 |
-| Top's own cells | about 18,000 planned | 21,482 synthesized | r13 |
+| Cycles per link word, workload | at most 1.93 | 1.9297 | bench, both levels |
+| Setup slack, both modes, SS | not negative | lane +200.4 ps, top +29.7 ps | sign-off `slack` |
+| Hold slack, both modes, FF | not negative | lane +4.3 ps, top +6.9 ps | sign-off `slack` |
+| Flat timing across both levels | not negative | setup **-1.8 ps** (func SS), hold +2.6 ps (FF) | `make measure-flat`, open |
+| Core insertion delay | at most 600 ps | 435.2 ps | `make measure-clocks` |
+| Regional and divider gate input spread | within 30 ps | 8.0 ps (SS), 6.2 ps (FF) | `make measure-clocks`, trunk plan |
+| Core skew, top and lanes together | at most 100 ps | 64.3 ps | `make measure-clocks` |
+| Each lane clock's skew | at most 80 ps | clk_tx 48.6 ps, each clk_rx 5.6 ps | `make measure-clocks` |
+| Core-clock flops behind a regional gate | at least 90% | 93.3% of 16,059 | `make measure-gating` |
+| SLVT share | at most 25% | lane 0.1%, top 3.0% | `make measure-vt` |
+| Lane utilization | 58% | 57.7% at the floorplan (60.0% routed) | `make measure-floorplan` |
+| Channels between partitions | at most 10 um | 7.99 to 8.13 um | `make measure-floorplan` |
+| Static IR drop, each rail | 3% (lane 1.0%, top 2.0%) | lane 0.21%, top 1.33%, both at a lane 1.12% | sign-off `ir`, integration notes |
+| SRAM power in the IR run | at least 1.5 mW each | 4.73 to 4.75 mW (estimates) | `make measure-sram-power` |
+| Scan chains | 31, shift intact | 31 chains, 28,622 cells, all intact | `make measure-scan` |
+| Control outputs after reset, four-state | none unknown | 0 of 512 checks | `make measure-reset` |
+| Coverage, lines and branches | at least 90% | top 98.2% / 97.1%, lane 98.9% / 98.7% | sign-off `coverage` |
+| Mutants caught | 85% of 30, 70% of 20 | top 90% / 95%, lane 100% / 85% | sign-off `mutants` |
+| Die area (outline at RTL freeze) | lane 3,876 um2, top 58,160 um2 | 3,875.0 and 58,153.9 um2 | sign-off `goals` |
+| Placed cells | about 178,000 (lane 20,000, top 18,000) | 140,494: lane 13,462 x 8, top 32,798 | sign-off `placement` |
 
 ## Building and testing
 
@@ -78,22 +85,26 @@ sign-off runs of both levels.
 | Command | What it does |
 |---|---|
 | `make lane`, `make top` | each level from synthesis to GDS |
-| `make signoff` | every level from a clean checkout to GDS, the sign-off command on the lane then the top, then `make measure` |
+| `make signoff` | every level from a clean build folder to GDS with the hand-off views and pictures, the sign-off command on the lane then the top, then `make measure` |
 | `make measure` | the project's own measurements listed in the targets table |
-| `make handoff` | GDS, LEF, Liberty, netlists, SPEF and SDC of both levels |
+| `make handoff` | GDS, LEF, Liberty at SS, TT and FF, netlists with and without physical cells, SPEF and SDC of both levels, the trunk plan and the lane pin order |
+| `make handoff-check` | each level's hand-off views read back in a fresh timing session |
+| `make handoff-docs` | copies the generated trunk plan and lane pin order into `doc/` |
 | `make ci-flow` | the lane through global placement, flow checks, equivalence, floorplan check |
 | `make model` | the two Murphi models (outside CI; needs the `rumur` package) |
-| `make picture` | the layout picture above |
+| `make picture` | the layout pictures of both levels |
 
 Build products go to `build/`, which may be a link to a cache folder.
+`scripts/ir_split.py` splits a sign-off IR run's drop by metal and via level
+(r17).
 
 ## Tools
 
 The project needs the installed `signoff` command, which is its sign-off, and
 the team's synthesis, place-and-route, simulation and equivalence tools,
 which `tools/README.rst` names with their versions and the step each runs.
-Verilator, OpenROAD (pictures and flat timing), KLayout and Python 3 with
-pytest are also used.
+Verilator, OpenROAD (pictures, flat timing, hand-off readback and the IR
+split), KLayout and Python 3 with pytest, NumPy and pandas are also used.
 
 ## Documents
 
@@ -102,7 +113,7 @@ pytest are also used.
 | `doc/specification.rst` | the design, its clocks, resets, floorplan and derived sizes |
 | `doc/interface.rst` | ports, protocols and registers |
 | `doc/partition.rst` | the lane partition's boundary |
-| `doc/integration.rst` | notes for the chip team |
+| `doc/integration.rst` | notes for the chip team, with the hand-off views |
 | `doc/constraints.rst` | budgets, bounds and exceptions |
 | `doc/design_review.rst` | the plan review findings and what covers each |
 | `doc/models.rst` | the protocol models and what they found |
