@@ -213,3 +213,32 @@ VSS = [
     ["M9",  480.28,  88.96], ["M9",  480.28,  90.56], ["M9",  480.28,  92.16], ["M9",  480.28,  93.76], ["M9",  480.28,  95.36],
     ["M9",  480.28,  96.96], ["M9",  480.28,  98.56], ["M9",  480.28, 100.16], ["M9",  480.28, 101.76], ["M9",  480.28, 103.36],
 ]
+
+# ----------------------------------------------------------------------------
+# Planted faults: each of the RTL's own checks must fail the bench
+# ----------------------------------------------------------------------------
+
+# Gray pointer counting in plain binary: the one-bit-step assertion (R1)
+[[fault]]
+patch = "tests/faults/gray_binary_step.patch"
+fails = "bench"
+
+# Deskew one cycle late: the seven-cycle latency assertion (R3)
+[[fault]]
+patch = "tests/faults/deskew_extra_cycle.patch"
+fails = "bench"
+
+# One transmit credit too many: the full-buffer assertion (R6)
+[[fault]]
+patch = "tests/faults/stripe_extra_credit.patch"
+fails = "bench"
+
+# No write-through: the SRAM model's garbage reaches the data checks (R4)
+[[fault]]
+patch = "tests/faults/sram_no_write_through.patch"
+fails = "bench"
+
+# A command acting on two core cycles: the command-once assertion (R15)
+[[fault]]
+patch = "tests/faults/command_twice.patch"
+fails = "bench"

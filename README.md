@@ -34,8 +34,9 @@ rebuilt from a split of its IR drop by level (r17), the surviving mutants
 were answered with better tests and two review findings, T1 and T2 (r18),
 and the hand-off views gained a readback check (r19). The RTL is frozen at
 commit `a90c5bb`; the one change since (`f02ad31`) carries findings T1 and
-T2. The planted faults are no longer listed in the top's configuration since
-commit `8567db2`, so r20 did not judge them.
+T2. The planted faults had dropped out of the top's configuration in commit
+`8567db2`, so r20 did not judge them; they are listed again after r20, and a
+run of the check alone (`--only faults`) passed with all 5 faults caught.
 
 Not checked: the lanes are timed at the top by their Liberty views, so flat
 timing is the project's own measurement; IR drop is static, and the SRAM
