@@ -390,15 +390,17 @@ $(HANDOFF_CHECK)/%/pass: $(call handoff_views,pa_lane) $(call handoff_views,tota
 	touch $@
 
 # Every level from a clean build to GDS, then the sign-off runs, lane first,
-# one at a time since each needs most of the memory
+# one at a time since each needs most of the memory (the lane, the smaller,
+# runs eight checks side by side)
 SIGNOFF_JOBS ?= 4
+LANE_SIGNOFF_JOBS ?= 8
 
 # A failing level does not stop the others; the target fails at the end.
 signoff:
 	$(MAKE) clean
 	$(MAKE) lane top handoff picture
 	@status=0; \
-	$(SIGNOFF) run signoff/pa_lane.toml -j $(SIGNOFF_JOBS) || status=1; \
+	$(SIGNOFF) run signoff/pa_lane.toml -j $(LANE_SIGNOFF_JOBS) || status=1; \
 	$(SIGNOFF) run signoff/totana_pa.toml -j $(SIGNOFF_JOBS) || status=1; \
 	$(MAKE) measure || status=1; \
 	exit $$status

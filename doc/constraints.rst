@@ -82,9 +82,13 @@ shift     1           1         1
 Every budget counts from the mean clock arrival at the registers of its clock.
 The constraints take the reference from ``at_mean_arrival``, which gives the
 clock alone before the clock tree is built and adds the register nearest the
-mean as ``-reference_pin`` after it. The register port is the exception. It is
-timed against the forwarded clock ``clk_reg_out``, and its data counts from
-that port. Every minimum delay is 0 ps.
+mean as ``-reference_pin`` after it. At the top these are the top's own
+registers, since the lanes are timed by their views; timed flat, the same
+constraints would also count the lanes' registers and move the core-clock
+reference about 25 ps later, so the project's flat timing sets its
+core-clock budgets from the top's reference (record r21). The register port
+is the exception. It is timed against the forwarded clock ``clk_reg_out``,
+and its data counts from that port. Every minimum delay is 0 ps.
 
 3.1 Top level
 -------------

@@ -61,9 +61,12 @@ run_mode   = $(word 1,$(subst _, ,$(1)))
 run_corner = $(word 2,$(subst _, ,$(1)))
 view_lib   = $(LANE_VIEWS)/pa_lane_$(subst S,s,$(subst F,f,$(1))).lib
 
-$(MEASURE)/flat/%.txt: $(MEASURE)/pa_lane/netlist.v $(MEASURE)/totana_pa/netlist.v scripts/measure_timing.tcl
+# The flat run counts the core-clock budgets from the reference that the run
+# of the top alone writes (scripts/measure_timing.tcl).
+$(MEASURE)/flat/%.txt: $(MEASURE)/pa_lane/netlist.v $(MEASURE)/totana_pa/netlist.v scripts/measure_timing.tcl \
+                       $(MEASURE)/top/%.txt
 	@mkdir -p $(@D)
-	MODE=$(call run_mode,$*) CORNER=$(call run_corner,$*) OUT_DIR=$(@D) \
+	MODE=$(call run_mode,$*) CORNER=$(call run_corner,$*) OUT_DIR=$(@D) TOP_REFERENCE=$(MEASURE)/top/$*.reference \
 	  SDC_FILE=sdc/totana_pa_$(call run_mode,$*).sdc MAX_LEAF=$(MAX_LEAF) \
 	  CLOCKS=$(if $(filter func_SS,$*),1,0) \
 	  LIB_FILES="$(call corner_libs,$(call run_corner,$*)) $(SRAM_LIB)" \

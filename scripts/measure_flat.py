@@ -40,6 +40,15 @@ def main():
             failed.append(f"{mode} {corner} missing")
             continue
         clocks = "propagated" if flat["tree"] == "built" else "ideal"
+        # The flat run must count the core-clock budgets from the register
+        # that the top's own constraints chose (Integration notes, 4.2).
+        if flat.get("core_reference") is None or flat["core_reference"] != top.get("core_reference"):
+            print(f"{mode:<6} {corner:<6} core-clock reference {flat.get('core_reference')} "
+                  f"against the top's {top.get('core_reference')}")
+            failed.append(f"{mode} {corner} reference")
+        elif flat["core_reference"] != "none" and flat.get("core_budgets", "0") == "0":
+            print(f"{mode:<6} {corner:<6} no core-clock budget moved to {flat['core_reference']}")
+            failed.append(f"{mode} {corner} reference")
         print(f"{mode:<6} {corner:<6} {clocks:<10} {flat['setup_wns_ps']:10.1f} {flat['setup_tns_ps']:10.1f} "
               f"{flat['hold_wns_ps']:10.1f} {flat['hold_tns_ps']:10.1f}   "
               f"{top['setup_wns_ps']:10.1f} {top['hold_wns_ps']:10.1f}")

@@ -9,7 +9,7 @@ foreach lib $::env(LIB_FILES) {
 set out_dir $::env(OUT_DIR)
 file mkdir $out_dir
 set name $::env(MODE)_$::env(CORNER)
-file delete $out_dir/$name.txt $out_dir/$name.arrivals.tsv
+file delete $out_dir/$name.txt $out_dir/$name.arrivals.tsv $out_dir/$name.reference
 set lanes {u_lane0 u_lane1 u_lane2 u_lane3 u_lane4 u_lane5 u_lane6 u_lane7}
 
 # ------------------------------------------------------------------------------
@@ -84,11 +84,81 @@ if {$::env(LANE_NETLIST) ne ""} {
 }
 
 # ------------------------------------------------------------------------------
+# Core-clock port budgets
+# ------------------------------------------------------------------------------
+# The constraints count each core-clock port budget from the register nearest
+# the mean clock arrival at the registers that the session sees. With the
+# lanes as views these are the top's own registers, and that reference is the
+# budget given to the chip (Integration notes, section 4.2). Flat, the lanes'
+# registers join the mean and the reference moves about 25 ps later. So the
+# run of the top alone writes the reference that its constraints chose, and
+# the flat run moves its core-clock budgets to that register. Every other
+# budget stays as the constraints set it.
+proc core_budgets {file} {
+  set lines {}
+  set references {}
+  set ports {input {} output {}}
+  set handle [open $file]
+  foreach line [split [read $handle] "\n"] {
+    if {![regexp {^set_(input|output)_delay } $line -> direction]
+        || ![string match {*-clock \[get_clocks {clk_core}\]*} $line]} {
+      continue
+    }
+    if {![regexp {(-reference_pin \[get_pins \{[^\}]*\}\])} $line -> reference]} {
+      continue
+    }
+    if {![regexp {(\[get_ports \{[^\}]*\}\])$} $line -> port]} {
+      error "core budgets: no port in '$line'"
+    }
+    lappend lines $line
+    dict set references $reference 1
+    dict lappend ports $direction $port
+  }
+  close $handle
+  return [list $lines [dict keys $references] $ports]
+}
+
+set core_reference none
+set moved 0
+if {$tree} {
+  write_sdc -no_timestamp $out_dir/$name.read.sdc
+  lassign [core_budgets $out_dir/$name.read.sdc] lines references ports
+  if {[llength $references] > 1} {
+    error "core budgets: [llength $references] references of clk_core: $references"
+  }
+  if {$::env(LANE_NETLIST) eq ""} {
+    set core_reference [expr {[llength $references] ? [lindex $references 0] : "none"}]
+    set handle [open $out_dir/$name.reference w]
+    puts $handle $core_reference
+    close $handle
+  } else {
+    set handle [open $::env(TOP_REFERENCE)]
+    set core_reference [string trim [read $handle]]
+    close $handle
+    if {($core_reference eq "none") != ([llength $lines] == 0)} {
+      error "core budgets: the top alone has reference '$core_reference', the flat run [llength $lines] budgets"
+    }
+    foreach {direction list} $ports {
+      foreach port [lsort -unique $list] {
+        unset_${direction}_delay -clock [get_clocks clk_core] [subst $port]
+      }
+    }
+    foreach line $lines {
+      regexp {(-reference_pin \[get_pins \{[^\}]*\}\])} $line -> reference
+      eval [string map [list $reference $core_reference] $line]
+      incr moved
+    }
+  }
+}
+
+# ------------------------------------------------------------------------------
 # Slack
 # ------------------------------------------------------------------------------
 set handle [open $out_dir/$name.txt w]
 puts $handle [format "%-16s %s" tree [expr {$tree ? "built" : "none"}]]
 puts $handle [format "%-16s %d %s" widest_leaf $widest $widest_net]
+puts $handle [format "%-16s %s" core_reference $core_reference]
+puts $handle [format "%-16s %d" core_budgets $moved]
 puts $handle [format "%-16s %.1f" setup_wns_ps [worst_slack -max]]
 puts $handle [format "%-16s %.1f" setup_tns_ps [total_negative_slack -max]]
 puts $handle [format "%-16s %.1f" hold_wns_ps [worst_slack -min]]
