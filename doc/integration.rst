@@ -285,3 +285,13 @@ documents. The following notes apply to the views.
   requires that every object of the constraints matches, that every loaded
   net is annotated, and that the views' pins, clock pins and arcs agree with
   the netlist's ports. Run r19 records it.
+* That readback also lists, without judging them, three kinds of items that
+  a stock timer reports as unconstrained and that the sign-off command does
+  not count as misses: in shift mode, the lane's 24 ``cfg_*`` inputs, which
+  the crossings file bounds with a maximum delay while the shift mode gives
+  them no input delay; in the top's functional mode, ``clk_reg_out`` and the
+  lanes' reset pins, which the lanes' views carry without a check; and in
+  the top's shift mode, 7,461 endpoints behind clock gates whose test enable
+  is held at 1, through which this timer passes no clock edge (the sign-off
+  command times them). A chip flow that fails on unconstrained endpoints
+  must allow for these.

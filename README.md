@@ -104,7 +104,7 @@ Build products go to `build/`, which may be a link to a cache folder.
 The project needs the installed `signoff` command, which is its sign-off, and
 the team's synthesis, place-and-route, simulation and equivalence tools,
 which `tools/README.rst` names with their versions and the step each runs.
-Verilator, OpenROAD (pictures, flat timing, hand-off readback and the IR
+Verilator, OpenROAD (pictures, hand-off readback and the IR
 split), KLayout and Python 3 with pytest, NumPy and pandas are also used.
 
 ## Documents
