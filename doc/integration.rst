@@ -20,6 +20,10 @@ partition pin order* gives every lane pin for the upright and the mirrored
 placements. Both are generated from the routed layouts. The ports and the
 registers are specified in the *Totana-PA interface specification*.
 
+Each figure below names the run that measured it. Release 1.0 is the
+release run r22 (commit ``8e41e20``), whose layouts and hand-off views are
+bit-identical to those of run r20, so the figures of r20 hold for it.
+
 2. PHY PLL keep-out
 ===================
 
@@ -50,7 +54,7 @@ their M5 supply straps, which the top's M6 straps cross every 5.4 um.
 The specification's static IR drop limit of 3% per rail is shared out between
 the levels, because their drops add at a lane's cells: 1.0% inside a lane
 partition and 2.0% in the top's grid. The following table gives each level's
-share and the drops of the release run (r20), with the bumps of section 3.1
+share and the drops of run r20, with the bumps of section 3.1
 as ideal sources and the SRAMs at the 4.7 mW of their typical-only model, so
 the SRAM figures are estimates.
 
@@ -96,7 +100,7 @@ link interfaces and the lanes' registers for the PHY ports, so the chip must
 budget their mean as the clock's latency to the block's pin and clock its side
 of the interface that much after the pin. The following table gives the arrival of the rising
 edge from each pin, in ps, from the hand-off netlists and parasitics of both
-levels timed flat with the 5% derates (release run r20). At SS the earliest arrival is
+levels timed flat with the 5% derates (run r20). At SS the earliest arrival is
 early and the latest late, and the mean is taken midway between the two of
 each register. The transition is that of the constraints' driving cell
 (BUFx8_ASAP7_75t_R) at the pin, and the chip must deliver an edge at least as

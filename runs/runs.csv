@@ -22,3 +22,4 @@ r18_mutants,totana_pa,rtl,,,,,,,r18_mutants.rst
 r19_view_readback,totana_pa,handoff,,,,,,,r19_view_readback.rst
 r20_release_run,totana_pa,signoff,29.7,0.0,6.9,,0,4509.2,r20_release_run.rst
 r21_flat_reference,totana_pa,measure,27.9,0.0,4.0,,,,r21_flat_reference.rst
+r22_release_1_0,totana_pa,signoff,29.7,0.0,6.9,,0,4509.2,r22_release_1_0.rst
