@@ -110,7 +110,7 @@ proc core_budgets {file} {
     if {![regexp {(\[get_ports \{[^\}]*\}\])$} $line -> port]} {
       error "core budgets: no port in '$line'"
     }
-    lappend lines $line
+    lappend lines [list $line $reference]
     dict set references $reference 1
     dict lappend ports $direction $port
   }
@@ -143,8 +143,8 @@ if {$tree} {
         unset_${direction}_delay -clock [get_clocks clk_core] [subst $port]
       }
     }
-    foreach line $lines {
-      regexp {(-reference_pin \[get_pins \{[^\}]*\}\])} $line -> reference
+    foreach entry $lines {
+      lassign $entry line reference
       eval [string map [list $reference $core_reference] $line]
       incr moved
     }
