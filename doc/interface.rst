@@ -127,10 +127,12 @@ K29.7   0xFD    user       passed through
 ------------
 
 Symbols are dealt to the two lanes of a link in turn: the first symbol of the
-stream goes to the even lane (2K), the next to the odd lane (2K+1), and so on.
-A transmit word with one valid symbol sends that symbol on the even lane and a
-filler symbol (FLR, second byte 0x00) on the odd lane. When the user has no
-word, both lanes carry filler. The receiver removes fillers, markers and PACP
+stream goes to logical lane 0, the next to logical lane 1, and so on. A
+transmit word with one valid symbol sends that symbol on logical lane 0 and a
+filler symbol (FLR, second byte 0x00) on logical lane 1. When the user has no
+word, both lanes carry filler. Logical lane 0 is the even PHY lane (2K) and
+logical lane 1 the odd PHY lane (2K+1), unless the lane order of section 3.7
+swaps them. The receiver removes fillers, markers and PACP
 frames and delivers the remaining symbols in order, packed from symbol 0.
 
 2.4 Transmit flow control
@@ -260,7 +262,8 @@ The link drops its received data, sets ``realign`` and aligns again on the
 next markers after any of these:
 
 * a receive buffer overflow (also sets ``rx_overflow``),
-* loss of code-group lock or a reset of either receive lane,
+* loss of code-group lock after code errors (``lock_lost``) or a reset of
+  either receive lane,
 * a code or disparity error in either code group of a marker word (also
   sets ``marker_error``),
 * one lane waiting at its marker for more than 56 words of the other lane
@@ -277,6 +280,13 @@ lane skips the words of its own buffer, so with skewed lanes one lane can
 skip past the marker at which the other waits, and ``marker_error`` can then
 follow the cause before the link aligns on a later marker.
 
+A lane's burst end takes its lock away without an event. The link delivers
+every pair already buffered, ends its alignment once no pair is left and
+either 16 cycles pass without a pop or a lane locks on a new burst, and
+aligns again on the next markers of both lanes. When both bursts end together, as the far end ends them, nothing is
+lost. When the burst of one lane falls alone, the words of the other lane up
+to the next alignment are dropped without an event.
+
 A code or disparity error in any other code group does not drop data. The
 symbol is delivered, an invalid code group as ERR (K30.7), and ``code_error``
 or ``disparity_error`` is set. A symbol whose second code group is a K code is
@@ -286,6 +296,69 @@ While ``linkK_rx_ready`` is low the link keeps taking words from the lanes
 into its deskew SRAMs, up to 62 words a lane, so the buffering behind the
 interface is the elastic buffer and the SRAM together. The seven-cycle
 latency of section 2.6 holds again once that backlog has drained.
+
+3.7 Lane order
+--------------
+
+Release 1.1 lets each link swap its two PHY lanes, so that a package or board
+that crosses a link's lanes is served without changing the block's wiring.
+``LINK_CTRL.lane_swap`` selects the lane order. With the order in use at 0,
+logical lane 0 runs on PHY lane 2K and logical lane 1 on PHY lane 2K+1. With
+it at 1, logical lane 0 runs on PHY lane 2K+1 and logical lane 1 on PHY lane
+2K, in both directions. Release 1.0 has no such field. Its bit reads as zero
+and ignores writes, and its lanes always run in the order 0. With
+``lane_swap`` at 0, release 1.1 behaves exactly as release 1.0.
+
+The field is stored and read back as soon as a write sets it. The link takes
+it into its order in use only while the link is disabled, that is while
+``LINK_STATUS`` shows power-mode state 0. This includes the first core cycle
+after ``enable`` is set, so a single write that sets ``enable`` and
+``lane_swap`` together starts the link in the new order. While the link is
+enabled, in any power-mode state, the order in use holds. A write of
+``lane_swap`` while the link is enabled, whether it carries traffic or is in
+a power-mode change, therefore changes no word on any lane and takes effect
+at the next disable or at the next enable after a disable. A gear change
+keeps the order in use.
+
+When the order in use changes, the link drops its received data and realigns
+as after the ``realign`` command (section 3.6), and ``realign`` is set. Words
+already received are not delivered in either order. The receive side keeps
+each lane's buffered words with their PHY lane, so the realignment finds its
+markers as after any ``realign`` command, also while the far end keeps
+sending.
+
+A disable does not empty the transmit buffers of the lanes. Words that the
+link accepted before the disable and has not yet sent stay there and go out
+first in the next burst, on the PHY lanes to which they were written. If the
+order in use changes in between, the far end therefore receives those words
+with their two symbols exchanged. Inside a burst the link keeps at most 64
+words in each transmit buffer, which the lanes send within 128 core cycles,
+so a link that is given no word and no PACP frame for at least 256 core
+cycles before its disable holds only filler words. Filler words are the same
+in either order, so its order can then be changed without effect on the data.
+
+The resets act on the order as follows. ``rst_core_n`` alone sets the order
+in use to 0 while it is asserted. ``LINK_CTRL`` keeps its value, so an enabled
+link takes ``lane_swap`` again in its first cycle after the release, before
+its new burst, and with ``lane_swap`` at 1 this change of order also sets
+``realign``. ``rst_reg_n`` alone clears ``LINK_CTRL``, which disables the
+link and returns the order to 0. ``rst_tx_n`` and ``rst_rxN_n`` leave the
+order in use as it is, and the link restarts or realigns in that order.
+
+The lane order changes only which PHY lane carries which logical lane. Marker
+alignment (section 3.6) pairs the markers of the two logical lanes, with the
+same 56-word skew window in either order, so a swapped link aligns, and realigns after a gear change, exactly as a straight
+link whose PHY lanes carry the same words. Both PHY lanes start their bursts
+on the same ``clk_tx`` edge in either order. The latency of section 2.6 and
+the throughput of sections 2.4 and 2.5 hold in either order.
+
+Registers and events name PHY lanes, whatever the order. In
+``LINK_STATUS``, bit 2 of ``rx_burst`` and bit 4 of ``rx_lock`` belong to PHY
+lane 2K, bits 3 and 5 to PHY lane 2K+1. The lane events of ``LINK_EVENT``
+(``rx_overflow``, ``code_error``, ``disparity_error``, ``lock_lost``) are set
+by either lane of the link. ``LANE_CFG`` applies to every lane, and the
+receive reset ``rst_rxN_n`` and the ports ``phy_txN_*`` and ``phy_rxN_*``
+always belong to PHY lane N.
 
 4. PACP and power modes
 =======================
@@ -414,7 +487,7 @@ The following table gives the register map. Link K has its registers at
      - LINK_CTRL
      - RW
      - 0x00000000
-     - [0] enable; [1] primary; [10:8] gear
+     - [0] enable; [1] primary; [2] lane_swap (release 1.1, section 3.7); [10:8] gear
    * - K04
      - LINK_CMD
      - WO

@@ -17,6 +17,9 @@ PWR_CNF     = "pwr_cnf"
 BURST_END   = "burst_end"
 BURST_START = "burst_start"
 
+# LINK_STATUS power-mode state of each end state
+STATUS_STATE = {IDLE: 1, REQUEST: 2, DRAIN: 3, WAIT: 4, GATED: 5, RESUME: 7}
+
 
 class Unexpected(Exception):
     """A PWR_REQ or PWR_CNF that the receiving end does not expect."""
