@@ -389,20 +389,23 @@ $(HANDOFF_CHECK)/%/pass: $(call handoff_views,pa_lane) $(call handoff_views,tota
 	  --lef $(call check_lefs,$*) --lib $(call check_libs,$*)
 	touch $@
 
-# Every level from a clean build to GDS, then the sign-off runs, lane first,
-# one at a time since each needs most of the memory (the lane, the smaller,
-# runs eight checks side by side)
+# Every level from a clean build to GDS, the release 1.1 ECO on the released
+# top included, then the sign-off runs, lane first, one at a time since each
+# needs most of the memory (the lane, the smaller, runs eight checks side by
+# side)
 SIGNOFF_JOBS ?= 4
 LANE_SIGNOFF_JOBS ?= 8
 
 # A failing level does not stop the others; the target fails at the end.
 signoff:
 	$(MAKE) clean
-	$(MAKE) lane top handoff picture
+	$(MAKE) lane top eco handoff eco-handoff picture
 	@status=0; \
 	$(SIGNOFF) run signoff/pa_lane.toml -j $(LANE_SIGNOFF_JOBS) || status=1; \
 	$(SIGNOFF) run signoff/totana_pa.toml -j $(SIGNOFF_JOBS) || status=1; \
+	$(SIGNOFF) run signoff/totana_pa_eco.toml -j $(SIGNOFF_JOBS) || status=1; \
 	$(MAKE) measure || status=1; \
+	$(MAKE) measure-eco || status=1; \
 	exit $$status
 
 # ------------------------------------------------------------------------------
@@ -419,8 +422,15 @@ early-defs: $(LANE_DIR)/early.def $(TOP_DIR)/early.def
 # ------------------------------------------------------------------------------
 PICTURE      := runs/figures/totana_pa.png
 LANE_PICTURE := runs/figures/pa_lane.png
+ECO_PICTURE  := runs/figures/totana_pa_eco.png
 
-picture: $(PICTURE) $(LANE_PICTURE)
+picture: $(PICTURE) $(LANE_PICTURE) $(ECO_PICTURE)
+
+$(ECO_PICTURE): $(BUILD)/totana_pa_eco/6_final.odb flow/picture.tcl
+	@mkdir -p $(@D)
+	QT_QPA_PLATFORM=offscreen LEF_FILES="$(TECH_LEF) $(CELL_LEFS) $(totana_pa_MACRO_LEFS)" \
+	  DEF_FILE=$(BUILD)/totana_pa_eco/final.def PICTURE=$@ WIDTH=1400 \
+	  openroad -no_splash -exit flow/picture.tcl > $(BUILD)/totana_pa_eco/logs/picture.log 2>&1
 
 $(PICTURE): $(TOP_DIR)/6_final.odb flow/picture.tcl
 	@mkdir -p $(@D)
@@ -448,9 +458,10 @@ ci: ci-model ci-bench ci-flow ci-early
 ci-model:
 	$(PYTHON) -m pytest -q tests
 
-ci-bench:
+ci-bench: eco-src
 	$(SIGNOFF) run signoff/totana_pa.toml --only lock,design,bench,coverage,mutants --out $(CI_DIR)/totana_pa
 	$(SIGNOFF) run signoff/pa_lane.toml --only lock,design,coverage,mutants --out $(CI_DIR)/pa_lane
+	$(SIGNOFF) run signoff/totana_pa_eco.toml --only $(ECO_CI_CHECKS) --out $(CI_DIR)/totana_pa_eco
 
 # The top's early run reads the lane's timing views, so the lane is built first
 ci-early: early-defs views
@@ -474,7 +485,8 @@ pnr-%: FORCE
 	$($*_LATE_ENV) $(PNR) -threads $(THREADS) -no_splash -exit $(SCRIPT)
 
 clean:
-	rm -rf $(BUILD)/pa_lane $(BUILD)/totana_pa $(BUILD)/flow/depth $(BUILD)/handoff
+	rm -rf $(BUILD)/pa_lane $(BUILD)/totana_pa $(BUILD)/totana_pa_eco $(BUILD)/eco \
+	  $(BUILD)/flow/depth $(BUILD)/handoff
 
 FORCE:
 
@@ -482,3 +494,4 @@ FORCE:
 # Measurements
 # ------------------------------------------------------------------------------
 include mk/measure.mk
+include mk/eco.mk
