@@ -422,16 +422,16 @@ over its plan of 18,000: the CRC pipeline, the deskew write-through registers
 and the core-domain register fields are larger than the plan estimated.
 
 The following table gives the estimates of the requirements against the
-placed cells of the routed databases (run r16), counted without fill, decap
-and tap cells.
+placed cells of the routed databases of release 1.0 (run r22), counted
+without fill, decap and tap cells.
 
 =========================== ========== ==========
 Level                       Estimate   Placed
 =========================== ========== ==========
-pa_lane, one placement          20,000     13,444
-pa_lane, eight placements      160,000    107,552
-totana_pa, own cells            18,000     33,267
-Both levels                    178,000    140,819
+pa_lane, one placement          20,000     13,462
+pa_lane, eight placements      160,000    107,696
+totana_pa, own cells            18,000     32,798
+Both levels                    178,000    140,494
 =========================== ========== ==========
 
 The lane stays 33% under its estimate with ``EB_DEPTH`` at 64, the top of its
@@ -439,9 +439,34 @@ accepted range of 32 to 64. The estimate allowed for more logic than the
 receive and transmit paths need, and the only parameter that sets the lane's
 size is at its limit. The lane is not padded to the estimate, because every
 cell must serve the function. Scan cells, the ``scan_en`` tree, port buffers,
-clock trees and hold buffers add 817 cells (6%) to the lane's synthesized
-count and 11,785 (55%) to the top's, whose ports and SRAM inputs need
-buffering.
+clock trees and hold buffers add 788 cells (6%) to the lane's 12,674
+synthesized cells.
+
+The top's own logic synthesizes to 21,301 cells, and layout adds 11,497
+(54%). The following table gives where they come from, counted by the names
+that each flow step gives its cells in the release 1.0 netlist (run r22).
+
+=============================== ======= =============================================
+Cells                           Count   Origin
+=============================== ======= =============================================
+setup repair buffers            5,517   timing repair from placement to routing
+hold buffers                    2,443   hold repair at the fast corner
+slew and capacitance buffers    1,701   electrical repair of long and loaded nets
+port buffers                      807   one buffer at each input and output port
+fanout and wire-length buffers    433   nets over the fanout limit and long wires
+clock tree                        531   trunk, regional trees and delay cells
+rebuilt gates, net                +65   396 gates rebuilt by repair, less the
+                                        331 synthesized gates that they replaced
+=============================== ======= =============================================
+
+The hold buffers stand where a path starts late or ends early against a
+short data path. By the register or pin that each one feeds, 548 drive lane
+partition inputs, 535 the link input registers behind ``linkK_tx_data`` and
+``linkK_tx_valid`` (whose ports have a minimum input delay of 0), 275 the
+SRAM inputs, 206 the deskew input registers behind the lane outputs, 176
+the PACP transmit registers, and the rest the register block and the
+status registers. These figures are the place to start for a later change
+of the top that aims at fewer cells.
 
 The outline follows from these figures (run r07). At 58% utilization and the
 planned aspect of 1.667 the lane's core is 46.656 x 77.220 um and its die
@@ -452,3 +477,76 @@ edge channels and core margins. It is 112.320 um tall: the lanes, a south strip 
 16.8 um, two halos of 2 um and rows above them. Both outlines are fixed from
 RTL freeze on, as the goals of at most 3,876 um2 for the lane's die
 (3,875.0 um2) and 58,160 um2 for the top's (58,153.9 um2).
+
+13. Release 1.1: lane order
+===========================
+
+13.1 Function
+-------------
+
+Release 1.1 adds the per-link lane order of the interface specification,
+section 3.7. It changes only the top. The lane partitions, their places and
+pin order, and the PHY ports are those of release 1.0, and with
+``LINK_CTRL.lane_swap`` at 0 the block behaves as release 1.0 does.
+
+13.2 Structure
+--------------
+
+The following table lists the logic that the change adds to each link.
+
+==================== ================================================ ===============
+Part                 Function                                         Clock
+==================== ================================================ ===============
+``lane_swap`` field  LINK_CTRL bit 2, written and read on the         register
+                     register port
+order register       order in use, loaded from the field while the    core, gated by
+                     power-mode state is 0                            the link's gate
+order change pulse   one cycle after each change of the order, into   core, gated
+                     the realign command's pulse crossing
+transmit swap        the two lanes' transmit words exchanged at the   none
+                     lane pins, behind the stripe's output registers
+receive swap         the two SRAM read words exchanged into the       none
+                     deskew pair register
+==================== ================================================ ===============
+
+The swaps act on words only. Transmit credits, receive credits, pops,
+pointers, SRAMs, marker holds and the lane status stay with their PHY lane,
+so a change of order never leaves a count on the wrong buffer. Both lanes of
+a link are always written together on the transmit side, so their valid and
+credit signals need no swap. The received pair is put in logical order where
+it enters the pair register, ahead of destriping, so every later stage sees
+logical lane 0 first and the marker checks, which treat both words alike,
+are unchanged. Neither swap adds a register stage, so the seven-cycle latency
+of section 4 and the throughput hold in either order.
+
+The order register stands behind its link's regional gate. The gate is open
+whenever the power-mode state is 0, so the register is clocked whenever it
+may load. Its select reaches 36 transmit and 46 receive multiplexer bits of
+the link. The register block's field and both new registers of each link are
+scan flops on the chains of their clock regions.
+
+13.3 As an ECO
+--------------
+
+Release 1.0 is frozen: its RTL, testbench and scripts stay as they are, and
+``make`` rebuilds its layout bit for bit. The change is a patch in ``eco/``
+that make applies to a copy of the RTL and testbench, and a set of scripted
+stages on the released top's routed database:
+
+1. The patched RTL is synthesized with the released script and settings.
+2. Each net of the released routed netlist and of the patched netlist gets
+   its values under one set of random values on the register, macro and port
+   outputs. Every register input, macro input and output port whose values
+   differ, or that depends on a new register, has a changed cone.
+3. The changed cones are copied into the database, cut wherever the routed
+   netlist already has the same function, and the new registers join it as
+   scan flops on the nearest clock leaf of their region. Gates of the old
+   cones that then drive nothing are removed.
+4. Only the patch is repaired and placed: every released cell keeps its size
+   and place, and every net that the patch does not touch is held. The touched
+   nets are routed again incrementally.
+5. A second repair on extracted parasitics mends the paths that the patch
+   left short, with the released cells locked.
+6. Fill, GDS, views and sign-off follow as for release 1.0.
+
+The figures of the patch, before and after, are in run record r23.

@@ -21,5 +21,7 @@ r17_top_ir,totana_pa,signoff,29.8,0.0,4.9,,0,,r17_top_ir.rst
 r18_mutants,totana_pa,rtl,,,,,,,r18_mutants.rst
 r19_view_readback,totana_pa,handoff,,,,,,,r19_view_readback.rst
 r20_release_run,totana_pa,signoff,29.7,0.0,6.9,,0,4509.2,r20_release_run.rst
+r20_release_run,pa_lane,signoff,200.4,0.0,4.3,,0,2142.5,r20_release_run.rst
 r21_flat_reference,totana_pa,measure,27.9,0.0,4.0,,,,r21_flat_reference.rst
 r22_release_1_0,totana_pa,signoff,29.7,0.0,6.9,,0,4509.2,r22_release_1_0.rst
+r22_release_1_0,pa_lane,signoff,200.4,0.0,4.3,,0,2142.5,r22_release_1_0.rst

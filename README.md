@@ -24,8 +24,7 @@ to GDS with their hand-off views and ended **SIGNOFF PASS** for `pa_lane`
 (28 checks passed) and for `totana_pa` (31 checks passed, the five planted
 faults caught), and `make measure` passed every measurement. `make
 handoff-check` read every hand-off view back cleanly. `signoff/pending` is
-empty. Record: `runs/r22_release_1_0.rst`. The tag `v1.0` marks the same
-commit.
+empty. Record: `runs/r22_release_1_0.rst`.
 
 The layouts and hand-off views of r22 are bit-identical to those of r20
 (commit `b1019de`), since the commits between changed no input of the
