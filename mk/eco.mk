@@ -139,16 +139,19 @@ $(ECO_TOP_DIR)/5_5_repair.odb: $(ECO_STAMP)/repair $(ECO_TOP_DIR)/5_4_patch.odb
 ECO_VIEWS    := $(ECO_TOP_DIR)/views
 ECO_HANDOFF  := $(HANDOFF_DIR)/totana_pa_eco
 
+# Views are written with one corner loaded, as release 1.0's are
+ECO_VIEW_ENV  = $(totana_pa_ENV) BUILD_DIR=$(ECO_TOP_DIR)
+
 $(ECO_VIEWS)/totana_pa.lef: $(ECO_TOP_DIR)/6_final.odb flow/abstract.tcl
 	@mkdir -p $(@D)
-	$(ECO_ENV) CORNER=none OUT_DIR=$(ECO_VIEWS) \
+	$(ECO_VIEW_ENV) CORNER=none OUT_DIR=$(ECO_VIEWS) \
 	  $(call pnr_run,$(ECO_TOP_DIR)/logs/abstract_lef.log,flow/abstract.tcl)
 
 $(ECO_VIEWS)/totana_pa_%.lib: $(ECO_TOP_DIR)/6_final.odb flow/abstract.tcl $(totana_pa_VIEWS)/abstract.sdc \
                               $(LIBS_SS) $(LIBS_FF) $(LIBS_TT) \
                               $(totana_pa_MACRO_LIBS_ss) $(totana_pa_MACRO_LIBS_ff) $(totana_pa_MACRO_LIBS_tt)
 	@mkdir -p $(@D)
-	$(ECO_ENV) CORNER=$* OUT_DIR=$(ECO_VIEWS) VIEW_SDC=$(totana_pa_VIEWS)/abstract.sdc \
+	$(ECO_VIEW_ENV) CORNER=$* OUT_DIR=$(ECO_VIEWS) VIEW_SDC=$(totana_pa_VIEWS)/abstract.sdc \
 	  CORNER_LIBS="$(call corner_libs,$(call upper,$*)) $(totana_pa_MACRO_LIBS_$*)" \
 	  $(call pnr_run,$(ECO_TOP_DIR)/logs/abstract_$*.log,flow/abstract.tcl)
 
@@ -197,8 +200,13 @@ $(ECO_HANDOFF)/trunk_plan.rst: $(ECO_HANDOFF)/arrivals_ss.tsv $(ECO_HANDOFF)/arr
 	  --late $(ECO_HANDOFF)/arrivals_ss.tsv --early $(ECO_HANDOFF)/arrivals_ff.tsv \
 	  --database totana_pa_eco/final.def --out $@
 
-.PHONY: eco-handoff eco-handoff-check
+.PHONY: eco-handoff eco-handoff-check eco-handoff-docs
 eco-handoff: $(ECO_HANDOFF_VIEWS) $(ECO_HANDOFF)/trunk_plan.rst
+
+# The patch moves clock arrivals a little, so release 1.1 has a trunk plan
+# of its own beside release 1.0's
+eco-handoff-docs: $(ECO_HANDOFF)/trunk_plan.rst
+	cp $< doc/trunk_plan_eco.rst
 
 eco-handoff-check: $(HANDOFF_CHECK)/totana_pa_eco/pass
 
