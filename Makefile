@@ -458,9 +458,18 @@ ci: ci-model ci-bench ci-flow ci-early
 ci-model:
 	$(PYTHON) -m pytest -q tests
 
-ci-bench: eco-src
+# The three benches run side by side
+.PHONY: ci-bench-top ci-bench-lane ci-bench-eco
+ci-bench:
+	$(MAKE) -j 3 ci-bench-top ci-bench-lane ci-bench-eco
+
+ci-bench-top:
 	$(SIGNOFF) run signoff/totana_pa.toml --only lock,design,bench,coverage,mutants --out $(CI_DIR)/totana_pa
+
+ci-bench-lane:
 	$(SIGNOFF) run signoff/pa_lane.toml --only lock,design,coverage,mutants --out $(CI_DIR)/pa_lane
+
+ci-bench-eco: eco-src
 	$(SIGNOFF) run signoff/totana_pa_eco.toml --only $(ECO_CI_CHECKS) --out $(CI_DIR)/totana_pa_eco
 
 # The top's early run reads the lane's timing views, so the lane is built first
