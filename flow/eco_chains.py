@@ -22,8 +22,9 @@ def main():
         for position, name in enumerate(chain["flops"]):
             where[name] = index
 
-    # New registers go in behind their neighbour, later ones nearer to it
-    for line in reversed(pathlib.Path(args.insertions).read_text().splitlines()):
+    # Each new register goes in right behind its neighbour, so of two with
+    # one neighbour the later one stands nearer to it, as the stitch left them
+    for line in pathlib.Path(args.insertions).read_text().splitlines():
         if not line.strip():
             continue
         before, name = line.split()

@@ -251,6 +251,70 @@ class Values:
         return self.memo[net]
 
 
+# Random values can agree for functions that differ only on rare inputs, such
+# as two decodes of one wide address, so a match is proved on the full truth
+# table wherever the support is small enough, and refused where it is not.
+EXACT_INPUTS = 20
+
+
+def variable_pattern(index, size):
+    period = 1 << (index + 1)
+    unit = ((1 << (1 << index)) - 1) << (1 << index)
+    width = period
+    while width < size:
+        unit |= unit << width
+        width *= 2
+    return unit
+
+
+def truth_table(netlist, net, order):
+    """Values of a net over every assignment of the anchors in order."""
+    size = 1 << len(order)
+    full = (1 << size) - 1
+    variables = {name: variable_pattern(index, size) for index, name in enumerate(order)}
+    memo = {}
+    stack = [net]
+    while stack:
+        top = stack[-1]
+        if top in memo:
+            stack.pop()
+            continue
+        driver = netlist.driver.get(top)
+        if driver is None:
+            memo[top] = 0
+            stack.pop()
+            continue
+        cell, pin = driver
+        if cell == "port" or netlist.is_anchor(cell):
+            name = f"{cell}/{pin}"
+            if name not in variables:
+                raise ValueError(name)
+            memo[top] = variables[name]
+            stack.pop()
+            continue
+        master, pins = netlist.cells[cell]
+        inputs = {p: n[0] for p, n in pins.items() if pin_direction(master, p) == "input"}
+        missing = [n for n in inputs.values() if n not in memo]
+        if missing:
+            stack.extend(missing)
+            continue
+        env = {p: memo[n] for p, n in inputs.items()}
+        memo[top] = eval(FUNCTIONS[master][pin], {"MASK": full}, {"v": env}) & full
+        stack.pop()
+    return memo[net]
+
+
+def proved_equal(left, left_net, right, right_net, support):
+    """True only if both nets have the same function over the support."""
+    if len(support) > EXACT_INPUTS:
+        return False
+    order = sorted(support)
+    try:
+        return truth_table(left, left_net, order) == truth_table(right, right_net, order)
+    except ValueError:
+        return False
+
+
 # ------------------------------------------------------------------------------
 # Patch
 # ------------------------------------------------------------------------------
@@ -322,8 +386,11 @@ def main():
         # Structural supports differ wherever synthesis kept a redundant
         # input, so only the values and the new registers decide.
         value, support = patched_values.net(net)
-        if value != routed_values.net(routed_net)[0] or any(
-                anchor.rsplit("/", 1)[0] in added for anchor in support):
+        routed_value, routed_support = routed_values.net(routed_net)
+        if value != routed_value or any(anchor.rsplit("/", 1)[0] in added for anchor in support):
+            changed.append(key)
+        elif len(support | routed_support) <= EXACT_INPUTS and not proved_equal(
+                patched, net, routed, routed_net, support | routed_support):
             changed.append(key)
 
     # Nets of the routed netlist by function, for reuse
@@ -355,6 +422,7 @@ def main():
     cells = []
     copied = set()
     reused = set()
+    refused = set()
 
     def net_ref(net):
         driver = patched.driver.get(net)
@@ -364,9 +432,11 @@ def main():
         if cell in added:
             return f"anchor {tcl_word(cell)} {pin}"
         value = patched_values.net(net)
-        if value in known:
+        if value in known and proved_equal(patched, net, routed, known[value], value[1]):
             reused.add(known[value])
             return f"db {tcl_word(known[value])}"
+        if value in known:
+            refused.add(net)
         if cell == "port" or patched.is_anchor(cell):
             raise SystemExit(f"eco_cones: anchor {cell}/{pin} has no net in the routed netlist")
         if cell not in copied:
@@ -393,7 +463,7 @@ def main():
     lines.append("set eco_registers {")
     for cell in added:
         master = patched.cells[cell][0]
-        names = " ".join(tcl_word(n) for n in siblings[cell][:8])
+        names = " ".join(tcl_word(n) for n in siblings[cell])
         lines.append(f"  {{{tcl_word(cell)} {master} {{{names}}}}}")
     lines.append("}")
     lines.append("set eco_cells {")
@@ -423,11 +493,13 @@ def main():
         "endpoints": [f"{c}/{p}" for c, p in changed if c not in added],
         "cells_copied": len(cells),
         "nets_reused": len(reused),
+        "matches_refused": len(refused),
         "masters": dict(sorted(masters.items())),
     }
     pathlib.Path(args.report).write_text(json.dumps(summary, indent=2) + "\n")
     print(f"eco_cones: {len(added)} registers added, {summary['endpoints_changed']} endpoints "
-          f"changed, {len(cells)} cells copied, {len(reused)} routed nets reused")
+          f"changed, {len(cells)} cells copied, {len(reused)} routed nets reused, "
+          f"{len(refused)} matches refused")
     return 0
 
 
