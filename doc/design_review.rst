@@ -236,3 +236,96 @@ review (S) and the review of the surviving mutants (T).
        the scrambler, which gives the same state after every COM COM word.
      - every run's receiver descrambles each burst after its sync pattern and
        alignment sequences; the lane's equivalence run.
+
+3. Lane-order change
+====================
+
+The release 1.1 change was reviewed in the same way before its layout, by a
+reviewer with no part in it who had the requirements, the specification and
+the change. The reviewer worked mode changes, each reset, writes in
+mid-traffic and the timing of the new paths through the specification and the
+RTL, with simulations of a crossed board. The bench of the change and the
+reference model, both written from the specification, added L4 to L6, and
+the layout added L7.
+
+The following table lists the findings on the change (L).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - L1
+     - Words accepted just before a disable stay in the lanes' transmit
+       buffers and go out first in the next burst. After a change of order
+       in between, the far end received them with their two symbols
+       exchanged (3 of 8 seeds on a crossed board).
+     - serious
+     - No RTL change: the top cannot empty the lanes' buffers, and release
+       1.0 sends such words too. The interface specification (section 3.7)
+       states the outcome, and that a link given no word for 256 core
+       cycles before its disable holds only filler words.
+     - ``lane_order_all``: register reset in mid-traffic with the swap set,
+       stale words checked as specified and every later word exact.
+   * - L2
+     - The first form of the change swapped the lane signals at the link
+       engine's boundary, so credit counts and in-flight counts stayed with
+       the logical lane. A change of order while the far end kept sending
+       made 20 pops hit an empty buffer, and a later overflow delivered 38
+       wrong symbols; after a disable and re-enable every word took 55 to
+       62 ns against 26.
+     - serious
+     - The swaps act on words only: at the lane pins behind the stripe's
+       output registers, and into the deskew pair register. Credits,
+       pointers, SRAMs, holds and status stay with their PHY lane.
+     - ``lane_order_all``: order changes on disabled links while the far
+       end sends; the deskew's buffer and credit assertions in every run.
+   * - L3
+     - The first ECO bench read LINK_CTRL bit 2 as reserved and had no run
+       with the swap set.
+     - moderate
+     - The testbench patch reads the field back and runs traffic, gear
+       changes, resets and writes with the swap set on a crossed board.
+     - ``lane_order_all`` and ``registers``; the planted fault
+       ``lane_order_while_enabled`` fails the bench.
+   * - L4
+     - The deskew's seven-cycle latency assertion took PHY lane 0's word as
+       the first symbol and failed on every swapped link.
+     - moderate
+     - The assertion follows the order in use.
+     - Every run with a swapped link.
+   * - L5
+     - A cut of one PHY lane's wire in mid-burst, its burst low for 220 ns,
+       made the other lane stop at its next marker until its buffer
+       overflowed (realign and rx_overflow set). On a straight link whose
+       wire came back first, markers one interval apart paired and
+       mismatched words were delivered. Release 1.0 does the same. The
+       specification listed lock loss as a realign cause and gave no rule
+       for a burst that falls on one lane alone.
+     - serious
+     - None yet. Section 3.6 now states the required behaviour (drop both
+       lanes, realign, no mismatched word) and that releases 1.0 and 1.1 do
+       not meet it. The fix belongs in the deskew's burst-end handling and
+       needs a change of its own. Open.
+     - ``lane_cut`` run of the patched bench (cuts on two swapped and two
+       straight links), which fails on both releases and stays out of the
+       sign-off runs as a listed miss.
+   * - L6
+     - The reference model waits at most 46 words at a marker, from its
+       elastic buffer depth of 48; the specification and RTL wait 56.
+     - minor
+     - None yet: the model's lane-order tests use the model's own window in
+       both orders. Open.
+     - Model tests of the skew window in either order.
+   * - L7
+     - After the first patch run the new receive swap left the deskew pair
+       register's paths 25.9 ps short at SS: the copied gates stood up to
+       29 um from their drivers where the rows were full.
+     - serious
+     - A repair stage on extracted parasitics sizes and buffers the patch
+       alone, with released cells locked.
+     - Run r23: setup slack of the patched top at sign-off.

@@ -24,6 +24,16 @@ Each figure below names the run that measured it. Release 1.0 is the
 release run r22 (commit ``8e41e20``), whose layouts and hand-off views are
 bit-identical to those of run r20, so the figures of r20 hold for it.
 
+Release 1.1 adds a lane-order setting for each link (``LINK_CTRL.lane_swap``,
+interface specification section 3.7), for a package or board that crosses a
+link's two lanes. It changes only the top's logic, as an ECO on release
+1.0's routed layout: the outline, every pin and its order, the lane
+placements, the power grid and the place of every release 1.0 cell stay as
+they are, so a chip floorplan for release 1.0 takes release 1.1 unchanged.
+Its views are built beside release 1.0's (``make eco-handoff``, in
+``build/handoff/totana_pa_eco``), and its trunk plan is *Core clock trunk
+plan, release 1.1*. Section 9 gives its figures.
+
 2. PHY PLL keep-out
 ===================
 

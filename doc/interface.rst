@@ -262,8 +262,8 @@ The link drops its received data, sets ``realign`` and aligns again on the
 next markers after any of these:
 
 * a receive buffer overflow (also sets ``rx_overflow``),
-* loss of code-group lock after code errors (``lock_lost``) or a reset of
-  either receive lane,
+* loss of code-group lock or a reset of either receive lane (a burst end
+  only as the paragraphs below give),
 * a code or disparity error in either code group of a marker word (also
   sets ``marker_error``),
 * one lane waiting at its marker for more than 56 words of the other lane
@@ -283,9 +283,18 @@ follow the cause before the link aligns on a later marker.
 A lane's burst end takes its lock away without an event. The link delivers
 every pair already buffered, ends its alignment once no pair is left and
 either 16 cycles pass without a pop or a lane locks on a new burst, and
-aligns again on the next markers of both lanes. When both bursts end together, as the far end ends them, nothing is
-lost. When the burst of one lane falls alone, the words of the other lane up
-to the next alignment are dropped without an event.
+aligns again on the next markers of both lanes. The far end ends the bursts
+of both lanes together, so nothing is lost.
+
+A burst that falls on one lane alone in mid-burst, with the other lane's
+burst going on for more than the 56 words of the skew window, is a line
+fault. The link must then drop the data of both lanes, set ``realign`` and
+align again on the next markers, and deliver no mismatched word, as after a
+loss of lock. Releases 1.0 and 1.1 do not meet this yet. The other lane's
+words stop at its next marker until its buffer overflows, which sets
+``realign`` and ``rx_overflow``. If the wire comes back before that, the two
+lanes' markers one interval apart can pair, and mismatched words are then
+delivered until the link next realigns.
 
 A code or disparity error in any other code group does not drop data. The
 symbol is delivered, an invalid code group as ERR (K30.7), and ``code_error``

@@ -27,6 +27,8 @@ link          striping, word-level marker alignment, destriping, PACP frames
 channel       one burst through both lanes with skew and bit offsets
 power         power-mode exchange at message level, with the first rules
               available for replaying traces
+lane_order    release 1.1: logical to PHY lanes in both directions, a crossed
+              board, the order in use against LINK_CTRL and the resets
 ============= ==============================================================
 
 The tests run in CI with ``python3 -m pytest -q tests`` and take about one
@@ -34,6 +36,16 @@ second. They were seen to fail on two planted faults. The scrambler feedback
 was changed from 0x0039 to 0x0029, which failed ``test_first_mask_after_com``.
 The marker wait limit was raised by nine words, which failed
 ``test_skew_past_marker_wait``.
+
+The lane order model describes both releases: with ``lane_swap`` at 0, or
+with release 1.0 selected, it gives release 1.0's results on the existing
+cases. Its tests were seen to fail when the order was taken while the link
+was enabled (13 tests), when the receive side ignored the order (15) and
+when ``rst_core_n`` left the order as it was (2). It does not model the
+transmit words that a disable leaves queued (interface specification,
+section 3.7), nor a burst that falls on one lane alone. Its marker wait
+limit is 46 words, from its elastic buffer depth of 48, where the
+specification and the RTL wait 56 (design review, finding L6).
 
 2. Power-mode exchange model
 ============================

@@ -198,7 +198,8 @@ $(ECO_HANDOFF)/trunk_plan.rst: $(ECO_HANDOFF)/arrivals_ss.tsv $(ECO_HANDOFF)/arr
 	$(PYTHON) scripts/trunk_plan.py --def $(ECO_TOP_DIR)/final.def \
 	  --lef $(TECH_LEF) $(CELL_LEFS) $(totana_pa_MACRO_LEFS) \
 	  --late $(ECO_HANDOFF)/arrivals_ss.tsv --early $(ECO_HANDOFF)/arrivals_ff.tsv \
-	  --database totana_pa_eco/final.def --target eco-handoff-docs --out $@
+	  --database totana_pa_eco/final.def --target eco-handoff-docs \
+	  --title "Core clock trunk plan, release 1.1" --out $@
 
 .PHONY: eco-handoff eco-handoff-check eco-handoff-docs
 eco-handoff: $(ECO_HANDOFF_VIEWS) $(ECO_HANDOFF)/trunk_plan.rst
