@@ -301,9 +301,10 @@ The following table lists the findings on the change (L).
    * - L5
      - A cut of one PHY lane's wire in mid-burst, its burst low for 220 ns,
        made the other lane stop at its next marker until its buffer
-       overflowed (realign and rx_overflow set). On a straight link whose
-       wire came back first, markers one interval apart paired and
-       mismatched words were delivered. Release 1.0 does the same. The
+       overflowed (realign and rx_overflow set). Where the wire came back
+       first, markers one interval apart paired and words that were never
+       sent were delivered (``lane_cut``, link 3, from 5,037 ns), on swapped
+       and straight links alike, so release 1.0 does the same. The
        specification listed lock loss as a realign cause and gave no rule
        for a burst that falls on one lane alone.
      - serious
@@ -311,9 +312,9 @@ The following table lists the findings on the change (L).
        lanes, realign, no mismatched word) and that releases 1.0 and 1.1 do
        not meet it. The fix belongs in the deskew's burst-end handling and
        needs a change of its own. Open.
-     - ``lane_cut`` run of the patched bench (cuts on two swapped and two
-       straight links), which fails on both releases and stays out of the
-       sign-off runs as a listed miss.
+     - ``lane_cut`` run of the patched bench (cuts on swapped and straight
+       links), which fails (34 errors) and stays out of the sign-off runs as
+       a listed miss.
    * - L6
      - The reference model waits at most 46 words at a marker, from its
        elastic buffer depth of 48; the specification and RTL wait 56.
