@@ -27,3 +27,17 @@ totana_pa,setup_slack_ns,0.029657
 totana_pa,synth_cells,21301
 totana_pa,timed_endpoints,23567
 totana_pa,wire_length_um,242835
+totana_pa_eco,bench_cycles_per_word,1.9297
+totana_pa_eco,cell_area_um2,4599.87
+totana_pa_eco,core_area_um2,56797.6
+totana_pa_eco,die_area_um2,58153.9
+totana_pa_eco,excepted_endpoints,856
+totana_pa_eco,exceptions,12
+totana_pa_eco,hold_slack_ns,0.006906
+totana_pa_eco,max_delays_ns,2.60404
+totana_pa_eco,period_ns,0.88889
+totana_pa_eco,power_mw,97.4093
+totana_pa_eco,setup_slack_ns,0.029833
+totana_pa_eco,synth_cells,21714
+totana_pa_eco,timed_endpoints,23615
+totana_pa_eco,wire_length_um,265371
