@@ -367,10 +367,10 @@ $(HANDOFF_LANE)/lane_pins.rst: $(LANE_DIR)/6_final.odb $(TOP_DIR)/6_final.odb sc
 
 HANDOFF_DOCS := $(HANDOFF_TOP)/trunk_plan.rst $(HANDOFF_LANE)/lane_pins.rst
 
-handoff: $(call handoff_views,pa_lane) $(call handoff_views,totana_pa) $(HANDOFF_DOCS)
+handoff: $(call handoff_views,pa_lane) $(call handoff_views,totana_pa) $(HANDOFF_DOCS) eco-handoff
 
 # The generated documents are committed with their generators
-handoff-docs: $(HANDOFF_DOCS)
+handoff-docs: $(HANDOFF_DOCS) eco-handoff-docs
 	cp $(HANDOFF_TOP)/trunk_plan.rst doc/trunk_plan.rst
 	cp $(HANDOFF_LANE)/lane_pins.rst doc/lane_pins.rst
 
@@ -380,7 +380,7 @@ HANDOFF_CHECK := $(HANDOFF_DIR)/check
 check_lefs     = $(TECH_LEF) $(CELL_LEFS) $(if $(filter totana_pa,$(1)),$(SRAM_LEF) $(HANDOFF_LANE)/pa_lane.lef)
 check_libs     = $(LIBS_SS) $(if $(filter totana_pa,$(1)),$(SRAM_LIB) $(HANDOFF_LANE)/pa_lane_ss.lib)
 
-handoff-check: $(HANDOFF_CHECK)/pa_lane/pass $(HANDOFF_CHECK)/totana_pa/pass
+handoff-check: $(HANDOFF_CHECK)/pa_lane/pass $(HANDOFF_CHECK)/totana_pa/pass eco-handoff-check
 
 $(HANDOFF_CHECK)/%/pass: $(call handoff_views,pa_lane) $(call handoff_views,totana_pa) \
                          scripts/handoff_check.py flow/handoff_check.tcl
@@ -399,7 +399,7 @@ LANE_SIGNOFF_JOBS ?= 8
 # A failing level does not stop the others; the target fails at the end.
 signoff:
 	$(MAKE) clean
-	$(MAKE) lane top eco handoff eco-handoff picture
+	$(MAKE) lane top eco handoff picture
 	@status=0; \
 	$(SIGNOFF) run signoff/pa_lane.toml -j $(LANE_SIGNOFF_JOBS) || status=1; \
 	$(SIGNOFF) run signoff/totana_pa.toml -j $(SIGNOFF_JOBS) || status=1; \
