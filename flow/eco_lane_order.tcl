@@ -335,7 +335,10 @@ set_dont_touch [get_nets [lmap net $held_nets {$net getName}]]
 global_route -start_incremental
 estimate_parasitics -placement
 repair_design
-repair_timing -setup -setup_margin 0 -skip_cell_moves -skip_placing_again
+# Setup by sizing alone: on placement estimates, buffering added about 470
+# buffers to gain 1 ps on a dozen endpoints (run r24). The repair stage on
+# extracted parasitics mends what is left.
+repair_timing -setup -setup_margin 0 -skip_buffering -skip_cell_moves -skip_placing_again
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -skip_cell_moves -skip_placing_again
 
 unset_dont_touch [get_cells [lmap inst $held_cells {$inst getName}]]
