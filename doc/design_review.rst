@@ -314,7 +314,8 @@ The following table lists the findings on the change (L).
        needs a change of its own. Open.
      - ``lane_cut`` run of the patched bench (cuts on swapped and straight
        links), which fails (34 errors) and stays out of the sign-off runs as
-       a listed miss.
+       a listed miss; ``make eco-lane-cut`` runs it alone and fails while
+       the miss stands.
    * - L6
      - The reference model waits at most 46 words at a marker, from its
        elastic buffer depth of 48; the specification and RTL wait 56.
