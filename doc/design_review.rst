@@ -320,9 +320,10 @@ The following table lists the findings on the change (L).
      - The reference model waits at most 46 words at a marker, from its
        elastic buffer depth of 48; the specification and RTL wait 56.
      - minor
-     - None yet: the model's lane-order tests use the model's own window in
-       both orders. Open.
-     - Model tests of the skew window in either order.
+     - The model waits the specification's 56 words (section 3.6).
+     - Model tests of the skew window in either order, which now take the
+       56 words from the specification and failed 7 cases with the model's
+       old 46.
    * - L7
      - After the first patch run the new receive swap left the deskew pair
        register's paths 25.9 ps short at SS: the copied gates stood up to

@@ -44,8 +44,9 @@ was enabled (13 tests), when the receive side ignored the order (15) and
 when ``rst_core_n`` left the order as it was (2). It does not model the
 transmit words that a disable leaves queued (interface specification,
 section 3.7), nor a burst that falls on one lane alone. Its marker wait
-limit is 46 words, from its elastic buffer depth of 48, where the
-specification and the RTL wait 56 (design review, finding L6).
+limit is the specification's 56 words (section 3.6). It was 46 words, from
+an elastic buffer depth of 48, until design review finding L6; the skew
+window tests, which take 56 from the specification, failed 7 cases with 46.
 
 2. Power-mode exchange model
 ============================

@@ -8,12 +8,11 @@ from model.code8b10b import ESC_PA, FLR, USER_CONTROL
 from model.lane import RxWord
 from model.scrambler import crc16
 
-EB_DEPTH     = 48
 FRAME_MAX    = 4
 
-# After the release the skew waits in the early lane's elastic buffer, so a
-# lane waits at its marker for at most this many words.
-MARKER_WAIT  = EB_DEPTH - 2
+# A lane waits at its marker for at most this many words of the other lane,
+# the skew window of the interface specification, section 3.6.
+MARKER_WAIT  = 56
 
 FILLER_SYMBOL = (1 << 16) | (0x9C << 8)
 

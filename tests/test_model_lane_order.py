@@ -11,17 +11,21 @@ from model.channel import symbols_of
 from model.lane_order import (ENABLE, GEAR, LANE_SWAP, PRIMARY, RELEASE_1_0, RELEASE_1_1,
                               LinkControl, ReceivePath, cross, phy_lane, receive, send,
                               send_by_word, to_logical, to_phy)
-from model.link import MARKER_WAIT, stripe
+from model.link import stripe
 from model.power import STATUS_STATE, PowerLink
 
 from test_model_link import random_items
+
+# The skew window of the interface specification, section 3.6: a lane waits
+# at its marker for at most 56 words of the other lane
+SKEW_WINDOW = 56
 
 SKEW_CASES = [
     ((0, 0), (0, 0)),
     ((0, 3), (5, 10)),
     ((17, 0), (19, 2)),
     ((0, 40), (10, 10)),
-    ((MARKER_WAIT - 1, 0), (1, 8)),
+    ((SKEW_WINDOW - 1, 0), (1, 8)),
 ]
 
 
@@ -216,7 +220,7 @@ def test_skew_window_in_either_order(order, late):
     lanes = cross(far) if order else far
 
     # skips are left out, so a PHY word of delay is a lane word of skew
-    for skew, aligned in ((MARKER_WAIT, True), (MARKER_WAIT + 1, False)):
+    for skew, aligned in ((SKEW_WINDOW, True), (SKEW_WINDOW + 1, False)):
         delays = [0, 0]
         delays[late] = skew
         words, link, _ = receive(lanes, order, to_phy(delays, order))
