@@ -309,3 +309,36 @@ documents. The following notes apply to the views.
   is held at 1, through which this timer passes no clock edge (the sign-off
   command times them). A chip flow that fails on unconstrained endpoints
   must allow for these.
+
+9. Release 1.1
+==============
+
+Release 1.1 has release 1.0's outline, pins, pin order, lane placements,
+power grid and release 1.0 cells in their places, so the sections above hold
+for it. What differs is the top's logic (interface specification, section
+3.7) and the following figures, measured on the patched layout in run r25.
+
+=================================== ===================== =====================
+Figure                              Release 1.1           Release 1.0
+=================================== ===================== =====================
+Top cells, own                      33,135                32,798
+Core-clock registers of the top     4,991                 4,979
+Mean register clock arrival, SS     358.6 ps              357.3 ps
+Latest register clock arrival, SS   403.6 ps              400.8 ps
+Gate input spread, SS and FF        7.9 ps, 6.1 ps        8.0 ps, 6.2 ps
+Top grid IR drop, VDD and VSS       1.31%, 1.17%          1.33%, 1.18%
+Top grid at a lane's pins           0.81%, 0.92%          0.81%, 0.92%
+Setup and hold slack, top           +26.7 ps, +6.9 ps     +29.7 ps, +6.9 ps
+=================================== ===================== =====================
+
+The arrivals and the gate input spread are those of each release's trunk
+plan (for release 1.1, Core clock trunk plan, release 1.1, sections 1 and 2);
+the drop at a lane's pins is the worst voltage at a lane instance's pins in
+the sign-off IR run.
+
+The port budgets and constraints are those of release 1.0: the ECO changed
+no constraint file. The new registers sit on the nearest clock leaf of their
+region and join the mean arrival that the core-clock port budgets count from,
+and the sign-off command's port checks pass with them. Release 1.1's views
+are built and read back as release 1.0's are (``make eco-handoff
+eco-handoff-check``).

@@ -543,10 +543,14 @@ stages on the released top's routed database:
    scan flops on the nearest clock leaf of their region. Gates of the old
    cones that then drive nothing are removed.
 4. Only the patch is repaired and placed: every released cell keeps its size
-   and place, and every net that the patch does not touch is held. The touched
-   nets are routed again incrementally.
+   and place, and every net that the patch does not touch is held. Buffers go
+   in only for slew, capacitance and long wires; setup is repaired by sizing
+   alone, since buffering on placement estimates spent hundreds of buffers on
+   a picosecond (run record r24). The touched nets are routed again
+   incrementally.
 5. A second repair on extracted parasitics mends the paths that the patch
    left short, with the released cells locked.
 6. Fill, GDS, views and sign-off follow as for release 1.0.
 
-The figures of the patch, before and after, are in run record r23.
+The figures of the patch stages are in run record r23, and release 1.0
+against release 1.1, from the release run, in run record r25.

@@ -132,4 +132,6 @@ attempt g, ``equiv`` passed (6 of 6 items).
 ===============
 
 The whole sign-off of the ECO, the measurements and the hand-off views of
-the release are in r24.
+the release are in r24 and r25. Run r24 found that the patch stage's setup
+repair had added 459 buffers, and failed the goal on added cells; the stage
+now repairs setup by sizing alone (record r24, section 4).

@@ -25,3 +25,10 @@ r20_release_run,pa_lane,signoff,200.4,0.0,4.3,,0,2142.5,r20_release_run.rst
 r21_flat_reference,totana_pa,measure,27.9,0.0,4.0,,,,r21_flat_reference.rst
 r22_release_1_0,totana_pa,signoff,29.7,0.0,6.9,,0,4509.2,r22_release_1_0.rst
 r22_release_1_0,pa_lane,signoff,200.4,0.0,4.3,,0,2142.5,r22_release_1_0.rst
+r23_lane_order_eco,totana_pa_eco,gds,26.8,0.0,6.8,,0,,r23_lane_order_eco.rst
+r24_release_1_1,pa_lane,signoff,200.4,0.0,4.3,,0,2142.5,r24_release_1_1.rst
+r24_release_1_1,totana_pa,signoff,29.7,0.0,6.9,,0,4509.2,r24_release_1_1.rst
+r24_release_1_1,totana_pa_eco,signoff,29.8,0.0,6.9,,0,4599.9,r24_release_1_1.rst
+r25_release_1_1,pa_lane,signoff,200.4,0.0,4.3,,0,2142.5,r25_release_1_1.rst
+r25_release_1_1,totana_pa,signoff,29.7,0.0,6.9,,0,4509.2,r25_release_1_1.rst
+r25_release_1_1,totana_pa_eco,signoff,26.7,0.0,6.9,,0,4563.6,r25_release_1_1.rst
