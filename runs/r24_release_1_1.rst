@@ -46,20 +46,17 @@ and ``make measure-eco`` passed every measurement.
 3. Cause
 ========
 
-Of the 1,447 added cells, 745 are the copied cones, 12 the new registers,
-217 + 27 the buffers of the patch stage's design repair (slew, capacitance
-and long wires, mostly the two selects' fanout) and 459 buffers of its setup
-repair. The estimate of record r23 (section 2) allowed about 150 repair
+Of the 1,447 added cells, 743 are copied cone cells (745 were copied; the
+repair rebuilt two of them as two other gates), 12 the new registers, 203 +
+27 the buffers of the patch stage's design repair (slew, capacitance and
+long wires, mostly the two selects' fanout), 459 buffers of its setup repair
+and one hold buffer. The estimate of record r23 (section 2) allowed about 150 repair
 cells. The patch stage's setup repair, on placement estimates, went in two
-steps::
-
-       Iter   | Removed | Resized | Inserted | ... |    WNS   |    TNS     |  Viol
-            0 |       0 |       0 |        0 | ... | -362.897 |    -1637.7 |     18
-           1s |       0 |     468 |        0 | ... |   -1.083 |      -60.6 |     12
-          2b? |      20 |    1205 |      470 | ... |    7.132 |      -40.5 |     11
-
-Sizing alone took the worst path from -362.9 ps to -1.1 ps; the buffering
-step then added 470 buffers for the last 1.1 ps of a dozen endpoints.
+steps. Sizing alone (468 cells of the patch resized) took the worst path,
+into a new order change register, from -362.9 ps to -1.1 ps, with 12
+endpoints still short by a total of 60.6 ps. The buffering step that
+followed inserted 470 buffers and removed 20 for the last 1.1 ps of those
+endpoints, and the steps after it added a few more.
 
 4. Fix
 ======
