@@ -243,16 +243,13 @@ ECO_CI_CHECKS ?= lock,design,bench,coverage,mutants
 # ------------------------------------------------------------------------------
 # The patched bench's lane_cut run (design review, finding L5) fails on both
 # releases until the deskew's burst-end handling changes. It stays out of the
-# sign-off runs; this target runs it alone and fails while the miss stands.
-ECO_BENCH = $(addprefix $(ECO_SRC)/tb/,models/fakeregfile_32x46.sv totana_pa_tb_pkg.sv \
-              link_agent.sv phy_line.sv totana_pa_tb.sv)
-
+# sign-off runs; this target runs it alone, from the patched bench's own file
+# list, and fails while the miss stands.
 .PHONY: eco-lane-cut
-eco-lane-cut: $(ECO_SRC)/patched $(CELL_MODELS)
+eco-lane-cut: $(ECO_SRC)/patched
 	@mkdir -p $(ECO_DIR)/lane_cut
-	@status=0; \
-	$(call sim_run,$(ECO_DIR)/lane_cut/sim.log,totana_pa_tb,,+test=lane_cut \
-	  $(CELL_MODELS) $(ECO_RESET_RTL) $(ECO_BENCH)) || status=$$?; \
-	grep -q '^BENCH PASS' $(ECO_DIR)/lane_cut/sim.log || status=1; \
-	echo "lane_cut: $$(grep -E '^[0-9]+ errors|^BENCH' $(ECO_DIR)/lane_cut/sim.log | tr '\n' ' ')(log $(ECO_DIR)/lane_cut/sim.log)"; \
+	@status=0; log=$(abspath $(ECO_DIR))/lane_cut/sim.log; \
+	( cd $(ECO_SRC) && $(call sim_run,$$log,totana_pa_tb,,+test=lane_cut -f tb/files.f) ) || status=$$?; \
+	grep -q '^BENCH PASS' $$log || status=1; \
+	echo "lane_cut: $$(grep -E '^[0-9]+ errors|^BENCH' $$log | tr '\n' ' ')(log $$log)"; \
 	exit $$status
