@@ -42,8 +42,11 @@ patch stage's setup repair was changed, not the goal (run record r24).
 Record: `runs/r25_release_1_1.rst`; the patch stages and their failed
 attempts are in `runs/r23_lane_order_eco.rst`. The commits after `56ef6f1`
 add the records of r24 and r25, the documents' release 1.1 figures, the
-reference model's marker wait (design review, finding L6) and `make
-eco-lane-cut`; none of them is an input of a layout.
+reference model's marker wait (design review, finding L6), `make
+eco-lane-cut` and the CI command's package installs; none of them is an
+input of a layout or of the sign-off command's checks. The CI command
+passed on the last of them, `9c61711`, in 11.9 minutes from a clean clone
+with an empty HOME.
 
 **Release 1.0 is commit `8e41e20`, run r22**, signed off at both levels
 (SIGNOFF PASS for `pa_lane`, 28 checks, and `totana_pa`, 31 checks).
