@@ -266,9 +266,11 @@ next markers after any of these:
   only as the paragraphs below give),
 * a code or disparity error in either code group of a marker word (also
   sets ``marker_error``),
-* one lane waiting at its marker for more than 56 words of the other lane
-  (also sets ``marker_error``), so lane skew up to 56 words (96 ns) is
-  aligned,
+* one lane waiting at its marker for more than 56 words (also sets
+  ``marker_error``), so lane skew up to 56 words (96 ns) is aligned. The
+  wait counts the words that the other lane discards and, in release 1.2,
+  also each word that reaches the waiting lane's receive buffer while the
+  other lane has no lock (section 3.6.1),
 * once aligned, a marker on one lane without a marker on the other lane in the
   same link word (also sets ``marker_error``),
 * the ``realign`` command.
@@ -286,16 +288,6 @@ either 16 cycles pass without a pop or a lane locks on a new burst, and
 aligns again on the next markers of both lanes. The far end ends the bursts
 of both lanes together, so nothing is lost.
 
-A burst that falls on one lane alone in mid-burst, with the other lane's
-burst going on for more than the 56 words of the skew window, is a line
-fault. The link must then drop the data of both lanes, set ``realign`` and
-align again on the next markers, and deliver no mismatched word, as after a
-loss of lock. Releases 1.0 and 1.1 do not meet this yet. The other lane's
-words stop at its next marker until its buffer overflows, which sets
-``realign`` and ``rx_overflow``. If the wire comes back before that, the two
-lanes' markers one interval apart can pair, and mismatched words are then
-delivered until the link next realigns.
-
 A code or disparity error in any other code group does not drop data. The
 symbol is delivered, an invalid code group as ERR (K30.7), and ``code_error``
 or ``disparity_error`` is set. A symbol whose second code group is a K code is
@@ -305,6 +297,116 @@ While ``linkK_rx_ready`` is low the link keeps taking words from the lanes
 into its deskew SRAMs, up to 62 words a lane, so the buffering behind the
 interface is the elastic buffer and the SRAM together. The seven-cycle
 latency of section 2.6 holds again once that backlog has drained.
+
+3.6.1 Burst end on one lane
+---------------------------
+
+A burst that falls on one lane alone in mid-burst is a line fault, for
+example a cut wire. The lane whose burst fell is the cut lane and the other
+lane of the link the running lane. Lanes are named by PHY lane, whatever the
+lane order of section 3.7. Release 1.2 handles the fault as follows.
+Releases 1.0 and 1.1 do not (erratum E1 of the integration notes): there the
+running lane stops at its next marker until its buffer overflows, and if the
+wire comes back first, markers one interval apart can pair and words that
+were never sent are delivered.
+
+*Start.* The cut lane's burst end takes its lock away without an event, as
+any burst end does: ``LINK_STATUS`` shows ``rx_burst`` and ``rx_lock`` low
+for that PHY lane from a few cycles after the fall until the lane locks
+again. A cut that first breaks four words in a row raises ``lock_lost``
+instead and is then a loss of lock of section 3.6.
+
+*Words before the cut.* The link ends its alignment as at a burst end: it
+delivers every link word of which both lane words reached the receive
+buffers before the cut, in order, and ends its alignment once no such word
+is left and 16 cycles pass without a pop. ``LINK_STATUS.aligned`` then
+falls. If the running lane's receive buffer fills before those words are
+delivered, as it can while ``linkK_rx_ready`` is low and the running lane is
+the early one, both lanes drop their data as in section 2.5, and
+``rx_overflow`` and ``realign`` are set.
+
+*Words after the cut.* Every later word is dropped on both lanes until the
+link is aligned again. The running lane searches for its next marker and
+waits at it. While the cut lane has no lock, the wait counts every word that
+reaches the running lane's receive buffer, so after 56 such words the wait
+ends with ``marker_error`` and ``realign``, the running lane skips the words
+of its buffer as after any of those causes, and it searches for the
+following marker. A marker that the running lane holds while the other lane
+has no lock is thus never more than 56 of its words old. Since a marker
+interval is at least 120 words, more than 56 words of wait and 56 words of
+skew together, a marker can only pair with the other lane's marker of the
+same alignment sequence. No word that was never sent and no pair of
+symbols from two different link words is delivered. Without a receive
+buffer overflow the running lane's buffer does not fill, however long the
+cut lasts.
+
+*Events.* ``realign`` is set once a lane has been without a burst while the
+other lane's burst goes on, both lanes out of reset, for more than 64 words
+of the lane with the burst, the 56-word skew window and the eight words in
+flight. It is set again by each wait that ends as above, together with
+``marker_error``. A cut that is shorter than that, and whose lane locks
+again before its running lane's wait ends, drops words without an event.
+``lock_lost`` and ``rx_overflow`` are not set by the cut itself.
+
+*Return.* The cut lane locks again on the four COM code groups of the next
+alignment sequence that it receives whole, so its first word is that
+sequence's marker, called marker j here. The link aligns on marker j of
+both lanes and delivers again from the link word after it. It aligns on
+marker j + 1 instead when the running lane had already read past its
+marker j, which happens when the running lane is the early lane and the cut
+fell within the skew and about eight words before marker j. The cut lane
+then waits at marker j for more than 56 words of the running lane, which
+sets ``marker_error`` and ``realign``. With the marker interval at zero the
+cut lane cannot lock again before the next burst, which aligns as any
+burst does.
+
+*Bound.* Once the cut lane has lock again, the link is aligned no later than
+two marker intervals and 64 words of the running lane later, and seven core
+cycles after that the first word after the marker is on
+``linkK_rx_data`` while ``linkK_rx_ready`` is high (section 2.6). At HS-G4B
+with the smallest interval of 120 words this is 304 link words, at most
+587 core cycles.
+
+*Normal burst end.* A burst end on both lanes within the skew window is not
+changed. The running lane's own words count in the wait only while the
+other lane has no lock, which at a burst start is less than the lane skew,
+and the event needs more than 64 words. With skew up to 56 words, release
+1.2 delivers, drops and reports exactly as release 1.1.
+
+The cut meets the other functions as follows.
+
+* *Both lanes cut.* Two cuts within 64 words of each other are a burst end
+  of the link, with no event. Each lane locks again on the next alignment
+  sequence that it receives whole. If they lock on different sequences, the
+  earlier lane's wait ends after 56 of its words while the later lane has
+  no lock (``marker_error``, ``realign``), and the link aligns on the later
+  lane's first marker.
+* *Gear change.* In a power-mode change (section 4.2) a cut lane counts as
+  having seen the far end's burst end. The change ends only when the link
+  is aligned on both lanes, so ``pm_busy`` stays high and ``pm_done`` is
+  not set until the cut lane is back and aligned. If the wire is back
+  before the far end starts its new burst, the change ends as usual.
+* *Rebond.* A cut while a new burst aligns with a new skew is handled as
+  above: the lane that has lock waits at the new burst's marker and the
+  wait ends after 56 of its words while the other lane has no lock.
+* *PACP frame.* The words of a frame after the cut are dropped. The
+  symbols before the cut reach the PACP receiver, which does not accept the
+  frame: the next frame header cuts it short and sets ``pacp_crc_error``
+  (section 4.1). A PWR_REQ or PWR_CNF lost this way is not answered, so the
+  exchange stays in its state until a reset or a disable, as for a frame
+  lost to any other line fault.
+* *Lane order.* A change of the order in use on a disabled link realigns as
+  after the ``realign`` command (section 3.7). A cut lane is named by its
+  PHY lane in either order; its lock is still absent after the change, so
+  the wait rule above applies to the other PHY lane.
+* *Resets.* ``rst_rxN_n`` of either lane of a link during a cut is a reset
+  of a receive lane (section 3.6): ``realign`` is set and the link aligns
+  as above once both lanes have lock. ``rst_core_n`` restarts the link,
+  whose first burst then aligns with the cut lane absent as above.
+  ``rst_reg_n`` disables the link (section 3.7). ``rst_tx_n`` restarts the
+  transmit side and does not change the receive side's handling. After
+  each, a register access in the first cycle after the release is served
+  as section 5.1 gives.
 
 3.7 Lane order
 --------------
