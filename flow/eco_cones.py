@@ -20,7 +20,9 @@ import random
 import json
 import pathlib
 import re
+import subprocess
 import sys
+import tempfile
 
 SEQUENTIAL = re.compile(r"^(DFF|SDF|ASYNC_DFF|ICG|DHL|DLL)")
 PATTERNS   = 16384
@@ -315,6 +317,74 @@ def proved_equal(left, left_net, right, right_net, support):
         return False
 
 
+# Random values also agree where a difference needs many inputs at one value,
+# such as a count that moves only while no flush is asked for. Where the
+# support is too large for a truth table, both cones go to a SAT solver as
+# one miter, and only a proof of no difference keeps the endpoint.
+SAT_SOLVER  = ["z3", "-dimacs", "-T:120"]
+
+
+def miter_differs(left, left_net, right, right_net):
+    """True unless the solver proves both nets equal for every anchor value."""
+    variables = {}
+    clauses = []
+
+    def variable(key):
+        if key not in variables:
+            variables[key] = len(variables) + 1
+        return variables[key]
+
+    def encode(netlist, side, net):
+        stack = [net]
+        while stack:
+            top = stack[-1]
+            key = (side, top)
+            if key in variables:
+                stack.pop()
+                continue
+            driver = netlist.driver.get(top)
+            if driver is None:
+                clauses.append([-variable(key)])
+                stack.pop()
+                continue
+            cell, pin = driver
+            if cell == "port" or netlist.is_anchor(cell):
+                variables[key] = variable(("anchor", f"{cell}/{pin}"))
+                stack.pop()
+                continue
+            master, pins = netlist.cells[cell]
+            inputs = sorted((p, n[0]) for p, n in pins.items() if pin_direction(master, p) == "input")
+            missing = [n for _, n in inputs if (side, n) not in variables]
+            if missing:
+                stack.extend(missing)
+                continue
+            output = variable(key)
+            function = FUNCTIONS[master][pin]
+            for row in range(1 << len(inputs)):
+                env = {p: (row >> index) & 1 for index, (p, _) in enumerate(inputs)}
+                value = eval(function, {"MASK": 1}, {"v": env}) & 1
+                clause = [-variables[(side, n)] if env[p] else variables[(side, n)] for p, n in inputs]
+                clause.append(output if value else -output)
+                clauses.append(clause)
+            stack.pop()
+        return variables[(side, net)]
+
+    left_output = encode(left, "left", left_net)
+    right_output = encode(right, "right", right_net)
+    clauses.append([left_output, right_output])
+    clauses.append([-left_output, -right_output])
+    with tempfile.NamedTemporaryFile("w", suffix=".cnf", delete=False) as handle:
+        handle.write(f"p cnf {len(variables)} {len(clauses)}\n")
+        for clause in clauses:
+            handle.write(" ".join(map(str, clause)) + " 0\n")
+        path = handle.name
+    try:
+        result = subprocess.run(SAT_SOLVER + [path], capture_output=True, text=True).stdout
+    finally:
+        pathlib.Path(path).unlink()
+    return "s UNSATISFIABLE" not in result.splitlines()
+
+
 # ------------------------------------------------------------------------------
 # Patch
 # ------------------------------------------------------------------------------
@@ -345,10 +415,14 @@ def main():
     parser.add_argument("--lib", nargs="+", required=True)
     parser.add_argument("--inserted", nargs="*", default=[],
                         help="ports that layout added or rewired, left out of the comparison")
+    parser.add_argument("--prefix", default="eco",
+                        help="name prefix of the cells that the patch adds; its nets take the "
+                             "prefix without a trailing underscore and then _net")
     parser.add_argument("--tcl", required=True, help="patch for the database")
     parser.add_argument("--report", required=True, help="summary, JSON")
     args = parser.parse_args()
 
+    net_prefix = args.prefix.rstrip("_") + "_net"
     DIRECTIONS.update(lef_directions(args.lef))
     FUNCTIONS.update(liberty_functions(args.lib))
     routed = Netlist(args.routed)
@@ -389,8 +463,10 @@ def main():
         routed_value, routed_support = routed_values.net(routed_net)
         if value != routed_value or any(anchor.rsplit("/", 1)[0] in added for anchor in support):
             changed.append(key)
-        elif len(support | routed_support) <= EXACT_INPUTS and not proved_equal(
-                patched, net, routed, routed_net, support | routed_support):
+        elif len(support | routed_support) <= EXACT_INPUTS:
+            if not proved_equal(patched, net, routed, routed_net, support | routed_support):
+                changed.append(key)
+        elif miter_differs(patched, net, routed, routed_net):
             changed.append(key)
 
     # Nets of the routed netlist by function, for reuse
@@ -446,7 +522,7 @@ def main():
             for p, nets in pins.items():
                 if pin_direction(master, p) == "input":
                     net_ref(nets[0])
-        return f"new {tcl_word('eco_net' + net.strip('_').replace('$', '_'))}"
+        return f"new {tcl_word(net_prefix + net.strip('_').replace('$', '_'))}"
 
     endpoint_lines = []
     for cell, pin in changed:
@@ -469,11 +545,11 @@ def main():
     lines.append("set eco_cells {")
     for cell in cells:
         master, pins = patched.cells[cell]
-        name = "eco" + cell.strip("_").replace("$", "_")
+        name = args.prefix + cell.strip("_").replace("$", "_")
         connections = []
         for p, nets in sorted(pins.items()):
             if pin_direction(master, p) == "output":
-                connections.append(f"{p} {{new {tcl_word('eco_net' + nets[0].strip('_').replace('$', '_'))}}}")
+                connections.append(f"{p} {{new {tcl_word(net_prefix + nets[0].strip('_').replace('$', '_'))}}}")
             else:
                 connections.append(f"{p} {{{net_ref(nets[0])}}}")
         lines.append(f"  {{{tcl_word(name)} {master} {{{' '.join(connections)}}}}}")

@@ -1,5 +1,5 @@
 # ==============================================================================
-# eco_lane_order.tcl : lane-order patch on the released routed top
+# eco_patch.tcl : a functional patch on a routed top
 # ==============================================================================
 
 source flow/setup.tcl
