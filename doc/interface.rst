@@ -266,11 +266,11 @@ next markers after any of these:
   only as the paragraphs below give),
 * a code or disparity error in either code group of a marker word (also
   sets ``marker_error``),
-* one lane waiting at its marker for more than 56 words (also sets
-  ``marker_error``), so lane skew up to 56 words (96 ns) is aligned. The
-  wait counts the words that the other lane discards and, in release 1.2,
-  also each word that reaches the waiting lane's receive buffer while the
-  other lane has no lock (section 3.6.1),
+* one lane waiting at its marker for more than 56 words that the other
+  lane discards (also sets ``marker_error``), so lane skew up to 56 words
+  (96 ns) is aligned. In release 1.2 the wait also ends so when more than
+  60 words stand behind the held marker while the other lane has no lock or
+  has sent no word since it locked (section 3.6.1),
 * once aligned, a marker on one lane without a marker on the other lane in the
   same link word (also sets ``marker_error``),
 * the ``realign`` command.
@@ -311,90 +311,109 @@ wire comes back first, markers one interval apart can pair and words that
 were never sent are delivered.
 
 *Start.* The cut lane's burst end takes its lock away without an event, as
-any burst end does: ``LINK_STATUS`` shows ``rx_burst`` and ``rx_lock`` low
-for that PHY lane from a few cycles after the fall until the lane locks
-again. A cut that first breaks four words in a row raises ``lock_lost``
-instead and is then a loss of lock of section 3.6.
+any burst end does. ``LINK_STATUS`` shows ``rx_burst`` low for that PHY
+lane while its burst is down, and ``rx_lock`` low from a few cycles after
+the fall until the lane locks again. A cut that first breaks four words in
+a row raises ``lock_lost`` instead and is then a loss of lock of section
+3.6.
 
 *Words before the cut.* The link ends its alignment as at a burst end: it
 delivers every link word of which both lane words reached the receive
 buffers before the cut, in order, and ends its alignment once no such word
-is left and 16 cycles pass without a pop. ``LINK_STATUS.aligned`` then
-falls. If the running lane's receive buffer fills before those words are
-delivered, as it can while ``linkK_rx_ready`` is low and the running lane is
-the early one, both lanes drop their data as in section 2.5, and
-``rx_overflow`` and ``realign`` are set.
+is left and 16 cycles pass without a pop. The word that the cut lane was
+still receiving when its burst fell does not reach its buffer, so the last
+link word before the cut can be dropped. ``LINK_STATUS.aligned`` then
+falls. The running lane is not popped in that time, so its receive buffer
+can fill first when it is the early lane by more than about 44 words, or
+while ``linkK_rx_ready`` is low. Both lanes then drop their data as in
+section 2.5, and ``rx_overflow`` and ``realign`` are set. If the cut lane
+locks again before the link ends its alignment, which a cut shorter than
+the skew can do, its first word, a marker, meets a data word of the running
+lane, and ``marker_error`` and ``realign`` are set as for any marker
+mismatch. In every case no word after the cut is delivered before the link
+aligns again.
 
 *Words after the cut.* Every later word is dropped on both lanes until the
 link is aligned again. The running lane searches for its next marker and
-waits at it. While the cut lane has no lock, the wait counts every word that
-reaches the running lane's receive buffer, so after 56 such words the wait
-ends with ``marker_error`` and ``realign``, the running lane skips the words
-of its buffer as after any of those causes, and it searches for the
-following marker. A marker that the running lane holds while the other lane
-has no lock is thus never more than 56 of its words old. Since a marker
-interval is at least 120 words, more than 56 words of wait and 56 words of
-skew together, a marker can only pair with the other lane's marker of the
-same alignment sequence. No word that was never sent and no pair of
-symbols from two different link words is delivered. Without a receive
-buffer overflow the running lane's buffer does not fill, however long the
-cut lasts.
+waits at it. The cut lane discards nothing, so the wait is bounded instead
+by the words that stand behind the held marker in the running lane's
+buffers, from its receive buffer to its deskew buffer. While the cut lane
+has no lock, and after it locks again until its first word arrives, a wait
+with more than 60 such words behind the marker ends with ``marker_error``
+and ``realign``. The running lane then skips the words of its buffer as
+after any of those causes and searches for the following marker. The limit
+is the 56-word skew window and four words of crossing latency. A marker
+held across the other lane's absence is thus at most 60 words old when the
+other lane's first word, its marker, arrives, while a marker of the
+alignment sequence before would be at least the marker interval and one
+marker word less the skew, 65 words. So a marker can only pair with the
+other lane's marker of the same alignment sequence. While the link
+searches, a lane that locks again reads past the marker that it held from
+before its own lock fell, so such a marker never pairs either. No word that
+was never sent and no pair of symbols from two different link words is
+delivered. The running lane's receive buffer does not fill however long the
+cut lasts, except as the words before the cut give.
 
-*Events.* ``realign`` is set once a lane has been without a burst while the
-other lane's burst goes on, both lanes out of reset, for more than 64 words
-of the lane with the burst, the 56-word skew window and the eight words in
-flight. It is set again by each wait that ends as above, together with
-``marker_error``. A cut that is shorter than that, and whose lane locks
-again before its running lane's wait ends, drops words without an event.
-``lock_lost`` and ``rx_overflow`` are not set by the cut itself.
+*Events.* Each wait that ends as above sets ``marker_error`` and
+``realign``. A cut whose lane locks again before the running lane's held
+marker is more than 60 words old drops words without an event, and
+``LINK_STATUS`` shows the cut only while it lasts. ``lock_lost`` is not set
+by the cut itself, and ``rx_overflow`` only as the words before the cut
+give.
 
 *Return.* The cut lane locks again on the four COM code groups of the next
 alignment sequence that it receives whole, so its first word is that
 sequence's marker, called marker j here. The link aligns on marker j of
-both lanes and delivers again from the link word after it. It aligns on
-marker j + 1 instead when the running lane had already read past its
-marker j, which happens when the running lane is the early lane and the cut
-fell within the skew and about eight words before marker j. The cut lane
-then waits at marker j for more than 56 words of the running lane, which
-sets ``marker_error`` and ``realign``. With the marker interval at zero the
-cut lane cannot lock again before the next burst, which aligns as any
-burst does.
+both lanes, or on marker j + 1, and delivers again from the link word after
+that marker. Marker j + 1 follows only after a wait has ended with
+``marker_error`` and ``realign`` once marker j had reached a lane's
+buffers: when the end of alignment or a wait dropped the running lane's
+marker j, or when the running lane's wait ended within about four words
+before the cut lane's marker j arrived, so that the four extra words that
+each lane skips after a wait held marker j. With the marker interval
+at zero the cut lane cannot lock again before the next burst, which aligns
+as any burst does.
 
 *Bound.* Once the cut lane has lock again, the link is aligned no later than
-two marker intervals and 64 words of the running lane later, and seven core
-cycles after that the first word after the marker is on
-``linkK_rx_data`` while ``linkK_rx_ready`` is high (section 2.6). At HS-G4B
-with the smallest interval of 120 words this is 304 link words, at most
-587 core cycles.
+three marker intervals on the line later, each M + 3 words and the skip
+words that fall in it, and seven core cycles after that the first word
+after the marker is on ``linkK_rx_data`` while ``linkK_rx_ready`` is high
+(section 2.6). At HS-G4B with M = 120 and no skip words this is 369 link
+words, at most 712 core cycles.
 
 *Normal burst end.* A burst end on both lanes within the skew window is not
-changed. The running lane's own words count in the wait only while the
-other lane has no lock, which at a burst start is less than the lane skew,
-and the event needs more than 64 words. With skew up to 56 words, release
-1.2 delivers, drops and reports exactly as release 1.1.
+changed. At a burst start the words behind the early lane's marker stay
+within the lane skew until the late lane's marker arrives, and a lane that
+locks holds nothing from before. With skew up to 56 words, release 1.2
+delivers, drops and reports exactly as release 1.1.
 
 The cut meets the other functions as follows.
 
-* *Both lanes cut.* Two cuts within 64 words of each other are a burst end
-  of the link, with no event. Each lane locks again on the next alignment
-  sequence that it receives whole. If they lock on different sequences, the
-  earlier lane's wait ends after 56 of its words while the later lane has
-  no lock (``marker_error``, ``realign``), and the link aligns on the later
-  lane's first marker.
+* *Both lanes cut.* Two cuts together are a burst end of the link, with no
+  event. A lane that held a marker when its own lock fell reads past it
+  when it locks again. Each lane locks again on the next alignment sequence
+  that it receives whole. If they lock on different sequences, the earlier
+  lane's wait ends once more than 60 words stand behind its marker while
+  the later lane has sent none (``marker_error``, ``realign``), and the link
+  aligns on the later lane's first marker or the one after it.
 * *Gear change.* In a power-mode change (section 4.2) a cut lane counts as
   having seen the far end's burst end. The change ends only when the link
   is aligned on both lanes, so ``pm_busy`` stays high and ``pm_done`` is
   not set until the cut lane is back and aligned. If the wire is back
   before the far end starts its new burst, the change ends as usual.
 * *Rebond.* A cut while a new burst aligns with a new skew is handled as
-  above: the lane that has lock waits at the new burst's marker and the
-  wait ends after 56 of its words while the other lane has no lock.
+  above: the lane that has lock waits at the new burst's marker, and the
+  wait ends once more than 60 words stand behind it while the other lane
+  has sent none since it locked. A marker of the old burst that a lane
+  still held is read past when the lane locks on the new burst.
 * *PACP frame.* The words of a frame after the cut are dropped. The
   symbols before the cut reach the PACP receiver, which does not accept the
   frame: the next frame header cuts it short and sets ``pacp_crc_error``
-  (section 4.1). A PWR_REQ or PWR_CNF lost this way is not answered, so the
-  exchange stays in its state until a reset or a disable, as for a frame
-  lost to any other line fault.
+  (section 4.1). A PWR_REQ or PWR_CNF lost this way is not answered, and
+  the power-mode controller has no timeout, so the change does not end,
+  even after the wire is back: the requester waits for PWR_CNF, and a
+  responder that has sent it waits with its burst ended. Release 1.2 does
+  not recover this case (design review, finding B7).
 * *Lane order.* A change of the order in use on a disabled link realigns as
   after the ``realign`` command (section 3.7). A cut lane is named by its
   PHY lane in either order; its lock is still absent after the change, so

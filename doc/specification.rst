@@ -554,3 +554,59 @@ stages on the released top's routed database:
 
 The figures of the patch stages are in run record r23, and release 1.0
 against release 1.1, from the release run, in run record r25.
+
+14. Release 1.2: burst end on one lane
+======================================
+
+14.1 Function
+-------------
+
+Release 1.2 handles a burst that ends on one lane alone as the interface
+specification, section 3.6.1, gives, so that no mismatched word is
+delivered (design review, finding L5). It changes only the deskew of each
+link. The lane partitions, the PHY ports, the register map and the lane
+order of release 1.1 are unchanged, and a burst end on both lanes within
+the skew window behaves as in release 1.1.
+
+14.2 Structure
+--------------
+
+The following table lists the logic that the change adds to each link's
+deskew. All of it runs on the link's gated core clock and takes registered
+inputs, apart from the marker flags of the read data.
+
+==================== ===================================================== ===============
+Part                 Function                                              Registers
+==================== ===================================================== ===============
+quiet flags          one for each lane, set while the lane has no lock and 2
+                     cleared by its first credit after it locks
+marker age           words behind the held marker, from its lane's deskew  none
+                     buffer, words in flight and receive buffer credits
+aged marker          with the other lane quiet and more than 60 words      none
+                     behind the marker, the wait count is loaded past its
+                     limit, which ends the wait in the next cycle
+relock skip          a lane whose lock rises while the link searches reads none
+                     its held word as not fresh, so it reads past a marker
+                     held from before
+==================== ===================================================== ===============
+
+The marker age takes the held marker's lane through one select on the two
+lanes' counts, an 8-bit adder and a comparison, into the wait count, which
+already depended on the marker flags. The release loop from the marker flags
+in the SRAM read data to the read enables gains no logic. The relock skip
+enters the fresh flags, which are registers. The seven-cycle latency and the
+throughput of section 2 are unchanged.
+
+14.3 As an ECO
+--------------
+
+Release 1.2 is laid out as an ECO on release 1.1's routed top, with the
+stages of section 13.3 made one template: the start database, the patches
+and a name prefix for the new cells are its inputs, and release 1.1 rebuilds
+bit for bit through it. The cone comparison of step 2 proves every endpoint
+whose support is too large for a truth table with a SAT solver, since random
+values missed the wait count's upper bits, which change only when many
+inputs stand at one value. For release 1.2 the same solver also proves the
+routed nets of large support that the patch reuses, which release 1.1's
+patch was made without (run record r26). The goals on the frozen figures
+were set from the estimate in run record r26 before the first layout run.
