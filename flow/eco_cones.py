@@ -418,6 +418,8 @@ def main():
     parser.add_argument("--prefix", default="eco",
                         help="name prefix of the cells that the patch adds; its nets take the "
                              "prefix without a trailing underscore and then _net")
+    parser.add_argument("--prove-reuse", action="store_true",
+                        help="reuse a routed net of large support once the SAT miter proves it equal")
     parser.add_argument("--tcl", required=True, help="patch for the database")
     parser.add_argument("--report", required=True, help="summary, JSON")
     args = parser.parse_args()
@@ -500,6 +502,20 @@ def main():
     reused = set()
     refused = set()
 
+    # A routed net stands in for a patched net only when the two are proved
+    # equal: by truth table, or with --prove-reuse also by the SAT miter
+    # where the support is larger. Release 1.1 was laid out without it.
+    proofs = {}
+
+    def matches(net, routed_net, support):
+        if len(support) <= EXACT_INPUTS:
+            return proved_equal(patched, net, routed, routed_net, support)
+        if not args.prove_reuse:
+            return False
+        if net not in proofs:
+            proofs[net] = not miter_differs(patched, net, routed, routed_net)
+        return proofs[net]
+
     def net_ref(net):
         driver = patched.driver.get(net)
         if driver is None:
@@ -508,7 +524,7 @@ def main():
         if cell in added:
             return f"anchor {tcl_word(cell)} {pin}"
         value = patched_values.net(net)
-        if value in known and proved_equal(patched, net, routed, known[value], value[1]):
+        if value in known and matches(net, known[value], value[1]):
             reused.add(known[value])
             return f"db {tcl_word(known[value])}"
         if value in known:

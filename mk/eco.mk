@@ -17,6 +17,7 @@
 #   START_ODB the routed database before fill in START
 #   CHAINS    the scan chains of START
 #   PREFIX    the name prefix of the cells and nets that the patch adds
+#   CONES     further options of the cone comparison
 #   CONFIG    the sign-off configuration, signoff/CONFIG.toml
 #   FROZEN    the committed frozen table of that configuration
 #   TITLE     the release, for logs and generated documents
@@ -35,6 +36,7 @@ eco_START     := $(BUILD)/totana_pa
 eco_START_ODB := $(BUILD)/totana_pa/5_3_eco.odb
 eco_CHAINS    := $(BUILD)/totana_pa/scan/chains.json
 eco_PREFIX    := eco
+eco_CONES     :=
 eco_CONFIG    := totana_pa_eco
 eco_FROZEN    := signoff/totana_pa_eco.frozen.toml
 eco_FROZEN_NAME := the lane-order ECO
@@ -51,6 +53,7 @@ eco12_START     := $(eco_DIR)
 eco12_START_ODB := $(eco_DIR)/5_5_repair.odb
 eco12_CHAINS    := $(eco_DIR)/scan/chains.json
 eco12_PREFIX    := eco12_
+eco12_CONES     := --prove-reuse
 eco12_CONFIG    := totana_pa_1_2
 eco12_FROZEN    := signoff/totana_pa_1_2.frozen.toml
 eco12_FROZEN_NAME := the burst-end ECO
@@ -119,7 +122,7 @@ $$($(1)_DIR)/eco/patch.tcl: $$($(1)_DIR)/synth.v $$($(1)_START)/6_final.odb flow
 	@test -f $$($(1)_START)/final.v
 	$$(PYTHON) flow/eco_cones.py --routed $$($(1)_START)/final.v --patched $$($(1)_DIR)/synth.v \
 	  --lef $$(CELL_LEFS) $$(totana_pa_MACRO_LEFS) --lib $$(LIBS_SS) --inserted 'scan_out*' \
-	  $$(if $$(filter-out eco,$$($(1)_PREFIX)),--prefix $$($(1)_PREFIX)) \
+	  $$(if $$(filter-out eco,$$($(1)_PREFIX)),--prefix $$($(1)_PREFIX)) $$($(1)_CONES) \
 	  --tcl $$@.tmp --report $$($(1)_DIR)/eco/cones.json
 	mv $$@.tmp $$@
 

@@ -69,3 +69,66 @@ The first synthesis of the change also renamed the wait count registers,
 because the count lost its enable, and the comparison refused the patch as
 removing registers. The RTL keeps the enable (the count moves only on a
 discard or an own arrival), and the registers keep their names.
+
+The first layout run (attempt a, section 4) and the versions after it also
+showed that reusing a routed net only where a truth table proves it equal
+leaves the cones of large support, such as the flush and the advances,
+to be copied whole. For release 1.2 the cone comparison also proves such
+nets with the SAT miter before it reuses them (``--prove-reuse``). Release
+1.1's patch was made without it and keeps it: with the option the same
+comparison copies 726 cells for release 1.1 instead of 745, so release 1.1
+is built without it, and its patch stays byte for byte as released.
+
+4. Attempts
+===========
+
+The change went through several versions before its layout was signed off.
+Each was laid out or compared against the goals, and checked against the
+design review's cases (design review, section 4) with the reviewer's
+simulations of link 3.
+
+================ ========= ========= ======== =================================================
+Version          Registers Endpoints Copied   Result
+================ ========= ========= ======== =================================================
+a (``53cd757``)  28        28        248      laid out; every layout, timing and frozen check
+                                              and the goals passed; the review found B1 and B2
+b                36        --        --       own words counted until the other lane's first
+                                              word: 5 of 54 of B1's cases still mismatched
+c                44        196       1,107    words behind the marker, through a register into
+                                              the flush: all B1 cases passed, over the goal
+d                36        36        554      the same check loaded into the wait count
+g                8         36        448      without the 64-word line-fault event
+h (released)     8         32        312      without the event at the end of alignment, with
+                                              proved reuse of large-support nets
+================ ========= ========= ======== =================================================
+
+a. **Own words while the other lane has no lock.** The first version counted
+   the running lane's own words in the wait while the other lane had no
+   lock, and set ``realign`` after 64 words of one lane's burst alone. Its
+   layout passed every layout and timing check of the sign-off command,
+   with 28 registers, 248 copied cells and 126 removed, and 577 nets routed
+   again. The review then found two serious cases. In B1 the count stopped
+   at the cut lane's lock, a few words before its marker arrived, and a
+   marker that had waited in the running lane's receive buffer during the
+   end of alignment was older than the count showed. In B2 a lane that held
+   a marker when its own lock fell kept it across its absence.
+b. **Count until the first word.** Counting until the cut lane's first word
+   and dropping a relocked lane's held words left 5 of the first 54 of B1's
+   cases failing, all with a marker that had sat in the receive buffer
+   before the wait began.
+c. **Words behind the marker.** Bounding the wait by the words that stand
+   behind the held marker, from the deskew buffer to the receive buffer's
+   credits, passed every case of B1. As a register of its own feeding the
+   timeout, it entered the flush, whose cone reaches 49 endpoints of each
+   link, and the patch grew to 1,107 copied cells, well over the goal.
+d. **Through the wait count.** Loading the wait count past its limit when
+   the marker is too old keeps the flush's function, and only the wait
+   count, the fresh flags and the realign event change: 554 cells, still
+   over the goal with the line-fault count.
+g. **Without the line-fault count.** The 64-word event alone took 28
+   registers and about 120 cells. It was dropped; the waits that end during
+   a long cut report it instead (interface specification, section 3.6.1).
+h. **Proved reuse.** An event at the end of alignment with one lane in lock
+   took 54 cells of its own, because the end's condition was not found in
+   the routed netlist, and was dropped too. With large-support nets proved
+   before reuse the patch holds 8 registers and 312 copied cells.
