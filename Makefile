@@ -367,10 +367,10 @@ $(HANDOFF_LANE)/lane_pins.rst: $(LANE_DIR)/6_final.odb $(TOP_DIR)/6_final.odb sc
 
 HANDOFF_DOCS := $(HANDOFF_TOP)/trunk_plan.rst $(HANDOFF_LANE)/lane_pins.rst
 
-handoff: $(call handoff_views,pa_lane) $(call handoff_views,totana_pa) $(HANDOFF_DOCS) eco-handoff
+handoff: $(call handoff_views,pa_lane) $(call handoff_views,totana_pa) $(HANDOFF_DOCS) eco-handoff eco12-handoff
 
 # The generated documents are committed with their generators
-handoff-docs: $(HANDOFF_DOCS) eco-handoff-docs
+handoff-docs: $(HANDOFF_DOCS) eco-handoff-docs eco12-handoff-docs
 	cp $(HANDOFF_TOP)/trunk_plan.rst doc/trunk_plan.rst
 	cp $(HANDOFF_LANE)/lane_pins.rst doc/lane_pins.rst
 
@@ -380,7 +380,7 @@ HANDOFF_CHECK := $(HANDOFF_DIR)/check
 check_lefs     = $(TECH_LEF) $(CELL_LEFS) $(if $(filter totana_pa,$(1)),$(SRAM_LEF) $(HANDOFF_LANE)/pa_lane.lef)
 check_libs     = $(LIBS_SS) $(if $(filter totana_pa,$(1)),$(SRAM_LIB) $(HANDOFF_LANE)/pa_lane_ss.lib)
 
-handoff-check: $(HANDOFF_CHECK)/pa_lane/pass $(HANDOFF_CHECK)/totana_pa/pass eco-handoff-check
+handoff-check: $(HANDOFF_CHECK)/pa_lane/pass $(HANDOFF_CHECK)/totana_pa/pass eco-handoff-check eco12-handoff-check
 
 $(HANDOFF_CHECK)/%/pass: $(call handoff_views,pa_lane) $(call handoff_views,totana_pa) \
                          scripts/handoff_check.py flow/handoff_check.tcl
@@ -389,23 +389,30 @@ $(HANDOFF_CHECK)/%/pass: $(call handoff_views,pa_lane) $(call handoff_views,tota
 	  --lef $(call check_lefs,$*) --lib $(call check_libs,$*)
 	touch $@
 
-# Every level from a clean build to GDS, the release 1.1 ECO on the released
-# top included, then the sign-off runs, lane first, one at a time since each
-# needs most of the memory (the lane, the smaller, runs eight checks side by
-# side)
+# Every level from a clean build to GDS: the lane, release 1.0's top and the
+# ECOs of releases 1.1 and 1.2, each on the routed top before it. The lane,
+# release 1.0's top and release 1.1's top must come out as released (r25).
+# Then the sign-off runs: the lane first, with eight checks side by side,
+# then release 1.0's top and release 1.2's top side by side, four checks
+# each. Release 1.1 is not signed again; its GDS is compared with r25's.
 SIGNOFF_JOBS ?= 4
 LANE_SIGNOFF_JOBS ?= 8
+SIGNOFF_LOGS := $(BUILD)/signoff-logs
 
 # A failing level does not stop the others; the target fails at the end.
 signoff:
 	$(MAKE) clean
-	$(MAKE) lane top eco handoff picture
-	@status=0; \
+	$(MAKE) lane top eco eco12 handoff picture
+	@status=0; mkdir -p $(SIGNOFF_LOGS); \
+	$(MAKE) released-check || status=1; \
 	$(SIGNOFF) run signoff/pa_lane.toml -j $(LANE_SIGNOFF_JOBS) || status=1; \
-	$(SIGNOFF) run signoff/totana_pa.toml -j $(SIGNOFF_JOBS) || status=1; \
-	$(SIGNOFF) run signoff/totana_pa_eco.toml -j $(SIGNOFF_JOBS) || status=1; \
+	$(SIGNOFF) run signoff/totana_pa.toml -j $(SIGNOFF_JOBS) > $(SIGNOFF_LOGS)/totana_pa.log 2>&1 & base=$$!; \
+	$(SIGNOFF) run signoff/totana_pa_1_2.toml -j $(SIGNOFF_JOBS) > $(SIGNOFF_LOGS)/totana_pa_1_2.log 2>&1 & next=$$!; \
+	wait $$base || status=1; \
+	wait $$next || status=1; \
+	cat $(SIGNOFF_LOGS)/totana_pa.log $(SIGNOFF_LOGS)/totana_pa_1_2.log; \
 	$(MAKE) measure || status=1; \
-	$(MAKE) measure-eco || status=1; \
+	$(MAKE) measure-eco12 || status=1; \
 	exit $$status
 
 # ------------------------------------------------------------------------------
@@ -424,7 +431,15 @@ PICTURE      := runs/figures/totana_pa.png
 LANE_PICTURE := runs/figures/pa_lane.png
 ECO_PICTURE  := runs/figures/totana_pa_eco.png
 
-picture: $(PICTURE) $(LANE_PICTURE) $(ECO_PICTURE)
+ECO12_PICTURE := runs/figures/totana_pa_1_2.png
+
+picture: $(PICTURE) $(LANE_PICTURE) $(ECO_PICTURE) $(ECO12_PICTURE)
+
+$(ECO12_PICTURE): $(BUILD)/totana_pa_1_2/6_final.odb flow/picture.tcl
+	@mkdir -p $(@D)
+	QT_QPA_PLATFORM=offscreen LEF_FILES="$(TECH_LEF) $(CELL_LEFS) $(totana_pa_MACRO_LEFS)" \
+	  DEF_FILE=$(BUILD)/totana_pa_1_2/final.def PICTURE=$@ WIDTH=1400 \
+	  openroad -no_splash -exit flow/picture.tcl > $(BUILD)/totana_pa_1_2/logs/picture.log 2>&1
 
 $(ECO_PICTURE): $(BUILD)/totana_pa_eco/6_final.odb flow/picture.tcl
 	@mkdir -p $(@D)
@@ -458,10 +473,10 @@ ci: ci-model ci-bench ci-flow ci-early
 ci-model:
 	$(PYTHON) -m pytest -q tests
 
-# The three benches run side by side
-.PHONY: ci-bench-top ci-bench-lane ci-bench-eco
+# The four benches run side by side
+.PHONY: ci-bench-top ci-bench-lane ci-bench-eco ci-bench-eco12
 ci-bench:
-	$(MAKE) -j 3 ci-bench-top ci-bench-lane ci-bench-eco
+	$(MAKE) -j 4 ci-bench-top ci-bench-lane ci-bench-eco ci-bench-eco12
 
 ci-bench-top:
 	$(SIGNOFF) run signoff/totana_pa.toml --only lock,design,bench,coverage,mutants --out $(CI_DIR)/totana_pa
@@ -471,6 +486,9 @@ ci-bench-lane:
 
 ci-bench-eco: eco-src
 	$(SIGNOFF) run signoff/totana_pa_eco.toml --only $(ECO_CI_CHECKS) --out $(CI_DIR)/totana_pa_eco
+
+ci-bench-eco12: eco12-src
+	$(SIGNOFF) run signoff/totana_pa_1_2.toml --only $(ECO_CI_CHECKS) --out $(CI_DIR)/totana_pa_1_2
 
 # The top's early run reads the lane's timing views, so the lane is built first
 ci-early: early-defs views
@@ -495,6 +513,7 @@ pnr-%: FORCE
 
 clean:
 	rm -rf $(BUILD)/pa_lane $(BUILD)/totana_pa $(BUILD)/totana_pa_eco $(BUILD)/eco \
+	  $(BUILD)/totana_pa_1_2 $(BUILD)/eco12 \
 	  $(BUILD)/flow/depth $(BUILD)/handoff
 
 FORCE:

@@ -170,8 +170,7 @@
       "+test=gear",
       "+test=backpressure",
       "+test=skew",
-      "+test=lane_order_all",
-      "+test=lane_cut"
+      "+test=lane_order_cut"
     ]
   },
   "spec": "doc/interface.rst",
