@@ -342,3 +342,27 @@ region and join the mean arrival that the core-clock port budgets count from,
 and the sign-off command's port checks pass with them. Release 1.1's views
 are built and read back as release 1.0's are (``make eco-handoff
 eco-handoff-check``).
+
+10. Errata
+==========
+
+The following table lists the known functional misses of the released
+designs, with the case that shows each and the release that fixes it.
+
+==== ================ ===================================================== ==========
+ID   Releases         Case                                                  Fixed in
+==== ================ ===================================================== ==========
+E1   1.0, 1.1         A burst that falls on one lane alone in mid-burst     1.2
+                      (a cut wire). The other lane stops at its next
+                      marker until its receive buffer overflows. If the
+                      wire comes back first, the cut lane's first marker,
+                      one alignment sequence later, pairs with the held
+                      one, and words that were never sent are delivered
+                      until the link next realigns. Interface
+                      specification, section 3.6.1; design review,
+                      finding L5. Shown by the ``lane_cut`` run of release
+                      1.1's bench (``make eco-lane-cut``, which fails).
+==== ================ ===================================================== ==========
+
+A link whose far end and wiring keep both lanes' bursts together never meets
+E1. No workaround in software was verified for releases 1.0 and 1.1.
