@@ -143,26 +143,55 @@ puts "eco: [llength $new_registers] registers, [llength $new_cells] cells, $move
 # Placement of new cells
 # ------------------------------------------------------------------------------
 # Each new cell starts at the mean place of the placed cells on its nets.
-# Cells that see only new cells follow in later rounds.
+# Cells that see only new cells follow in later rounds. With PLACE_NET_SPAN
+# set, a net whose placed cells spread wider than that many microns, such as
+# the root of a reset tree, is left out while a narrower net remains, since
+# its mean lies far from any of them.
+set net_span [expr {[info exists ::env(PLACE_NET_SPAN)] ? $::env(PLACE_NET_SPAN) * [$block getDefUnits] : 0}]
+
 proc mean_place {inst} {
   set sum_x 0
   set sum_y 0
   set count 0
+  set wide_x 0
+  set wide_y 0
+  set wide 0
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
       continue
     }
+    set spots {}
     foreach other [$net getITerms] {
       set peer [$other getInst]
       if {$peer eq $inst || ![$peer isPlaced]} {
         continue
       }
-      lassign [$peer getLocation] x y
-      incr sum_x $x
-      incr sum_y $y
-      incr count
+      lappend spots [$peer getLocation]
     }
+    if {$spots eq {}} {
+      continue
+    }
+    set xs [lmap spot $spots {lindex $spot 0}]
+    set ys [lmap spot $spots {lindex $spot 1}]
+    set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+                    + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    foreach x $xs y $ys {
+      if {$::net_span > 0 && $span > $::net_span} {
+        incr wide_x $x
+        incr wide_y $y
+        incr wide
+      } else {
+        incr sum_x $x
+        incr sum_y $y
+        incr count
+      }
+    }
+  }
+  if {$count == 0} {
+    set sum_x $wide_x
+    set sum_y $wide_y
+    set count $wide
   }
   if {$count == 0} {
     return {}

@@ -18,6 +18,7 @@
 #   CHAINS    the scan chains of START
 #   PREFIX    the name prefix of the cells and nets that the patch adds
 #   CONES     further options of the cone comparison
+#   PLACE     settings of the patch's placement
 #   CONFIG    the sign-off configuration, signoff/CONFIG.toml
 #   FROZEN    the committed frozen table of that configuration
 #   TITLE     the release, for logs and generated documents
@@ -37,6 +38,7 @@ eco_START_ODB := $(BUILD)/totana_pa/5_3_eco.odb
 eco_CHAINS    := $(BUILD)/totana_pa/scan/chains.json
 eco_PREFIX    := eco
 eco_CONES     :=
+eco_PLACE     :=
 eco_CONFIG    := totana_pa_eco
 eco_FROZEN    := signoff/totana_pa_eco.frozen.toml
 eco_FROZEN_NAME := the lane-order ECO
@@ -54,6 +56,7 @@ eco12_START_ODB := $(eco_DIR)/5_5_repair.odb
 eco12_CHAINS    := $(eco_DIR)/scan/chains.json
 eco12_PREFIX    := eco12_
 eco12_CONES     := --prove-reuse
+eco12_PLACE     := PLACE_NET_SPAN=60
 eco12_CONFIG    := totana_pa_1_2
 eco12_FROZEN    := signoff/totana_pa_1_2.frozen.toml
 eco12_FROZEN_NAME := the burst-end ECO
@@ -132,11 +135,11 @@ $$($(1)_DIR)/eco/patch.tcl: $$($(1)_DIR)/synth.v $$($(1)_START)/6_final.odb flow
 $$($(1)_STAMP)/patch: $$($(1)_DIR)/eco/patch.tcl FORCE
 	@mkdir -p $$(@D)
 	@$$(STAMP) $$@ $$< $$($(1)_START_ODB) flow/setup.tcl flow/eco_patch.tcl \
-	  flow/global_route_totana_pa.tcl --text "$$(subst ",,$$($(1)_ENV))"
+	  flow/global_route_totana_pa.tcl --text "$$(subst ",,$$($(1)_ENV)) $$($(1)_PLACE)"
 
 $$($(1)_DIR)/5_4_patch.odb: $$($(1)_STAMP)/patch
 	@mkdir -p $$($(1)_DIR)/logs $$($(1)_DIR)/reports $$($(1)_DIR)/eco
-	$$($(1)_ENV) START_ODB=$$($(1)_START_ODB) PATCH_TCL=$$($(1)_DIR)/eco/patch.tcl \
+	$$($(1)_ENV) $$($(1)_PLACE) START_ODB=$$($(1)_START_ODB) PATCH_TCL=$$($(1)_DIR)/eco/patch.tcl \
 	  $$(call pnr_run,$$($(1)_DIR)/logs/5_4_patch.log,flow/eco_patch.tcl)
 
 # Chains of the start with the new registers in place

@@ -27,6 +27,20 @@ totana_pa,setup_slack_ns,0.029657
 totana_pa,synth_cells,21301
 totana_pa,timed_endpoints,23567
 totana_pa,wire_length_um,242835
+totana_pa_1_2,bench_cycles_per_word,1.9297
+totana_pa_1_2,cell_area_um2,4617.95
+totana_pa_1_2,core_area_um2,56797.6
+totana_pa_1_2,die_area_um2,58153.9
+totana_pa_1_2,excepted_endpoints,856
+totana_pa_1_2,exceptions,12
+totana_pa_1_2,hold_slack_ns,0.006901
+totana_pa_1_2,max_delays_ns,2.60404
+totana_pa_1_2,period_ns,0.88889
+totana_pa_1_2,power_mw,55.3895
+totana_pa_1_2,setup_slack_ns,0.025546
+totana_pa_1_2,synth_cells,21824
+totana_pa_1_2,timed_endpoints,23919
+totana_pa_1_2,wire_length_um,269456
 totana_pa_eco,bench_cycles_per_word,1.9297
 totana_pa_eco,cell_area_um2,4599.87
 totana_pa_eco,core_area_um2,56797.6
