@@ -332,3 +332,215 @@ The following table lists the findings on the change (L).
      - A repair stage on extracted parasitics sizes and buffers the patch
        alone, with released cells locked.
      - Run r23: setup slack of the patched top at sign-off.
+
+4. Burst-end change
+===================
+
+The release 1.2 change was reviewed in the same way, from the requirements,
+the interface specification with its new section 3.6.1, the design
+specification, the deskew patch and the release 1.2 RTL built from it. Each
+case was worked through the specification and the RTL and then simulated on
+link 3, with cases added to a copy of the top-level testbench that is not part
+of the project. One PHY lane was cut for 20 to 3,000 ns at up to 125 phases,
+with lane skew of 0 to 56 words either way, marker intervals of 120 to 136
+words and skip intervals of 0, 8 and 37. Both lanes were cut together and
+apart, a lane was cut 0 to 1,550 ns after a power-mode request from either end
+and 0 to 49 ns after the far end started a user PACP frame, each reset was
+applied during a cut with an access in the first cycle after its release, and
+the lane order was changed on the disabled link during a cut. The thirteen
+bench runs were run on releases 1.1 and 1.2 with one seed. The twelve runs
+other than ``lane_cut`` gave the same logs line for line, so a normal burst
+end and start with skew up to 56 words (skew, gear and backpressure runs)
+behave as in release 1.1. Cuts of 1,000 and 3,000 ns, which overflow release
+1.1, each reset, the change of lane order, both lanes cut and restored
+together, a user frame cut in flight and a cut that began after the power-mode
+exchange and lasted past the far end's new burst met section 3.6.1 with no
+mismatched word. Static timing of the routed tops of releases 1.1 and 1.2 at
+the slow corner with extracted parasitics found no patch cell on the 200 worst
+release-loop paths of any link. The own-arrival select loads the marker flags
+beside the loop, whose worst slack went from 108.6 to 93.7 ps at the read
+enables and from 68.2 to 66.0 ps at the read addresses. The wait count's path
+from the SRAM read data now runs through that select, a full adder and its
+carry chain, and the worst slack of the wait count fell from 109.6 to 77.5 ps.
+The line-fault count takes only registered inputs.
+
+The following table lists the findings on the change (B).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - B1
+     - Link 3 with lane 6, the running lane, 56 words late, M = 120 and
+       S = 0. Lane 7 is cut for 20 ns (12 words). Lane 6 holds its marker
+       from 101,558 ns and has counted 56 own words when lane 7's lock
+       returns at 101,653 ns, one short of the timeout. Only lane 7's
+       discards count from then on, and lane 7's first word is its marker,
+       so the link aligns at 101,666 ns on markers one interval apart and
+       delivers mismatched symbols until rx_overflow (105 errors). It failed
+       at 15 of 125 phases with M = 120, at up to 6 with M = 124 and at up
+       to 14 with 50 to 54 words of skew, and at none with M = 128 or with
+       48 words. Section 3.6.1 leaves out the words that reach the running
+       lane before its wait starts and those between the cut lane's lock
+       and its marker, so its margin of 120 words against 56 + 56 is not
+       there.
+     - serious
+     - While the other lane is quiet (no lock, or no word since it locked), a
+       lane keeps at most 60 words behind its read word and reads past older
+       words, a held marker included (interface specification, section 3.6.1).
+       The count takes in the deskew buffer, the words in flight and the
+       receive buffer, so a marker that waited in the receive buffer through
+       the end of alignment is counted too.
+     - lane_cut: 56 words of skew at M = 120 and S = 0 on every link, the cut
+       lane late or early, 12 or 58 words, 12 rounds of phases; no mismatched
+       word. The reviewer's sweeps of this case and its neighbours (231
+       settings of up to 125 cut phases each) delivered no mismatched word on
+       the released RTL (run record r26).
+   * - B2
+     - A lane that holds its marker when its own lock falls keeps it, because
+       its wait then ages only by its own words and the other lane's
+       discards, and neither comes. Link 3 without skew, lane 7 cut at
+       1,930 ns and lane 6 at 1,990 ns (35 words later), both back at
+       2,390 ns. Lane 6 holds its marker from 2,040 ns, loses lock at
+       2,044 ns with a count of 3 and still holds it at 2,500 ns, when lane
+       7 brings the next marker. The link aligns at 2,501 ns on markers one
+       interval apart and delivers mismatched symbols until a marker
+       mismatch at 2,519 ns (17 errors). A gear change fails the same way.
+       Link 2 requests it, lane 7 (40 words late) is cut 100 ns later for
+       150 ns, lane 6 holds a marker of the old burst across the burst end
+       (count 5 at 2,509 ns), and link 3 aligns on it at 2,708 ns, sets
+       pm_done and delivers mismatched symbols until 2,729 ns.
+     - serious
+     - While the link searches, a lane without lock marks its read word as not
+       fresh, so it reads past every word it holds, a marker held when its own
+       lock fell included.
+     - lane_cut: both lanes cut 35 words apart and restored together, with a
+       marker between the cuts, and a far-end marker held across the burst end
+       of a gear change on links 2 and 3. The reviewer's case lists (72 and 328
+       cases) delivered no mismatched word on the released RTL (r26).
+   * - B3
+     - After a wait timeout each lane skips its credits, its words in flight
+       and four more. A cut lane has no credits, so it skips the first four
+       words after it locks again, its marker j among them, and the link
+       aligns on marker j + 1 after one more timeout with marker_error. Link
+       3 without skew, lane 7 cut for 400 ns: lock back at 2,289 ns, timeout
+       at 2,400 ns, aligned at 2,514 ns. With both lanes cut together and
+       restored 300 ns apart the link also aligned one marker after the later
+       lane's first. Section 3.6.1 gives marker j and the later lane's first
+       marker.
+     - minor
+     - A marker that is too old is read past instead of ending a wait, so no
+       wait ends during a cut and the four extra skipped words no longer meet
+       the cut lane's marker. Section 3.6.1 gives marker j, j + 1 or j + 2, and
+       which events come with a later marker.
+     - lane_cut checks the marker on which each case aligns and the events that
+       come with it: long cuts aligned on marker j with realign, apart from two
+       with the running lane 40 words late on j + 1 with marker_error.
+   * - B4
+     - The cut of a lane that is 48 or more words late overflows the early
+       running lane's elastic buffer with rx_ready high. Joint pops stop at
+       the cut, and the buffer already holds the skew while the end of
+       alignment waits its 16 idle cycles. Link 3, lane 7 56 words late and
+       cut for 400 ns: lock loss seen at 2,046 ns, rx_overflow at 2,065 ns.
+       Every cut with 50 to 56 words of skew set rx_overflow, 1 of 40 with 48
+       words and none with 44. No mismatched word was delivered. Section
+       3.6.1 says the cut itself does not set rx_overflow and that the buffer
+       fills only while rx_ready is low.
+     - minor
+     - Specified in section 3.6.1: the running lane's buffer can fill in the
+       end of alignment when it is the early lane by more than about 44 words,
+       with rx_overflow and realign; no mismatched word follows.
+     - lane_cut: B1's cases with the running lane 56 words early, which aligned
+       on j + 1 with rx_overflow and realign.
+   * - B5
+     - A short cut of the early lane whose lock returns before the link ends
+       its alignment is not a burst end. Pairs go on from the cut lane's
+       backlog, the end clears when its lock returns, and its first word, a
+       marker, pairs with a data word, which sets marker_error and realign.
+       Link 3, lane 7 40 words early and cut for 20 ns at 40,962 ns: lock
+       lost at 41,016 ns, back at 41,106 ns, marker mismatch at 41,121 ns.
+       Section 3.6.1 says such a cut ends the alignment as a burst end and
+       drops words without an event.
+     - minor
+     - Specified in section 3.6.1: a cut lane that locks again before the end
+       of alignment meets a data word with its marker, which sets marker_error
+       and realign, and the link aligns on a later marker.
+     - lane_cut: a short cut on a lane that leads by 16 words, which aligned on
+       j + 1 with marker_error and realign.
+   * - B6
+     - The bound of section 3.6.1, at most 587 core cycles from the cut
+       lane's lock to alignment at M = 120, counts a marker interval as 120
+       words. On the line it is 123 words and the skip words, and with a
+       running lane 56 words late two wait timeouts followed the lock.
+       Link 3, M = 120, S = 0, lane 6 56 words late, lane 7 cut for 400 ns:
+       604 core cycles (536.7 ns) from lane 7's lock to alignment.
+     - minor
+     - The bound counts three marker intervals on the line, M + 3 words and the
+       skip words each, from the cut lane's lock to alignment, and seven cycles
+       to the first word.
+     - lane_cut measures every case against the bound: at most 546.6 ns against
+       639.1 ns at M = 120 without skip words (a j + 2 case).
+   * - B7
+     - A PWR_REQ or PWR_CNF sent while the far end's receive has a lane cut is
+       lost like a frame cut in flight, and the change does not end, even
+       after the wire is back. Link 3 requests a gear change, and its lane 7
+       is cut 0 to 150 ns later for 150 or 1,500 ns, with no skew. Link 2
+       answers, ends its burst and waits in state 4, link 3 waits in state 2,
+       and more than 10,000 ns after the wire is back LINK_STATUS reads
+       0x0000407D on link 2 and 0x00002042 on link 3, with no data toward
+       link 3. Section 3.6.1 says pm_busy stays high until the cut lane is
+       back and aligned.
+     - minor
+     - None in release 1.2: the power-mode controller has no timeout, which
+       needs a change of its own. Section 3.6.1 states the outcome, and the
+       integration notes list it as erratum E2 of every release. Open.
+     - lane_cut: a PWR_REQ cut in flight, after which the requester stays in
+       state 2 with no answer until it is disabled.
+   * - B8
+     - The ``lane_cut`` run still fails on release 1.2, with 4 errors, each
+       an unexpected marker_error (LINK_EVENT 0x020) on links 1, 3, 2 and 3
+       from 2,675 ns. Its data checks pass. Every cut in it lasts more than
+       200 ns (117 words), and section 3.6.1 sets marker_error with each
+       wait that ends during a cut, while the release 1.1 bench accepts only
+       realign, rx_overflow and code errors. Release 1.2 has no testbench
+       patch, so the listed miss of L5 stands.
+     - minor
+     - Release 1.2's bench patch checks section 3.6.1 as it stands; its twelfth
+       run, lane_order_cut, runs release 1.1's lane_order_all and then the
+       lane_cut cases, since the bench allows twelve runs.
+     - lane_cut and lane_order_cut pass on release 1.2; lane_cut fails on
+       release 1.1 (583 errors) and with the drop disabled
+       (tests/faults/burst_end_disabled.patch, 583 errors). Release 1.1's
+       lane_cut run still fails on release 1.1 (make eco-lane-cut, 34 errors).
+   * - B9
+     - A burst that ends directly after a data word loses that last link
+       word at the receiver, since the word that a receive lane is still
+       taking in when its burst falls does not reach its buffer. Link 2
+       disabled with traffic queued after a lost PWR_REQ: link 3 lost one
+       word sent at 19,451 ns. The receive lane is the same in every
+       release; section 3.6 said nothing is lost at a burst end.
+     - minor
+     - None in release 1.2, whose lane partition does not change. Section
+       3.6 states the loss, and the integration notes list it as erratum E3
+       of every release. Open.
+     - lane_cut accepts the loss of that one whole word and of no other
+       (the disable after the PWR_REQ case).
+   * - B10
+     - Section 3.6.1 gave the words before the cut as those of which both
+       lane words reached the receive buffers before the cut. With the cut
+       lane early, the running lane's words of those link words arrive
+       after the cut and are delivered.
+     - minor
+     - Section 3.6.1 names the link words whose word on the cut lane reached
+       its buffer before the cut.
+     - lane_cut checks the words before the cut with the cut lane early and
+       late; the reference model's tests of the cut.
+
+Findings B1 to B8 came from the review, B9 from release 1.2's bench and B10
+from its reference model. B1 and B2 changed the RTL before its layout, and
+the versions that followed are in run record r26, section 4.

@@ -362,7 +362,20 @@ E1   1.0, 1.1         A burst that falls on one lane alone in mid-burst     1.2
                       specification, section 3.6.1; design review,
                       finding L5. Shown by the ``lane_cut`` run of release
                       1.1's bench (``make eco-lane-cut``, which fails).
+E2   1.0, 1.1, 1.2    A PWR_REQ or PWR_CNF frame lost on the line, for      open
+                      example to a cut of one lane. The power-mode
+                      controller has no timeout, so the change does not
+                      end, even after the line is back: the requester
+                      waits for PWR_CNF, and a responder that has sent it
+                      waits with its burst ended. Interface specification,
+                      section 3.6.1; design review, finding B7.
+E3   1.0, 1.1, 1.2    A burst that ends directly after a data word, as a    open
+                      disable with words queued can end it, loses its last
+                      link word at the receiver: the word that a receive
+                      lane is still taking in when its burst falls does not
+                      reach its buffer. Interface specification, section
+                      3.6; design review, finding B9.
 ==== ================ ===================================================== ==========
 
 A link whose far end and wiring keep both lanes' bursts together never meets
-E1. No workaround in software was verified for releases 1.0 and 1.1.
+E1. No workaround in software was verified for E1, E2 or E3.

@@ -268,9 +268,7 @@ next markers after any of these:
   sets ``marker_error``),
 * one lane waiting at its marker for more than 56 words that the other
   lane discards (also sets ``marker_error``), so lane skew up to 56 words
-  (96 ns) is aligned. In release 1.2 the wait also ends so when more than
-  60 words stand behind the held marker while the other lane has no lock or
-  has sent no word since it locked (section 3.6.1),
+  (96 ns) is aligned,
 * once aligned, a marker on one lane without a marker on the other lane in the
   same link word (also sets ``marker_error``),
 * the ``realign`` command.
@@ -286,7 +284,11 @@ A lane's burst end takes its lock away without an event. The link delivers
 every pair already buffered, ends its alignment once no pair is left and
 either 16 cycles pass without a pop or a lane locks on a new burst, and
 aligns again on the next markers of both lanes. The far end ends the bursts
-of both lanes together, so nothing is lost.
+of both lanes together, so nothing is lost, with one exception in every
+release: a word that a receive lane is still taking in when its burst falls
+does not reach its buffer. A burst that ends directly after a data word, as
+a disable with words queued can end it, therefore loses its last link word
+(integration notes, erratum E3).
 
 A code or disparity error in any other code group does not drop data. The
 symbol is delivered, an invalid code group as ERR (K30.7), and ``code_error``
@@ -318,8 +320,8 @@ a row raises ``lock_lost`` instead and is then a loss of lock of section
 3.6.
 
 *Words before the cut.* The link ends its alignment as at a burst end: it
-delivers every link word of which both lane words reached the receive
-buffers before the cut, in order, and ends its alignment once no such word
+delivers every link word whose word on the cut lane reached its receive
+buffer before the cut, in order, and ends its alignment once no such word
 is left and 16 cycles pass without a pop. The word that the cut lane was
 still receiving when its burst fell does not reach its buffer, so the last
 link word before the cut can be dropped. ``LINK_STATUS.aligned`` then
@@ -335,42 +337,48 @@ aligns again.
 
 *Words after the cut.* Every later word is dropped on both lanes until the
 link is aligned again. The running lane searches for its next marker and
-waits at it. The cut lane discards nothing, so the wait is bounded instead
-by the words that stand behind the held marker in the running lane's
-buffers, from its receive buffer to its deskew buffer. While the cut lane
-has no lock, and after it locks again until its first word arrives, a wait
-with more than 60 such words behind the marker ends with ``marker_error``
-and ``realign``. The running lane then skips the words of its buffer as
-after any of those causes and searches for the following marker. The limit
-is the 56-word skew window and four words of crossing latency. A marker
-held across the other lane's absence is thus at most 60 words old when the
+waits at it. The cut lane discards nothing, so the wait of section 3.6 does
+not bound how long the running lane holds its marker. Release 1.2 bounds
+the marker's age instead. While the other lane is quiet, that is while it
+has no lock or has sent no word since it locked, a lane keeps at most 60
+words behind its read word, counting its deskew buffer, the words in flight
+and its receive buffer. Once more than 60 stand there, it reads past its
+read word, a held marker included, until no more than 60 remain. The limit
+is the 56-word skew window and four words of crossing latency. A marker held
+across the other lane's absence is thus at most about 62 words old when the
 other lane's first word, its marker, arrives, while a marker of the
 alignment sequence before would be at least the marker interval and one
 marker word less the skew, 65 words. So a marker can only pair with the
 other lane's marker of the same alignment sequence. While the link
-searches, a lane that locks again reads past the marker that it held from
-before its own lock fell, so such a marker never pairs either. No word that
+searches, a lane without lock reads past every word it holds, so a marker
+that a lane held when its own lock fell never pairs either. No word that
 was never sent and no pair of symbols from two different link words is
 delivered. The running lane's receive buffer does not fill however long the
 cut lasts, except as the words before the cut give.
 
-*Events.* Each wait that ends as above sets ``marker_error`` and
-``realign``. A cut whose lane locks again before the running lane's held
-marker is more than 60 words old drops words without an event, and
-``LINK_STATUS`` shows the cut only while it lasts. ``lock_lost`` is not set
-by the cut itself, and ``rx_overflow`` only as the words before the cut
-give.
+*Events.* ``realign`` is set each time a lane starts to read past old words
+as above: once when the running lane's words pass 60 at the end of
+alignment, and then about once for each marker that it reads past while the
+cut lasts. A cut whose lane locks again before the running lane holds more
+than 60 words drops words without an event, and ``LINK_STATUS`` shows the
+cut only while it lasts. ``marker_error`` is set only as the return below
+gives. ``lock_lost`` is not set by the cut itself,
+and ``rx_overflow`` only as the words before the cut give.
 
 *Return.* The cut lane locks again on the four COM code groups of the next
 alignment sequence that it receives whole, so its first word is that
-sequence's marker, called marker j here. The link aligns on marker j of
-both lanes, or on marker j + 1, and delivers again from the link word after
-that marker. Marker j + 1 follows only after a wait has ended with
-``marker_error`` and ``realign`` once marker j had reached a lane's
-buffers: when the end of alignment or a wait dropped the running lane's
-marker j, or when the running lane's wait ended within about four words
-before the cut lane's marker j arrived, so that the four extra words that
-each lane skips after a wait held marker j. With the marker interval
+sequence's marker, called marker j here. The link aligns on marker j, j + 1
+or j + 2 of both lanes, and delivers again from the link word after that
+marker. Which one depends on the lane skew and on where the cut fell
+against the markers: a later marker follows when the running lane's marker
+j was gone before the cut lane's arrived (dropped by the end of alignment
+or read past as too old), when the running lane is late and the words it
+still holds with its skew exceed the 56-word wait of section 3.6, when the
+cut lane locked again before the end of alignment, or when the running
+lane's buffer overflowed as the words before the cut give. Each of these
+but the last sets ``marker_error`` and ``realign``, and an overflow sets
+``rx_overflow`` and ``realign``. The link never aligns later than marker
+j + 2, and never delivers a word from between the cut and that marker. With the marker interval
 at zero the cut lane cannot lock again before the next burst, which aligns
 as any burst does.
 
@@ -384,28 +392,30 @@ words, at most 712 core cycles.
 *Normal burst end.* A burst end on both lanes within the skew window is not
 changed. At a burst start the words behind the early lane's marker stay
 within the lane skew until the late lane's marker arrives, and a lane that
-locks holds nothing from before. With skew up to 56 words, release 1.2
+locks holds nothing from before. A burst that ends while the link is still
+searching, before any alignment, is dropped up to its end, since its
+lanes read past what they hold once their lock falls. With skew up to 56 words, release 1.2
 delivers, drops and reports exactly as release 1.1.
 
 The cut meets the other functions as follows.
 
 * *Both lanes cut.* Two cuts together are a burst end of the link, with no
-  event. A lane that held a marker when its own lock fell reads past it
-  when it locks again. Each lane locks again on the next alignment sequence
-  that it receives whole. If they lock on different sequences, the earlier
-  lane's wait ends once more than 60 words stand behind its marker while
-  the later lane has sent none (``marker_error``, ``realign``), and the link
-  aligns on the later lane's first marker or the one after it.
+  event. A lane that held a marker when its own lock fell reads past it.
+  Each lane locks again on the next alignment sequence that it receives
+  whole. If they lock on different sequences, the earlier lane reads past
+  its marker once more than 60 words stand behind it while the later lane
+  has sent none (``realign``), and the link aligns on the later lane's
+  first marker or the one after it.
 * *Gear change.* In a power-mode change (section 4.2) a cut lane counts as
   having seen the far end's burst end. The change ends only when the link
   is aligned on both lanes, so ``pm_busy`` stays high and ``pm_done`` is
   not set until the cut lane is back and aligned. If the wire is back
   before the far end starts its new burst, the change ends as usual.
 * *Rebond.* A cut while a new burst aligns with a new skew is handled as
-  above: the lane that has lock waits at the new burst's marker, and the
-  wait ends once more than 60 words stand behind it while the other lane
-  has sent none since it locked. A marker of the old burst that a lane
-  still held is read past when the lane locks on the new burst.
+  above: the lane that has lock waits at the new burst's marker, and reads
+  past it once more than 60 words stand behind it while the other lane has
+  sent none since it locked. A marker of the old burst that a lane
+  still held was read past when its lock fell at the burst end.
 * *PACP frame.* The words of a frame after the cut are dropped. The
   symbols before the cut reach the PACP receiver, which does not accept the
   frame: the next frame header cuts it short and sets ``pacp_crc_error``

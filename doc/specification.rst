@@ -575,27 +575,34 @@ The following table lists the logic that the change adds to each link's
 deskew. All of it runs on the link's gated core clock and takes registered
 inputs, apart from the marker flags of the read data.
 
-==================== ===================================================== ===============
-Part                 Function                                              Registers
-==================== ===================================================== ===============
-quiet flags          one for each lane, set while the lane has no lock and 2
-                     cleared by its first credit after it locks
-marker age           words behind the held marker, from its lane's deskew  none
-                     buffer, words in flight and receive buffer credits
-aged marker          with the other lane quiet and more than 60 words      none
-                     behind the marker, the wait count is loaded past its
-                     limit, which ends the wait in the next cycle
-relock skip          a lane whose lock rises while the link searches reads none
-                     its held word as not fresh, so it reads past a marker
-                     held from before
-==================== ===================================================== ===============
+==================== ================================================ =========
+Part                 Function                                         Registers
+==================== ================================================ =========
+quiet flags          one for each lane, set while the lane has no     2
+                     lock, cleared by its first credit after it
+                     locks
+word counts          one for each lane, the words from its read word  14
+                     on: deskew buffer, words in flight and receive
+                     buffer credits, registered without bit 0, which
+                     the comparison does not need
+aged flags           one for each lane, set while the other lane is   2
+                     quiet and the lane's word count exceeds 61
+fresh gate           a lane without lock, or with its aged flag set,  none
+                     marks its read word as not fresh, so while the
+                     link searches it reads past that word, a held
+                     marker included
+absence event        ``realign`` when either aged flag rises          1
+==================== ================================================ =========
 
-The marker age takes the held marker's lane through one select on the two
-lanes' counts, an 8-bit adder and a comparison, into the wait count, which
-already depended on the marker flags. The release loop from the marker flags
-in the SRAM read data to the read enables gains no logic. The relock skip
-enters the fresh flags, which are registers. The seven-cycle latency and the
-throughput of section 2 are unchanged.
+The word counts and aged flags are registers fed by registered counts, so
+the gate reaches the fresh flags, themselves registers, two cycles after the
+words arrive, well inside the margin of the 60-word limit. The marker wait
+of release 1.1 is unchanged. The release loop from the marker flags in the
+SRAM read data to the read enables gains no logic. The seven-cycle latency
+and the throughput of section 2 are unchanged. Earlier versions that ended
+the wait through its count took the age through the SRAM read data or
+through one cycle of pointer arithmetic and wire and missed setup at the
+slow corner (run record r26).
 
 14.3 As an ECO
 --------------

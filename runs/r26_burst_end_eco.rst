@@ -82,53 +82,88 @@ is built without it, and its patch stays byte for byte as released.
 4. Attempts
 ===========
 
-The change went through several versions before its layout was signed off.
-Each was laid out or compared against the goals, and checked against the
-design review's cases (design review, section 4) with the reviewer's
-simulations of link 3.
+The change went through ten versions before its layout was signed off.
+Each was compared against the goals, the later ones were laid out, and each
+was checked against the design review's cases (design review, section 4)
+with the reviewer's simulations of link 3.
 
-================ ========= ========= ======== =================================================
-Version          Registers Endpoints Copied   Result
-================ ========= ========= ======== =================================================
-a (``53cd757``)  28        28        248      laid out; every layout, timing and frozen check
-                                              and the goals passed; the review found B1 and B2
-b                36        --        --       own words counted until the other lane's first
-                                              word: 5 of 54 of B1's cases still mismatched
-c                44        196       1,107    words behind the marker, through a register into
-                                              the flush: all B1 cases passed, over the goal
-d                36        36        554      the same check loaded into the wait count
-g                8         36        448      without the 64-word line-fault event
-h (released)     8         32        312      without the event at the end of alignment, with
-                                              proved reuse of large-support nets
-================ ========= ========= ======== =================================================
+========= ========= ========= ======== ====================================================
+Version   Registers Endpoints Copied   Result
+========= ========= ========= ======== ====================================================
+a         28        28        248      laid out; every layout, timing and frozen check and
+                                       the goals passed; the review found B1 and B2
+b         36        --        --       5 of the first 54 of B1's cases still mismatched
+c         44        196       1,107    every B1 case passed; far over the goal
+d         36        36        554      over the goal
+e         8         36        448      388 with proved reuse
+f         8         32        312      laid out; setup missed by 49 ps at SS; 3 of the
+                                       72 cases of the reviewer's first list mismatched
+g         16        32        285      laid out; setup missed by 98 ps at SS
+h         16        32        275      lock gate; not laid out
+i         20        12        171      the patch stage stopped: its repair resized
+                                       released cells
+j         76        12        197      released
+========= ========= ========= ======== ====================================================
 
-a. **Own words while the other lane has no lock.** The first version counted
-   the running lane's own words in the wait while the other lane had no
-   lock, and set ``realign`` after 64 words of one lane's burst alone. Its
-   layout passed every layout and timing check of the sign-off command,
-   with 28 registers, 248 copied cells and 126 removed, and 577 nets routed
-   again. The review then found two serious cases. In B1 the count stopped
-   at the cut lane's lock, a few words before its marker arrived, and a
-   marker that had waited in the running lane's receive buffer during the
-   end of alignment was older than the count showed. In B2 a lane that held
-   a marker when its own lock fell kept it across its absence.
-b. **Count until the first word.** Counting until the cut lane's first word
-   and dropping a relocked lane's held words left 5 of the first 54 of B1's
+a. **Own words while the other lane has no lock** (commit ``53cd757``). The
+   first version counted the running lane's own words in the wait while the
+   other lane had no lock, and set ``realign`` after 64 words of one lane's
+   burst alone. Its layout passed every layout and timing check of the
+   sign-off command, with 28 registers, 248 copied cells and 126 removed,
+   and 577 nets routed again. The review then found two serious cases. In
+   B1 the count stopped at the cut lane's lock, a few words before its
+   marker arrived, and a marker that had waited in the running lane's
+   receive buffer during the end of alignment was older than the count
+   showed. In B2 a lane that held a marker when its own lock fell kept it
+   across its absence.
+b. **Count until the first word.** Counting until the cut lane's first word,
+   and dropping a relocked lane's held words, left 5 of the first 54 of B1's
    cases failing, all with a marker that had sat in the receive buffer
    before the wait began.
 c. **Words behind the marker.** Bounding the wait by the words that stand
    behind the held marker, from the deskew buffer to the receive buffer's
    credits, passed every case of B1. As a register of its own feeding the
    timeout, it entered the flush, whose cone reaches 49 endpoints of each
-   link, and the patch grew to 1,107 copied cells, well over the goal.
+   link, and the patch grew to 1,107 copied cells.
 d. **Through the wait count.** Loading the wait count past its limit when
-   the marker is too old keeps the flush's function, and only the wait
-   count, the fresh flags and the realign event change: 554 cells, still
-   over the goal with the line-fault count.
-g. **Without the line-fault count.** The 64-word event alone took 28
-   registers and about 120 cells. It was dropped; the waits that end during
-   a long cut report it instead (interface specification, section 3.6.1).
-h. **Proved reuse.** An event at the end of alignment with one lane in lock
-   took 54 cells of its own, because the end's condition was not found in
-   the routed netlist, and was dropped too. With large-support nets proved
-   before reuse the patch holds 8 registers and 312 copied cells.
+   the marker is too old keeps the flush's function: 554 cells, still over
+   the goal with the line-fault count.
+e. **Without the line-fault count.** The 64-word event alone took 28
+   registers and about 120 cells, and was dropped.
+f. **Proved reuse.** An event at the end of alignment with one lane in lock
+   took 54 cells of its own and was dropped too. With large-support nets
+   proved before reuse, the patch held 8 registers and 312 copied cells.
+   Its layout missed setup at the slow corner, from the SRAM read data
+   through the select of the two lanes' counts to the wait count::
+
+       fail setup/func/SS: -0.049246 ns (at least 0),
+         u_link3.u_deskew.g_lane[0].u_ram.u_ram/rdata_out[41] to
+         u_link3.u_deskew.wait_count[4]$_SDFFE_PP0P_/D; 7 of 11439 endpoints miss
+
+   The reviewer's cases also still mismatched when both lanes were cut
+   apart and the lane that held a marker was the later to lock again.
+g. **Registered age.** Each lane's age flag became a register fed by its own
+   counts. The layout missed setup by 98 ps, from the write pointer through
+   the sum to the flag. The new flags stood 80 to 110 um from their logic,
+   pulled towards the middle of the die by the reset tree's root net, on
+   which the copied gates place themselves::
+
+       fail setup/func/SS: -0.098066 ns (at least 0),
+         u_link3.u_deskew.write_ptr[1][1]$_SDFFE_PP0P_/QN to
+         u_link3.u_deskew.aged[1]$_SDFF_PP0_/D; 24 of 11455 endpoints miss
+
+h. **Lock gate.** A lane without lock marks its read word as not fresh, so it
+   reads past a held marker as soon as its lock falls, whichever lane locks
+   again first. This settled the remaining cases of B2.
+i. **Read past instead of a timeout.** A marker that is too old is now read
+   past through the fresh flags, which are next to the count, and the wait
+   count of release 1.1 stays as it was: 20 registers, 12 changed
+   endpoints, 171 copied cells. The patch stage's placement estimate still
+   missed by 755 ps, and its setup repair resized 30 released cells, which
+   the stage refuses. Placing the copied cells without nets whose placed
+   cells spread over more than 60 um (``PLACE_NET_SPAN``, release 1.2
+   only) brought the estimate to -61 ps.
+j. **Registered word counts.** The sum of each lane's counts is registered
+   before the comparison (14 registers a link, bit 0 is not needed). The
+   patch holds 76 registers and 197 copied cells, and the routed layout met
+   setup and hold at every corner. This is the released version.
