@@ -9,6 +9,12 @@ written from the interface specification and the lane partition boundary
 document. Where those documents were silent or in conflict, the rule used is
 listed in section 5.
 
+The models and this document describe all three releases. Release 1.1 adds
+the lane order, and release 1.2 the handling of a burst that ends on one
+lane alone (interface specification, section 3.6.1). Releases 1.0 and 1.1
+share the marker wait, to which release 1.2 adds an age limit and a lock
+gate, and constants or an argument select either rule.
+
 1. Reference model
 ==================
 
@@ -23,16 +29,19 @@ code8b10b     8b10b code groups in ``abcdei fghj`` order, running disparity
 scrambler     lane scrambler (16-bit Galois, 0x0039), PACP CRC-16
 lane          transmit burst, comma alignment and lock, decode, descramble,
               COM and SKP removal, packing, receive word flags
-link          striping, word-level marker alignment, destriping, PACP frames
+link          striping, word-level marker alignment with the marker wait of
+              release 1.1 or 1.2 and the burst end on one lane, destriping,
+              PACP frames
 channel       one burst through both lanes with skew and bit offsets
 power         power-mode exchange at message level, with the first rules
               available for replaying traces
 lane_order    release 1.1: logical to PHY lanes in both directions, a crossed
-              board, the order in use against LINK_CTRL and the resets
+              board, the order in use against LINK_CTRL and the resets, and
+              the receive path by cycle with cut wires on either PHY lane
 ============= ==============================================================
 
-The tests run in CI with ``python3 -m pytest -q tests`` and take about one
-second. They were seen to fail on two planted faults. The scrambler feedback
+The tests run in CI with ``python3 -m pytest -q tests`` and take about seven
+seconds. They were seen to fail on two planted faults. The scrambler feedback
 was changed from 0x0039 to 0x0029, which failed ``test_first_mask_after_com``.
 The marker wait limit was raised by nine words, which failed
 ``test_skew_past_marker_wait``.
@@ -43,10 +52,106 @@ cases. Its tests were seen to fail when the order was taken while the link
 was enabled (13 tests), when the receive side ignored the order (15) and
 when ``rst_core_n`` left the order as it was (2). It does not model the
 transmit words that a disable leaves queued (interface specification,
-section 3.7), nor a burst that falls on one lane alone. Its marker wait
-limit is the specification's 56 words (section 3.6). It was 46 words, from
-an elastic buffer depth of 48, until design review finding L6; the skew
-window tests, which take 56 from the specification, failed 7 cases with 46.
+section 3.7). Its marker wait limit is the specification's 56 words
+(section 3.6). It was 46 words, from an elastic buffer depth of 48, until
+design review finding L6; the skew window tests, which take 56 from the
+specification, failed 7 cases with 46.
+
+1.1 Burst end on one lane
+-------------------------
+
+A cut wire is given to the receive path as a run of cycles without a burst
+on one PHY lane. The lane loses its lock, delivers nothing, and locks again
+on the next alignment sequence that it receives whole, so its first word is
+a marker. The link takes each lane's lock with its words. While it is
+aligned, a lane without lock whose words have all been paired ends the
+alignment. The other lane's words beyond the last pair are then searched,
+as the words in its elastic buffer are after a burst end.
+
+At word level both lanes deliver their words at one rate, so a held lane's
+own words stand for the words that the other lane discards in the marker
+wait. A lane discards nothing while it is quiet, that is while it has no
+lock or has sent no word since it locked, so the count stops then. This is
+the wait of every release. In releases 1.0 and 1.1 a held lane then keeps
+its words until the 62 words of its deskew SRAM and the 64 of its elastic
+buffer are full, which sets ``rx_overflow``. Release 1.2 adds two rules:
+
+* while the other lane is quiet, a lane keeps at most 60 words behind its
+  held marker. Once more stand there, it reads past the marker and the
+  words after it down to 60 and searches on. ``realign`` is set once as
+  the lanes start to read past, and ``marker_error`` is not set. The quiet
+  flags change at the end of a step, as registers do, so a lane's first
+  word still finds it quiet.
+* while the link searches, a lane without lock gives up every word it
+  holds, a held marker included. A burst end that finds the link searching
+  therefore drops a held marker only in release 1.2. Release 1.1 keeps it
+  and pairs it with the other lane's marker when that arrives.
+
+``Deskew``, ``LinkReceiver`` and ``ReceivePath`` take the release, 1.2 by
+default, and ``Deskew`` has a flag for each rule. The channel model passes
+no lock status, so its lanes count as locked and never quiet. On the 56
+existing tests that run the link receiver, release 1.2 gives the words and
+events of the earlier model step for step (25,300 steps). On 400 random
+runs of one or two bursts with up to 56 words of skew, lane resets and
+realign commands, it gave the same words and events in 395. In 3 others a
+realign command or lane reset left the link searching when the early
+lane's burst ended, and release 1.2 dropped the rest of the burst, as the
+lock gate does. In the last 2 a lane reset left the other lane quiet, and
+release 1.2 read past the held marker with ``realign`` where the earlier
+model set ``marker_error``, with the same words. At a burst start the late
+lane is quiet, so only the age limit bounds the early lane's marker. With
+M = 0 or 120, a skew of 57 to 60 words is then aligned and delivered,
+because the word-level model has no elastic buffer to overflow after the
+release, and a skew of 61 words or more is not aligned.
+
+The tests in ``test_model_burst_end.py`` replay the Murphi counterexamples
+``wait_rule``, ``aged_flag`` and ``lock_gate`` of section 3.2 at full size.
+They also cover the age limit at 60 and 61 words, a cut between markers, a
+long cut, the wire coming back before and after the running lane's next
+marker, both lanes cut together and apart, and a burst end of both lanes
+within the skew window, which gives the same words and events with either
+release. A sweep cuts one lane for 12 or 58 words (20 or 100 ns) at every
+third phase of one marker interval, with the running lane 56 words late or
+early, M = 120 and no skip words, as in design review finding B1. The link
+aligns on the cut lane's first marker j at every phase, which section
+3.6.1 allows, and the sweep would also accept j + 1 or j + 2 with
+``marker_error``. The same sweep finds phases at which release 1.1 pairs
+markers one interval apart. A last test ends a burst while the link
+searches, where release 1.2 drops the end of the burst and release 1.1
+delivers it.
+
+The tests were seen to fail on four planted faults, as the following table
+gives. No test of the other model files failed.
+
+============================== ====== =============================================
+Fault                          Failed Failing tests
+============================== ====== =============================================
+aged flags off                 11     release 1.2 on the counterexample of the
+                                      release 1.1 wait (2), age limit at 61 words
+                                      (2), long cut, wire back after the cut
+                                      lane's sequence, lanes locking on different
+                                      sequences, skew sweep (4)
+lock gate off                  2      marker held when its own lock fell, burst
+                                      end while searching
+quiet flag cleared by the      2      age limit at 60 and 61 words with the other
+lock, not by the first word           lane locked but silent
+age limit of 61 words          2      age limit at 61 words (2)
+============================== ====== =============================================
+
+The reference model leaves out the 16 idle cycles before the alignment
+ends, a cut that breaks words before the burst falls (a loss of lock), the
+delays of the lock status and the credits into the core clock, the elastic
+buffers, so the overflow of the early running lane (design review finding
+B4) does not occur, and the four words that each lane skips after a wait
+ends beyond its credits and words in flight. A lane that searches discards
+its words as they arrive, so the model has no backlog of old words for a
+lane to read past, and it sets no ``realign`` for the words of the running
+lane at the end of the alignment. Where the design aligns on marker j + 1
+or j + 2 because the running lane is late and its old words and the skew
+exceed the 56-word wait, the model aligns on marker j. It also aligns on
+marker j when the cut lane locks again before the end of the alignment,
+because a marker on one lane alone counts as that lane's next marker
+(section 5.2), where section 3.6.1 gives a later marker.
 
 2. Power-mode exchange model
 ============================
@@ -122,36 +227,131 @@ reopens the gates.
 by cycle, from the two receive elastic buffers to the read data register of
 the deskew buffers. Each lane has an elastic buffer of three words. Pops are
 decided from credits, and each popped word passes through the lane output
-register and the link engine input register. The deskew buffer has two rows
-of two words with half-row writes and row reads. The write-through register
-holds the last word written. The read data carries the marker flag. A held
-lane re-reads its marker address, and the release decision goes from both
-lanes' read data to both read enables in one cycle. After the release the
-early lane is not popped until both lanes hold the same number of words in
-the link engine. After that, both lanes are popped in the same cycle only
-when both hold a word. A realign drops all data. Words carry sequence numbers
-(modulo 18) and every ninth word is a marker. The two lanes run at one
-frequency with a fixed skew of up to two words and one word of phase jitter.
-A word that arrives at a full elastic buffer is lost and starts a realign.
+register and the link engine input register. The deskew buffer has five
+rows of two words with half-row writes and row reads. The write-through
+register holds the last word written. The read data carries the marker flag.
+A held lane re-reads its marker address, and the release decision goes from
+both lanes' read data to both read enables in one cycle. The words that the
+other lane discards meanwhile count in the marker wait, which ends with a
+realign after more than ``WAIT_LIMIT`` of them. A held lane stops popping one
+word short of a full deskew buffer, counting the two input registers, and
+its elastic buffer then fills. After the release the early lane is not
+popped until both lanes hold the same number of words in the link engine.
+After that, both lanes are popped in the same cycle only when both hold a
+word. A realign drops all data. Words carry sequence numbers (modulo 26)
+and every 13th word is a marker. The two lanes run at one frequency with a
+fixed skew of up to two words and one word of phase jitter. A word that
+arrives at a full elastic buffer is lost and starts a realign.
+
+The wire of either lane, or of both, can be cut on any word that it
+receives. A cut lane loses its lock and drops its words. Once it holds no
+word from before the cut, it can lock again on a later marker, which is
+then its first word. The lock rises with that word, so a lane is quiet
+exactly while it has no lock. While the link is aligned, a lane without
+lock whose words have all been read ends the alignment. The deskew buffers
+are dropped, and the words behind them are searched.
+
+Two constants select the rule of release 1.2. With ``AGED_FLAGS``, each
+lane has an aged flag, registered from the counts at the start of the
+cycle. It is set while the other lane has no lock and more than
+``AGE_LIMIT`` words stand behind the lane's read word in its deskew buffer,
+input registers and elastic buffer. With ``LOCK_GATE``, a lane without lock
+does not see its marker flag. A lane whose aged flag is set does not see
+it either, so while the link searches it reads past its read word, a held
+marker included, and searches on. With both false the model has the wait
+of releases 1.0 and 1.1.
+
+A state whose buffer rows are rotated, or whose sequence numbers are all
+shifted by one marker interval, behaves as the original does. Each state is
+therefore stored with the buffer head in the first row and the line's
+sequence number below the interval. A trace then shows every sequence
+number shifted by one interval after each wrap. An aged flag is stored only
+while its lane's marker is in the read data, and a write-through word only
+while it is still in the buffer, since neither is read otherwise. While the
+link searches, the words of a lane without lock are all read past, so they
+are stored as word 1, and only their number is kept.
+
+The limits are scaled from the design by the design's own rules, as the
+following table gives. The row of words behind a held marker keeps the
+design's relation that a held lane can outlast the other lane's next
+marker, without which the wait of release 1.1 could not be told from that
+of release 1.2.
+
+========================== ================ =================================== ==========
+Limit                      Design           Rule                                Model
+========================== ================ =================================== ==========
+Elastic buffer             64 words         sizing parameter                    3 words
+Marker wait                56 words         elastic buffer less the words in    3 words
+                                            flight between credits and pops
+Skew with jitter           56 words         the marker wait                     2 + 1
+Marker age                 60 words         the marker wait and the words of    3 words
+                                            crossing latency
+Words held at a marker     62 of 64         one short of full, with the         9 of 10
+                                            write-through row
+Words from a marker's      about 45,        the words ahead of the marker in    7
+arrival to its read data   estimate         its lane and the pipeline
+Marker to marker           M + 1, at least  more than the skew, the age and     13 words
+                           121 words        one word, and at least the skew
+                                            and the words to the read data
+Words behind a held marker 61 + 64          at least the interval less the      8 + 3
+                                            skew
+========================== ================ =================================== ==========
+
+The marker age of the design is its 56-word wait and four words of crossing
+latency. In the model the credits, the lock and the pops meet within the
+cycle, so there are no crossing words and the age limit is the wait of 3
+words. A held marker that belongs with the other lane's next marker then
+has at most the skew with jitter, 3 words, behind it when that marker
+arrives, which is not past the limit. A marker one interval older has at
+least the interval less the skew and one word for the registered flag, 9
+words, behind it. The settled run also passes with age limits of 2 and 8
+and fails with 9. The design's 60 words leave the same kind of margin to
+121 - 56 - 1 = 64 words.
+
+The words from a marker's arrival to its read data bound the interval as
+well (``short_interval`` in section 3.2). In the model they are the words
+ahead of the marker in a full elastic buffer or in the backlog that a lane
+keeps after it reads past an aged marker, and the pipeline, 7 in the trace
+of ``short_interval``. The line of the model runs at the core rate, so such
+a backlog never drains while words keep arriving. The design reads one
+word a cycle against one in 1.93 arriving, so the 60-word backlog of a
+read-past is down to about 5 words when the lane's next marker arrives.
+For the design the words are estimated from a 64-cycle gap in
+``linkK_rx_ready``, the 16 idle cycles before an alignment ends and the
+pipeline. These estimates were not checked on the RTL.
 
 The model checks the following properties:
 
 * the two words read in one cycle belong to the same link word, and the
   marker words of both lanes are read in the same cycle.
-* no word is lost or duplicated between two realigns.
+* no word is lost or duplicated between two realigns or ends of the
+  alignment.
 * no read of a row on the edge that writes it uses the SRAM output.
-* every word popped by a joint pop reaches the read data register exactly four
-  cycles after its pop. With the three registers after it, this is the
-  seven-cycle latency of section 2.6 of the interface specification.
+* every word popped by a joint pop reaches the read data register exactly
+  four cycles after its pop, as long as each deskew buffer holds no more
+  words at the pop than the last two writes. With the three registers after
+  it, this is the seven-cycle latency of section 2.6 of the interface
+  specification, which holds again once a backlog has drained. The check
+  fails when three words are allowed.
 * the deskew buffer never overruns.
 * from every state, a state can be reached in which a jointly popped word is
-  delivered (no deadlock or livelock).
+  in the read data of both lanes (no deadlock or livelock).
 
 The model leaves out receive backpressure and the skid buffer, credit
-synchronizer delays, code errors and broken markers, lock loss, the half
-select and destriping stages, and the real depths (48-word elastic buffer and
-64-word deskew buffer). The limits in section 3.2 are scaled to those depths
-by the same rules.
+synchronizer delays, code errors and broken markers, lock loss through code
+errors, the half select and destriping stages, the ``realign`` event, and
+the real depths (64-word elastic and deskew buffers). Of the burst end on
+one lane it leaves out the 16 idle cycles before the alignment ends, the
+cycles between a lane's lock and its first word, the register between the
+word counts and the aged flags, and the four words that each lane skips
+after a wait ends beyond its credits and words in flight. A cut lane locks
+again only once it holds no word from before the cut. In the design an
+earlier return meets a data word of the other lane with its marker, which
+sets ``marker_error`` and realigns, or, after a cut of each lane, drops the
+same words on both lanes without an event. The age limit of the model is
+far below its hold limit, so with the release 1.2 rule a held lane never
+reaches the hold limit, and a settled run with the hold limit at the full
+buffer also passes. In the design the two limits are 60 and 62 words.
 
 3.2 Counterexamples
 -------------------
@@ -161,11 +361,14 @@ by a full deskew buffer, a lane held at an odd address fills its buffer. The
 next write goes to the other half of the marker's row on the edge that
 re-reads the marker. That word is not in the write-through register, so the
 read uses the undefined SRAM output. The same happens when the early lane's
-backlog drains from a nearly full buffer. The fix is to end the marker wait
-one word short of full, counting the two input registers. A write then shares
-the row being read only when the read word was the last one written, and one
-write-through word covers that case. A second write-through word is not
-needed, and the run with one word passes. Variant ``hold_limit``.
+backlog drains from a nearly full buffer. The fix is to stop a held lane's
+pops one word short of full, counting the two input registers. A write then
+shares the row being read only when the read word was the last one written,
+and one write-through word covers that case. A second write-through word is
+not needed, and the run with one word passes. Variant ``hold_limit``. It
+runs with the wait of release 1.1, whose held lane fills its buffer across
+the other lane's cut, and with ``RELOCK`` false, so that a cut lane never
+comes back to pair markers one interval apart first.
 
 **Realign on a marker older than the lost word.** Lane 0 loses a word at a
 full elastic buffer. The realign searches the words still in the buffers,
@@ -180,7 +383,52 @@ early lane's elastic buffer, which then overflows. The link realigns and
 overflows again without end. The interface specification allowed a lane to
 wait at its marker for 64 words of the other lane. That exceeds the skew that
 the 48-word elastic buffer can hold after the release. Variant
-``skew_past_buffer``, test ``test_skew_past_marker_wait``.
+``skew_past_buffer``, test ``test_skew_past_marker_wait``. The variant runs
+without cuts. With them it passes, because the liveness property asks only
+that a delivery stay reachable, and cuts add paths.
+
+**Marker held across the other lane's cut.** With the wait of releases 1.0
+and 1.1, lane 0 leads by one word and is cut on its marker 0. Lane 1 finds
+marker 0 and waits, and its count stays at zero, because a lane without lock
+discards nothing. Lane 1 fills its deskew buffer to nine words and its
+elastic buffer to three. Lane 0 locks again on marker 13, one interval
+later, before lane 1's elastic buffer overflows, and the release pairs
+marker 0 with marker 13. This is design review finding L5. Variant
+``wait_rule``, test ``test_release_1_1_pairs_markers_one_interval_apart``.
+
+**Wait without the aged flag.** With the lock gate alone, lane 0 leads by
+two words and is cut with its marker 0 in the read data. It reads past the
+marker and the three words after it, and lane 1's wait counts the last two
+once its own marker 0 is held. Lane 1 then has nothing more to count, fills
+its buffers and pairs marker 0 with lane 0's marker 13. Variant
+``aged_flag``, tests ``test_release_1_2_reads_past_aged_marker`` and
+``test_cut_with_running_lane_at_skew_limit``.
+
+**Marker held when its own lock fell.** With the aged flag alone, lane 0 is
+cut on its marker 0. Lane 1 holds marker 0, takes three more words and is
+cut in turn. Its marker stays in the read data with three words behind it,
+which is not past the age limit, and no further word comes to age it. Lane
+0 locks again on marker 13, and the release pairs it with lane 1's marker 0.
+This is design review finding B2. Variant ``lock_gate``, test
+``test_marker_held_when_own_lock_fell``.
+
+**Marker that reaches the read data after the other lane's first word.**
+With 8 words from marker to marker, lane 0 leads by two words. Lane 1 is
+cut as the link aligns, lane 0's elastic buffer overflows, and both lanes
+search again. Lane 1 locks again and holds marker 0, and lane 0 is cut in
+turn. Lane 1 is then past the age limit, so it reads past its marker, and
+it keeps the backlog of that read-past, seven words behind its read word,
+because words keep arriving at the rate at which it reads. Its next marker
+reaches the read data seven cycles after it arrived, one cycle after lane
+0 locks again on its marker one interval later. Lane 0 is then no longer
+quiet, so the aged flag does not apply, and lane 0 discards nothing before
+its marker, so the count stays at zero. The release pairs markers one
+interval apart. With 10 words the run passes, 9 fails in the same way, and
+7 fails on the age alone: lane 0's marker arrives when lane 1's marker has
+3 words behind it. The interval must therefore let a marker of the running
+lane reach its read data before the cut lane's first word arrives, besides
+ageing it past the limit. Variant ``short_interval``. The reference model
+has no pipeline, so it has no test of this case.
 
 4. Results
 ==========
@@ -194,16 +442,27 @@ variant passes when it fails with the message given.
 Model            Variant          States    Time    Result
 ================ ================ ========= ======= ========================================
 pacp_power       settled          17,320    < 1 s   pass
-pacp_power       drain_rule       579       < 1 s   gates closed with a word in flight
-pacp_power       resume_rule      1,451     < 1 s   PWR_REQ not expected in this state
-deskew_release   settled          348,898   11 s    pass
-deskew_release   hold_limit       43,336    < 1 s   row read on the edge that writes it
-deskew_release   keep_credits     60,724    < 1 s   lanes delivered words of different link words
-deskew_release   skew_past_buffer 471,616   24 s    aligned words keep leaving (liveness)
+pacp_power       drain_rule       1,487     < 1 s   gates closed with a word in flight
+pacp_power       resume_rule      3,986     < 1 s   PWR_REQ not expected in this state
+deskew_release   settled          1,882,812 187 s   pass
+deskew_release   hold_limit       115,667   1 s     row read on the edge that writes it
+deskew_release   keep_credits     479,968   7 s     lanes delivered words of different link words
+deskew_release   skew_past_buffer 161,581   12 s    aligned words keep leaving (liveness)
+deskew_release   wait_rule        182,628   2 s     lanes released on different markers
+deskew_release   aged_flag        264,465   3 s     lanes released on different markers
+deskew_release   lock_gate        184,938   2 s     lanes released on different markers
+deskew_release   short_interval   883,296   14 s    lanes released on different markers
 ================ ================ ========= ======= ========================================
 
 The state counts of the failing variants change from run to run, because the
-four threads reach the error in different orders. The whole target took 1 min 52 s, including the C compiles.
+four threads reach the error in different orders. The whole target took
+4 min 59 s, including the C compiles. The deskew model's settled run
+includes cuts of either lane and of both, and ``skew_past_buffer`` runs
+without them. Variants ``hold_limit`` and ``wait_rule`` run with the wait
+of release 1.1, ``aged_flag`` and ``lock_gate`` each take one part of the
+release 1.2 rule away, and ``short_interval`` has 8 words from marker to
+marker. Most of the settled run's time goes to the liveness check after
+the 1,882,812 states are found.
 
 5. Rules settled for the specification
 ======================================
@@ -234,24 +493,42 @@ four threads reach the error in different orders. The whole target took 1 min 52
    which holds when both cross through two-stage synchronizers and the
    pulse's edge detection follows them. The realign command and the end of a
    burst lose no word, so they discard nothing.
-2. A lane waits at its marker for at most ``EB_DEPTH`` - 2 words in the model,
-   which runs with one word of phase jitter and one word for the credit
-   synchronizer. The design, whose credit loop holds more words in flight,
-   waits at most ``EB_DEPTH`` - 8 = 56 words; the model's bound is the upper
-   limit that it proves.
+2. A lane waits at its marker for at most ``EB_DEPTH`` = 3 words of the
+   other lane in the model, whose pops follow the credits within the cycle.
+   The design, whose credit loop holds eight words in flight, waits at most
+   ``EB_DEPTH`` - 8 = 56 words. In both the wait is the skew that the early
+   lane's elastic buffer takes after the release.
 3. The write-through register holds one word, the last word written, as
    planned.
-4. The seven-cycle latency of section 2.6 holds for words popped after the
-   early lane's backlog has drained. Words of that backlog left their elastic
-   buffer earlier.
+4. The seven-cycle latency of section 2.6 holds for words popped once the
+   early lane's backlog, or the backlog that a lane keeps after it reads
+   past an aged marker, has drained, that is once each deskew buffer holds
+   no more words than its last two writes. Words of that backlog left their
+   elastic buffer earlier.
 5. When the link is aligned, a marker on one lane alone sets
    ``marker_error``, and that marker counts as the lane's next marker. The
    realign then uses it and does not wait for the marker after it.
-6. A marker interval M other than zero must be more than twice the marker
-   wait, at least 93 words. A realign in mid-burst can pair markers one
-   interval apart, and this bound makes the wait limit catch that case. This
-   bound is derived and was not model-checked. The model runs with M = 9
-   against a wait of 3.
+6. A marker interval M other than zero must leave a marker of the previous
+   alignment sequence more than the age limit old, counted one word short
+   for the registered aged flag, when the cut lane's first word arrives. It
+   must also let the running lane's marker reach its read data before that
+   word arrives. A cut can otherwise pair markers one interval apart. The
+   model checks both with 13 words from marker to marker against a skew of
+   3 and an age limit of 3. It passes with 10 and fails with 9 and 8 (the
+   marker behind a backlog) and 7 (the age).
+7. A lane without lock whose words have all been read ends the alignment.
+   The deskew buffers are dropped, and the words that the other lane holds
+   beyond the last pair are searched, not skipped, since none was lost
+   ahead of them. The model ends the alignment at once, and the design after
+   16 idle cycles.
+8. While the other lane has no lock or has sent no word since it locked, a
+   lane reads past its read word, a held marker included, once more than
+   the age limit of words stand behind it, counting the deskew buffer, the
+   words in flight and the elastic buffer credits. The limit is the marker
+   wait and the words of crossing latency, 3 words in the model and 60 in
+   the design.
+9. While the link searches, a lane without lock reads past every word it
+   holds, a held marker included.
 
 5.3 Lanes
 ---------

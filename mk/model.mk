@@ -41,6 +41,9 @@ endef
 
 .PHONY: model model-pacp model-deskew
 
+# marker wait of releases 1.0 and 1.1
+RELEASE_1_1 := s/AGED_FLAGS  : true;/AGED_FLAGS  : false;/; s/LOCK_GATE   : true;/LOCK_GATE   : false;/
+
 model: model-pacp model-deskew
 
 model-pacp:
@@ -50,6 +53,10 @@ model-pacp:
 
 model-deskew:
 	$(call model_run,deskew_release,settled,,pass)
-	$(call model_run,deskew_release,hold_limit,s/HOLD_LIMIT  : WORDS - 1;/HOLD_LIMIT  : WORDS;/,row read on the edge that writes it)
+	$(call model_run,deskew_release,hold_limit,s/HOLD_LIMIT  : WORDS - 1;/HOLD_LIMIT  : WORDS;/; s/RELOCK      : true;/RELOCK      : false;/; $(RELEASE_1_1),row read on the edge that writes it)
 	$(call model_run,deskew_release,keep_credits,s/FLUSH_CREDITS : true;/FLUSH_CREDITS : false;/,lanes delivered words of different link words)
-	$(call model_run,deskew_release,skew_past_buffer,s/MAX_SKEW    : 2;/MAX_SKEW    : 3;/,aligned words keep leaving)
+	$(call model_run,deskew_release,skew_past_buffer,s/MAX_SKEW    : 2;/MAX_SKEW    : 3;/; s/LANE_CUT    : true;/LANE_CUT    : false;/,aligned words keep leaving)
+	$(call model_run,deskew_release,wait_rule,$(RELEASE_1_1),lanes released on different markers)
+	$(call model_run,deskew_release,aged_flag,s/AGED_FLAGS  : true;/AGED_FLAGS  : false;/,lanes released on different markers)
+	$(call model_run,deskew_release,lock_gate,s/LOCK_GATE   : true;/LOCK_GATE   : false;/,lanes released on different markers)
+	$(call model_run,deskew_release,short_interval,s/MARKER      : 13;/MARKER      : 8;/; s/SEQ         : 26;/SEQ         : 16;/,lanes released on different markers)

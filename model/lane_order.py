@@ -4,10 +4,7 @@
 
 from model.channel import receive as receive_logical
 from model.lane import LaneReceiver, LaneTransmitter
-from model.link import LinkReceiver, stripe
-
-RELEASE_1_0 = "1.0"
-RELEASE_1_1 = "1.1"
+from model.link import RELEASE_1_0, RELEASE_1_1, RELEASE_1_2, LinkReceiver, stripe
 
 # LINK_CTRL fields
 ENABLE     = 1 << 0
@@ -90,11 +87,15 @@ def receive(lanes, order=0, delays=(0, 0), offsets=(0, 0), tail=4, commands=None
 
 
 class ReceivePath:
-    """Both PHY receive lanes of a link and its receiver, one cycle a step."""
+    """Both PHY receive lanes of a link and its receiver, one cycle a step.
 
-    def __init__(self):
+    A PHY word of None is a cycle without a burst on that lane, so a cut
+    wire is a run of None on one lane.
+    """
+
+    def __init__(self, release=RELEASE_1_2):
         self.lanes = [LaneReceiver(), LaneReceiver()]
-        self.link = LinkReceiver()
+        self.link = LinkReceiver(release)
         self.running = [False, False]
         self.delivered = []
 
@@ -130,7 +131,8 @@ class ReceivePath:
             events.add("burst_end")
             self.running = [False, False]
 
-        delivered = self.link.step(to_logical(words, order), events)
+        delivered = self.link.step(to_logical(words, order), events,
+                                   to_logical(self.rx_lock(), order))
         self.delivered.extend(delivered)
         return delivered
 

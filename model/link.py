@@ -10,9 +10,21 @@ from model.scrambler import crc16
 
 FRAME_MAX    = 4
 
+RELEASE_1_0  = "1.0"
+RELEASE_1_1  = "1.1"
+RELEASE_1_2  = "1.2"
+
 # A lane waits at its marker for at most this many words of the other lane,
 # the skew window of the interface specification, section 3.6.
 MARKER_WAIT  = 56
+
+# While the other lane is quiet, a lane of release 1.2 keeps at most this
+# many words behind its read word and reads past older ones: the skew window
+# and four words of crossing latency
+AGE_WAIT     = MARKER_WAIT + 4
+
+# deskew SRAM and elastic buffer of a lane held at its marker
+HOLD_WORDS   = 62 + 64
 
 FILLER_SYMBOL = (1 << 16) | (0x9C << 8)
 
@@ -106,19 +118,32 @@ def stripe(items):
 # ---------------------------------------------------------------------------
 
 class Deskew:
-    """Marker alignment of the two lanes of a link, at word level."""
+    """Marker alignment of the two lanes of a link, at word level.
 
-    def __init__(self):
+    Both lanes deliver their words at one rate, so a held lane's own words
+    stand for the words that the other lane discards in the marker wait.
+    A lane discards nothing while it is quiet, that is without lock or
+    without a word since it locked, so the count stops then.
+    """
+
+    def __init__(self, release=RELEASE_1_2):
+        self.release = release
+        self.aged_flags = release == RELEASE_1_2
+        self.lock_gate = release == RELEASE_1_2
         self.events = []
         self.aligned = False
         self.queues = (deque(), deque())
         self.held = [False, False]
-        self.burst_ended = [False, False]
+        self.waits = [0, 0]
+        self.locked = [True, True]
+        self.quiet = [False, False]
+        self.aged = False
 
     def _drop(self, *events):
         for queue in self.queues:
             queue.clear()
         self.held = [False, False]
+        self.waits = [0, 0]
         self.aligned = False
         self.events.extend(("realign",) + events)
 
@@ -130,12 +155,52 @@ class Deskew:
             elif word.marker:
                 queue.append(word)
                 self.held[lane] = True
+                self.waits[lane] = 0
             return
 
         # the held lane keeps its marker and every word after it
         queue.append(word)
-        if len(queue) > MARKER_WAIT + 1:
+
+        # only the release 1.1 wait can hold a lane past its buffers
+        if len(queue) > HOLD_WORDS:
+            self._drop("rx_overflow")
+            return
+        if self.locked[1 - lane] and not self.quiet[1 - lane]:
+            self.waits[lane] += 1
+        if self.waits[lane] > MARKER_WAIT:
             self._drop("marker_error")
+
+    def _aged(self):
+        """While the other lane is quiet, a lane reads past words too old to pair."""
+        if not self.aged_flags:
+            return
+        aged = False
+        for lane in (0, 1):
+            queue = self.queues[lane]
+            if not self.quiet[1 - lane] or len(queue) - 1 <= AGE_WAIT:
+                continue
+            aged = True
+            while len(queue) - 1 > AGE_WAIT:
+                queue.popleft()
+            while queue and not queue[0].marker:
+                queue.popleft()
+            self.held[lane] = bool(queue)
+            self.waits[lane] = 0
+
+        # realign once as the lanes start to read past
+        if aged and not self.aged:
+            self.events.append("realign")
+        self.aged = aged
+
+    def _lock_gate(self):
+        """While searching, a lane without lock reads past all it holds."""
+        if not self.lock_gate or self.aligned:
+            return
+        for lane in (0, 1):
+            if not self.locked[lane]:
+                self.queues[lane].clear()
+                self.held[lane] = False
+                self.waits[lane] = 0
 
     def _release(self):
         if self.held[0] and self.held[1]:
@@ -172,14 +237,38 @@ class Deskew:
                 self._release()
         return out
 
-    def step(self, words, events=()):
-        """Take at most one word per lane for one step. Returns aligned pairs."""
+    def _end_alone(self):
+        """A lane without lock and with no word left to pair ends the alignment.
+
+        The words that the other lane holds beyond the last pair are
+        searched, as its elastic buffer is after a burst end.
+        """
+        if not self.aligned:
+            return
+        for lane in (0, 1):
+            if not self.locked[lane] and not self.queues[lane]:
+                rest = list(self.queues[1 - lane])
+                self.end_burst()
+                for word in rest:
+                    self._search(1 - lane, word)
+                return
+
+    def step(self, words, events=(), locked=(True, True)):
+        """Take at most one word per lane for one step. Returns aligned pairs.
+
+        locked gives each lane's lock after the step. The quiet flags change
+        only at the end of the step, as registers do.
+        """
+        self.locked = list(locked)
         if "overflow" in events:
             self._drop("rx_overflow")
         if "lock_lost" in events or "lane_reset" in events or "realign" in events:
             self._drop()
-        if "burst_end" in events:
+        # Without the lock gate a marker held across a burst end while the
+        # link searches stays held.
+        if "burst_end" in events and (self.aligned or self.lock_gate):
             self.end_burst()
+        self._lock_gate()
 
         for lane, word in enumerate(words):
             if word is None:
@@ -189,14 +278,24 @@ class Deskew:
             else:
                 self._search(lane, word)
         if not self.aligned:
+            self._aged()
             self._release()
-        return self._pairs()
+        pairs = self._pairs()
+        self._end_alone()
+
+        for lane, word in enumerate(words):
+            if not self.locked[lane]:
+                self.quiet[lane] = True
+            elif word is not None:
+                self.quiet[lane] = False
+        return pairs
 
     def end_burst(self):
         """Both lanes saw the burst end: what is left cannot pair up."""
         for queue in self.queues:
             queue.clear()
         self.held = [False, False]
+        self.waits = [0, 0]
         self.aligned = False
 
 
@@ -206,8 +305,8 @@ class Deskew:
 
 class LinkReceiver:
 
-    def __init__(self):
-        self.deskew = Deskew()
+    def __init__(self, release=RELEASE_1_2):
+        self.deskew = Deskew(release)
         self.events = []
         self.frames = []
         self.frame = None
@@ -262,10 +361,10 @@ class LinkReceiver:
             out.append(symbol)
         return out
 
-    def step(self, words, events=()):
+    def step(self, words, events=(), locked=(True, True)):
         """Take at most one lane word per lane. Returns delivered link words."""
         delivered = []
-        for pair in self.deskew.step(words, events):
+        for pair in self.deskew.step(words, events, locked):
             symbols = self._word(pair)
             if symbols:
                 delivered.append(symbols)

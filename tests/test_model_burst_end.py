@@ -1,0 +1,347 @@
+# ---------------------------------------------------------------------------
+# test_model_burst_end.py  Burst end on one lane in the reference model
+# ---------------------------------------------------------------------------
+
+import pytest
+
+from model.lane import LaneReceiver, RxWord
+from model.lane_order import ReceivePath, cross, send
+from model.link import RELEASE_1_1, RELEASE_1_2, Deskew
+
+# The smallest marker interval of the interface specification, section 3.3
+INTERVAL = 120
+
+# The skew window of section 3.6, and the age past which a held marker's
+# wait ends while the other lane is quiet (section 3.6.1)
+SKEW_WINDOW = 56
+AGE_LIMIT = 60
+
+WORDS = 700
+
+RELEASES = [RELEASE_1_1, RELEASE_1_2]
+
+
+def traffic(count=WORDS):
+    """Link words of two data symbols, every symbol different."""
+    return [[2 * n, 2 * n + 1] for n in range(count)]
+
+
+def marker_cycles(words):
+    """PHY word index at which each marker word of a lane comes out."""
+    receiver = LaneReceiver()
+    cycles = []
+    for cycle, word in enumerate(words):
+        cycles.extend(cycle for out in receiver.receive(word) if out.marker)
+    return cycles
+
+
+def run(lanes, delays=(0, 0), cuts=(), release=RELEASE_1_2, order=0, tail=4, commands=None):
+    """Receive skewed PHY lanes. A cut (PHY lane, first, end) takes the
+    lane's burst away from cycle first up to cycle end, and commands maps a
+    cycle to the link commands given in it."""
+    streams = [[None] * delay + list(words) for words, delay in zip(lanes, delays)]
+    length = max(len(s) for s in streams) + tail
+    streams = [s + [None] * (length - len(s)) for s in streams]
+    for lane, first, end in cuts:
+        for cycle in range(first, end):
+            streams[lane][cycle] = None
+
+    path = ReceivePath(release)
+    for cycle in range(length):
+        path.step([s[cycle] for s in streams], order, commands=(commands or {}).get(cycle, ()))
+    return path
+
+
+def never_sent(delivered):
+    """Delivered link words that the far end never sent."""
+    return [w for w in delivered if len(w) != 2 or w[0] % 2 or w[1] != w[0] + 1]
+
+
+def restart_of(delivered):
+    """First link word delivered after the gap, or None without a gap."""
+    index = [w[0] // 2 for w in delivered]
+    head = next((n for n, i in enumerate(index) if i != n), len(index))
+    return index[head] if head < len(index) else None
+
+
+def resumes_at(delivered, restart):
+    """Every sent word up to the cut, then every word from restart on."""
+    index = [w[0] // 2 for w in delivered]
+    head = next((n for n, i in enumerate(index) if i != n), len(index))
+    return 0 < head <= restart and index[head:] == list(range(restart, WORDS))
+
+
+def first_whole_sequence(markers, end):
+    """Marker of the first alignment sequence that a lane receives whole
+    after its cut ends: its two COM COM words come first."""
+    return next(n for n, cycle in enumerate(markers) if cycle - 2 >= end)
+
+
+# ---------------------------------------------------------------------------
+# Cut that meets a marker
+# ---------------------------------------------------------------------------
+
+# The deskew model's counterexample of the release 1.1 wait: the early lane
+# is cut just before an alignment sequence and locks again on the next one,
+# while the running lane waits at the marker that the cut lane missed.
+@pytest.mark.parametrize("order", [0, 1])
+def test_release_1_1_pairs_markers_one_interval_apart(order):
+    far = send(traffic(), 0, marker_interval=INTERVAL)
+    marker = marker_cycles(far[0])[1]
+    cut = (0, marker - 10, marker + 20)
+    if order:
+        far, cut = cross(far), (1, marker - 10, marker + 20)
+
+    path = run(far, cross((0, 2)) if order else (0, 2), [cut], RELEASE_1_1, order)
+    wrong = never_sent(path.delivered)
+    assert len(wrong) > 400
+    assert wrong[0][0] // 2 - wrong[0][1] // 2 == INTERVAL
+    assert path.link.events == []
+
+
+@pytest.mark.parametrize("order", [0, 1])
+def test_release_1_2_reads_past_aged_marker(order):
+    far = send(traffic(), 0, marker_interval=INTERVAL)
+    marker = marker_cycles(far[0])[1]
+    cut = (0, marker - 10, marker + 20)
+    if order:
+        far, cut = cross(far), (1, marker - 10, marker + 20)
+
+    path = run(far, cross((0, 2)) if order else (0, 2), [cut], RELEASE_1_2, order)
+    assert never_sent(path.delivered) == []
+    assert resumes_at(path.delivered, 2 * INTERVAL)
+    assert path.link.events == ["realign"]
+
+
+# A lane reads past its held marker once more than 60 words stand behind
+# it while the other lane has no lock, or has lock but has sent no word.
+@pytest.mark.parametrize("other_locked", [False, True])
+@pytest.mark.parametrize("behind,aligned", [(AGE_LIMIT, True), (AGE_LIMIT + 1, False)])
+def test_age_limit_while_other_lane_quiet(other_locked, behind, aligned):
+    data = RxWord((0, 1), (0, 2))
+    marker = RxWord((1, 0x7C), (1, 0x7C), marker=True)
+    deskew = Deskew(RELEASE_1_2)
+    deskew.step([None, None], locked=(True, False))
+
+    deskew.step([marker, None], locked=(True, other_locked))
+    for _ in range(behind):
+        deskew.step([data, None], locked=(True, other_locked))
+    deskew.step([None, marker], locked=(True, True))
+    assert deskew.aligned == aligned
+    assert deskew.events == ([] if aligned else ["realign"])
+
+
+def test_release_1_1_has_no_age_limit():
+    data = RxWord((0, 1), (0, 2))
+    marker = RxWord((1, 0x7C), (1, 0x7C), marker=True)
+    deskew = Deskew(RELEASE_1_1)
+    deskew.step([None, None], locked=(True, False))
+
+    deskew.step([marker, None], locked=(True, False))
+    for _ in range(2 * AGE_LIMIT):
+        deskew.step([data, None], locked=(True, False))
+    deskew.step([None, marker], locked=(True, True))
+    assert deskew.aligned
+    assert deskew.events == []
+
+
+# ---------------------------------------------------------------------------
+# Cut between markers
+# ---------------------------------------------------------------------------
+
+@pytest.mark.parametrize("release", RELEASES)
+def test_short_cut_drops_words_without_event(release):
+    far = send(traffic(), 0, marker_interval=INTERVAL)
+    marker = marker_cycles(far[0])[1]
+
+    # 30 words after the first alignment sequence, back long before the next
+    path = run(far, (0, 6), [(0, marker + 10, marker + 40)], release)
+    assert never_sent(path.delivered) == []
+    assert resumes_at(path.delivered, 2 * INTERVAL)
+    assert path.link.events == []
+
+
+# ---------------------------------------------------------------------------
+# Long cut
+# ---------------------------------------------------------------------------
+
+# Release 1.2 reads past each of the running lane's markers 1 to 3 once it
+# is more than 60 words old. Release 1.1 holds the running lane
+# at its marker until its buffers overflow, twice, and the cut lane, back
+# on marker 4, waits it out while the running lane discards up to marker 5.
+@pytest.mark.parametrize("release,restart,events", [
+    (RELEASE_1_2, 4, ["realign"] * 3),
+    (RELEASE_1_1, 5, ["realign", "rx_overflow"] * 2 + ["realign", "marker_error"]),
+])
+def test_long_cut(release, restart, events):
+    far = send(traffic(), 0, marker_interval=INTERVAL)
+    markers = marker_cycles(far[0])
+
+    path = run(far, (0, 6), [(1, markers[1] - 20, markers[4] - 30)], release)
+    assert never_sent(path.delivered) == []
+    assert resumes_at(path.delivered, restart * INTERVAL)
+    assert path.link.events == events
+
+
+# ---------------------------------------------------------------------------
+# Wire back against the running lane's next marker
+# ---------------------------------------------------------------------------
+
+# The cut lane is late by 40 words. Its wire comes back before the running
+# lane's marker 2, after it but before the cut lane's own alignment
+# sequence 2, or after that sequence. Only in the last case is the running
+# lane's marker more than 60 words old when the cut lane's first word comes.
+@pytest.mark.parametrize("back,release,restart,events", [
+    (-10, RELEASE_1_1, 2, []),
+    (-10, RELEASE_1_2, 2, []),
+    (20, RELEASE_1_1, 2, []),
+    (20, RELEASE_1_2, 2, []),
+    (45, RELEASE_1_1, 4, ["realign", "rx_overflow", "realign", "marker_error"]),
+    (45, RELEASE_1_2, 3, ["realign"]),
+])
+def test_wire_back_against_running_marker(back, release, restart, events):
+    far = send(traffic(), 0, marker_interval=INTERVAL)
+    markers = marker_cycles(far[0])
+    skew = 40
+
+    path = run(far, (0, skew), [(1, markers[1] + skew + 30, markers[2] + back)], release)
+    assert never_sent(path.delivered) == []
+    assert resumes_at(path.delivered, restart * INTERVAL)
+    assert path.link.events == events
+
+
+# ---------------------------------------------------------------------------
+# Both lanes cut
+# ---------------------------------------------------------------------------
+
+@pytest.mark.parametrize("release", RELEASES)
+def test_both_lanes_cut_together_as_burst_end(release):
+    far = send(traffic(), 0, marker_interval=INTERVAL)
+    markers = marker_cycles(far[0])
+    cuts = [(lane, markers[1] + 20, markers[2] - 30) for lane in (0, 1)]
+
+    path = run(far, (0, 4), cuts, release)
+    assert never_sent(path.delivered) == []
+    assert resumes_at(path.delivered, 2 * INTERVAL)
+    assert path.link.events == []
+
+
+# Lane 0 is back in time for the second alignment sequence, lane 1 only for
+# the third. Lane 0's marker 2 is more than 60 words old when lane 1's
+# marker 3 arrives.
+@pytest.mark.parametrize("release", RELEASES)
+def test_both_lanes_cut_lock_on_different_sequences(release):
+    far = send(traffic(), 0, marker_interval=INTERVAL)
+    markers = marker_cycles(far[0])
+    cuts = [(0, markers[1] + 20, markers[2] - 10), (1, markers[1] + 40, markers[2] + 20)]
+
+    path = run(far, (0, 4), cuts, release)
+    if release == RELEASE_1_1:
+        assert never_sent(path.delivered)
+        return
+    assert never_sent(path.delivered) == []
+    assert resumes_at(path.delivered, 3 * INTERVAL)
+    assert path.link.events == ["realign"]
+
+
+# The deskew model's counterexample without the lock gate: lane 1 is cut
+# before marker 1, lane 0 holds marker 1 when its own cut takes its lock 35
+# words later, and both come back together before alignment sequence 2.
+@pytest.mark.parametrize("release", RELEASES)
+def test_marker_held_when_own_lock_fell(release):
+    far = send(traffic(), 0, marker_interval=INTERVAL)
+    markers = marker_cycles(far[0])
+    back = markers[2] - 20
+    cuts = [(1, markers[1] - 30, back), (0, markers[1] + 5, back)]
+
+    path = run(far, (0, 0), cuts, release)
+    if release == RELEASE_1_1:
+        wrong = never_sent(path.delivered)
+        assert wrong
+        assert wrong[0][1] // 2 - wrong[0][0] // 2 == INTERVAL
+        return
+    assert never_sent(path.delivered) == []
+    assert resumes_at(path.delivered, 2 * INTERVAL)
+    assert path.link.events == []
+
+
+# ---------------------------------------------------------------------------
+# Skew window
+# ---------------------------------------------------------------------------
+
+# The running lane is 56 words late or early with M = 120 and no skip
+# words, and the other lane is cut for 12 or 58 words (20 or 100 ns) at
+# every third phase of one interval on the line. The link aligns on the cut
+# lane's first marker j, or on j + 1 or j + 2 after a marker_error.
+@pytest.mark.parametrize("late", [True, False])
+@pytest.mark.parametrize("length", [12, 58])
+def test_cut_with_running_lane_at_skew_limit(late, length):
+    far = send(traffic(), 0, marker_interval=INTERVAL)
+    markers = marker_cycles(far[0])
+    delays = (SKEW_WINDOW, 0) if late else (0, SKEW_WINDOW)
+
+    for phase in range(0, INTERVAL + 3, 3):
+        first = markers[1] + delays[1] + 30 + phase
+        path = run(far, delays, [(1, first, first + length)])
+        back = first_whole_sequence([c + delays[1] for c in markers], first + length)
+        later = restart_of(path.delivered) // INTERVAL - back
+        assert never_sent(path.delivered) == [], phase
+        assert later in (0, 1, 2), phase
+        assert later == 0 or "marker_error" in path.link.events, phase
+        assert set(path.link.events) <= {"realign", "marker_error"}, phase
+
+
+# The same sweep finds the phases at which the release 1.1 wait pairs
+# markers one interval apart.
+def test_cut_with_running_lane_at_skew_limit_release_1_1():
+    far = send(traffic(), 0, marker_interval=INTERVAL)
+    markers = marker_cycles(far[0])
+    delays = (SKEW_WINDOW, 0)
+
+    failing = 0
+    for phase in range(0, INTERVAL + 3, 3):
+        first = markers[1] + 30 + phase
+        path = run(far, delays, [(1, first, first + 12)], RELEASE_1_1)
+        failing += bool(never_sent(path.delivered))
+    assert failing > 0
+
+
+# ---------------------------------------------------------------------------
+# Normal burst end
+# ---------------------------------------------------------------------------
+
+@pytest.mark.parametrize("order", [0, 1])
+@pytest.mark.parametrize("skew", [0, 17, SKEW_WINDOW])
+@pytest.mark.parametrize("late", [0, 1])
+def test_burst_end_in_skew_window_unchanged(order, skew, late):
+    first = send(traffic(300), order, skip_interval=13, marker_interval=INTERVAL)
+    second = send(traffic(300), order, skip_interval=13, marker_interval=INTERVAL)
+    lanes = [one + [None] * 70 + two for one, two in zip(first, second)]
+    delays = [0, 0]
+    delays[late] = skew
+
+    paths = [run(lanes, delays, release=release, order=order) for release in RELEASES]
+    assert paths[0].delivered == paths[1].delivered == traffic(300) + traffic(300)
+    assert paths[0].link.events == paths[1].link.events == []
+
+
+# A realign command 5 words before the last alignment sequence leaves the
+# link searching when the early lane's burst ends, 20 words after that
+# sequence and 20 words before the late lane's marker arrives. Release 1.2
+# reads past the early lane's held marker once its lock falls and drops
+# the burst up to its end. Release 1.1 keeps the marker and delivers the
+# last 20 words. Both align on the next burst.
+@pytest.mark.parametrize("release", RELEASES)
+def test_burst_end_while_searching(release):
+    first = send(traffic(260), 0, marker_interval=INTERVAL)
+    second = send(traffic(100), 0, marker_interval=INTERVAL)
+    lanes = [one + [None] * 100 + two for one, two in zip(first, second)]
+    last = marker_cycles(first[0])[2]
+
+    path = run(lanes, (0, 40), release=release, commands={last - 5: ("realign",)})
+    index = [w[0] // 2 for w in path.delivered]
+    tail = list(range(2 * INTERVAL, 260)) if release == RELEASE_1_1 else []
+    cut = next(n for n, i in enumerate(index) if i != n)
+    assert cut < 2 * INTERVAL
+    assert index[cut:] == tail + list(range(100))
+    assert path.link.events == ["realign"]
