@@ -541,6 +541,31 @@ The following table lists the findings on the change (B).
      - lane_cut checks the words before the cut with the cut lane early and
        late; the reference model's tests of the cut.
 
-Findings B1 to B8 came from the review, B9 from release 1.2's bench and B10
-from its reference model. B1 and B2 changed the RTL before its layout, and
+   * - B11
+     - A burst that ends on both lanes while the link still searches is
+       dropped up to its end in release 1.2, since its lanes read past what
+       they hold once their lock falls. Release 1.1 could still align on the
+       burst's last marker and deliver the words after it (20 link words in
+       the reference model's case). Section 3.6.1 said release 1.2 behaves
+       exactly as release 1.1 at a normal burst end.
+     - minor
+     - Specified: section 3.6.1 and the specification's section 14 name
+       this case as the one difference at a normal burst end.
+     - Reference model test test_burst_end_while_searching, which gives the
+       two releases' results.
+   * - B12
+     - The argument that a held marker can only pair with the same
+       alignment sequence needs the running lane's older marker to reach its
+       read data before the cut lane's first word arrives. In the Murphi
+       model with a marker interval of 8 or 9 words it arrives a cycle too
+       late and neither limit applies. At full size the words queued ahead
+       of that marker are estimated at about 45 against 65.
+     - minor
+     - None. The estimate leaves 20 words of margin, and the reviewer's
+       sweeps of the released RTL found no mismatched word.
+     - Murphi variant short_interval, which fails at 8 words and passes at
+       10; none on the RTL beyond the reviewer's sweeps.
+
+Findings B1 to B8 came from the review, B9 from release 1.2's bench, and
+B10 to B12 from its reference and Murphi models. B1 and B2 changed the RTL before its layout, and
 the versions that followed are in run record r26, section 4.

@@ -389,13 +389,15 @@ after the marker is on ``linkK_rx_data`` while ``linkK_rx_ready`` is high
 (section 2.6). At HS-G4B with M = 120 and no skip words this is 369 link
 words, at most 712 core cycles.
 
-*Normal burst end.* A burst end on both lanes within the skew window is not
-changed. At a burst start the words behind the early lane's marker stay
-within the lane skew until the late lane's marker arrives, and a lane that
-locks holds nothing from before. A burst that ends while the link is still
-searching, before any alignment, is dropped up to its end, since its
-lanes read past what they hold once their lock falls. With skew up to 56 words, release 1.2
-delivers, drops and reports exactly as release 1.1.
+*Normal burst end.* A burst end on both lanes of an aligned link within the
+skew window is not changed, and neither is a burst start: the words behind
+the early lane's marker stay within the lane skew until the late lane's
+marker arrives, and a lane that locks holds nothing from before. With skew
+up to 56 words, release 1.2 then delivers, drops and reports exactly as
+release 1.1. One case differs: a burst that ends while the link is still
+searching is dropped up to its end, since its lanes read past what they
+hold once their lock falls, where release 1.1 could still align on the
+burst's last marker and deliver the words after it.
 
 The cut meets the other functions as follows.
 

@@ -565,8 +565,9 @@ Release 1.2 handles a burst that ends on one lane alone as the interface
 specification, section 3.6.1, gives, so that no mismatched word is
 delivered (design review, finding L5). It changes only the deskew of each
 link. The lane partitions, the PHY ports, the register map and the lane
-order of release 1.1 are unchanged, and a burst end on both lanes within
-the skew window behaves as in release 1.1.
+order of release 1.1 are unchanged, and a burst end on both lanes of an
+aligned link within the skew window behaves as in release 1.1. A burst
+that ends while the link is still searching is dropped up to its end.
 
 14.2 Structure
 --------------

@@ -167,3 +167,36 @@ j. **Registered word counts.** The sum of each lane's counts is registered
    before the comparison (14 registers a link, bit 0 is not needed). The
    patch holds 76 registers and 197 copied cells, and the routed layout met
    setup and hold at every corner. This is the released version.
+
+5. Checks of the released version
+=================================
+
+Before the release run, version j was checked on the development build as
+follows. Run r27 repeats the sign-off from a clean checkout.
+
+* Sign-off command, layout and timing checks: frozen 7 of 7, goals met
+  (343 cells added, 21 removed, none resized or moved, 1,226 nets routed
+  again), setup +25.5 ps at func SS and hold +6.9 ps at func FF, DRC, LVS,
+  IR drop, equivalence and the RTL check passed. The release run's GDS of
+  release 1.2 equals this build's (sha256 ``6361259373e639e1...``).
+* Sign-off command, function checks: bench 24 of 24, coverage, mutants
+  (28 of 30 and 19 of 20; survivors 2, 14 and 92 in the lane RTL, the one
+  mutant drawn in the new logic caught) passed. The planted fault with the
+  drop disabled failed ``lane_order_cut`` with 46 errors and ``lane_cut``
+  with 583 in the simulator.
+* The bench's twelve runs other than ``lane_order_cut`` gave the same logs,
+  line for line, on releases 1.1 and 1.2 in the simulator, so a burst end
+  and start within the skew window behave as in release 1.1.
+* ``lane_cut`` alone in the simulator passed in 3.8 s; the longest time from
+  the cut lane's lock to the first word was 546.6 ns, against a bound of
+  639.1 ns at M = 120 without skip words. On release 1.1's RTL it failed
+  with 583 errors.
+* The design reviewer's simulations of link 3 on the released RTL: 231
+  settings of one-lane cuts with up to 125 cut phases each, and 436 listed
+  cases, delivered no word that was never sent and no pair of two link
+  words. The listed cases that failed are the power-mode changes whose
+  PWR frame met a cut (32, finding B7) and 8 where the harness read
+  ``LINK_STATUS`` just after ``pm_done`` while a cut had begun after it.
+* ``make measure`` on the development database passed every measurement.
+  All 76 new registers are scan flops on the chains (28,710 cells) and are
+  clocked through their link's regional gate (19 for each link).
