@@ -36,7 +36,7 @@ totana_pa_1_2,exceptions,12
 totana_pa_1_2,hold_slack_ns,0.006901
 totana_pa_1_2,max_delays_ns,2.60404
 totana_pa_1_2,period_ns,0.88889
-totana_pa_1_2,power_mw,55.3895
+totana_pa_1_2,power_mw,97.483
 totana_pa_1_2,setup_slack_ns,0.025546
 totana_pa_1_2,synth_cells,21824
 totana_pa_1_2,timed_endpoints,23919
