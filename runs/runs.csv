@@ -32,3 +32,7 @@ r24_release_1_1,totana_pa_eco,signoff,29.8,0.0,6.9,,0,4599.9,r24_release_1_1.rst
 r25_release_1_1,pa_lane,signoff,200.4,0.0,4.3,,0,2142.5,r25_release_1_1.rst
 r25_release_1_1,totana_pa,signoff,29.7,0.0,6.9,,0,4509.2,r25_release_1_1.rst
 r25_release_1_1,totana_pa_eco,signoff,26.7,0.0,6.9,,0,4563.6,r25_release_1_1.rst
+r26_burst_end_eco,totana_pa_1_2,signoff,25.5,0.0,6.9,,0,4618.0,r26_burst_end_eco.rst
+r27_release_1_2,pa_lane,signoff,200.4,0.0,4.3,,0,2142.5,r27_release_1_2.rst
+r27_release_1_2,totana_pa,signoff,29.7,0.0,6.9,,0,4509.2,r27_release_1_2.rst
+r27_release_1_2,totana_pa_1_2,signoff,25.5,0.0,6.9,,0,4618.0,r27_release_1_2.rst
