@@ -343,7 +343,36 @@ and the sign-off command's port checks pass with them. Release 1.1's views
 are built and read back as release 1.0's are (``make eco-handoff
 eco-handoff-check``).
 
-10. Errata
+10. Release 1.2
+===============
+
+Release 1.2 keeps release 1.1's outline, pins, pin order, lane placements,
+power grid and cells in their places, so the sections above hold for it.
+What differs is each link's deskew (interface specification, section
+3.6.1) and the following figures, measured on the patched layout in run
+r28.
+
+=================================== ===================== =====================
+Figure                              Release 1.2           Release 1.1
+=================================== ===================== =====================
+Top cells, own                      33,457                33,135
+Core-clock registers of the top     5,067                 4,991
+Mean register clock arrival, SS     359.2 ps              358.6 ps
+Latest register clock arrival, SS   404.5 ps              403.6 ps
+Gate input spread, SS and FF        7.9 ps, 6.3 ps        7.9 ps, 6.1 ps
+Top grid IR drop, VDD and VSS       1.31%, 1.18%          1.31%, 1.17%
+Top grid at a lane's pins           0.81%, 0.92%          0.81%, 0.92%
+Setup and hold slack, top           +25.5 ps, +6.9 ps     +26.7 ps, +6.9 ps
+=================================== ===================== =====================
+
+The arrivals and the gate input spread are those of each release's trunk
+plan (for release 1.2, Core clock trunk plan, release 1.2, sections 1 and
+2). The constraints are those of release 1.0, and the 76 new registers sit
+on clock leaves of their link's regional gate. Release 1.2's views are built
+and read back as release 1.0's are (``make eco12-handoff
+eco12-handoff-check``).
+
+11. Errata
 ==========
 
 The following table lists the known functional misses of the released

@@ -36,3 +36,6 @@ r26_burst_end_eco,totana_pa_1_2,signoff,25.5,0.0,6.9,,0,4618.0,r26_burst_end_eco
 r27_release_1_2,pa_lane,signoff,200.4,0.0,4.3,,0,2142.5,r27_release_1_2.rst
 r27_release_1_2,totana_pa,signoff,29.7,0.0,6.9,,0,4509.2,r27_release_1_2.rst
 r27_release_1_2,totana_pa_1_2,signoff,25.5,0.0,6.9,,0,4618.0,r27_release_1_2.rst
+r28_release_1_2,pa_lane,signoff,200.4,0.0,4.3,,0,2142.5,r28_release_1_2.rst
+r28_release_1_2,totana_pa,signoff,29.7,0.0,6.9,,0,4509.2,r28_release_1_2.rst
+r28_release_1_2,totana_pa_1_2,signoff,25.5,0.0,6.9,,0,4618.0,r28_release_1_2.rst
