@@ -84,15 +84,19 @@ def first_whole_sequence(markers, end):
 # The deskew model's counterexample of the release 1.1 wait: the early lane
 # is cut just before an alignment sequence and locks again on the next one,
 # while the running lane waits at the marker that the cut lane missed.
-@pytest.mark.parametrize("order", [0, 1])
-def test_release_1_1_pairs_markers_one_interval_apart(order):
+def cut_before_second_marker(order):
     far = send(traffic(), 0, marker_interval=INTERVAL)
     marker = marker_cycles(far[0])[1]
     cut = (0, marker - 10, marker + 20)
     if order:
         far, cut = cross(far), (1, marker - 10, marker + 20)
+    return far, cross((0, 2)) if order else (0, 2), [cut]
 
-    path = run(far, cross((0, 2)) if order else (0, 2), [cut], RELEASE_1_1, order)
+
+@pytest.mark.parametrize("order", [0, 1])
+def test_release_1_1_pairs_markers_one_interval_apart(order):
+    far, delays, cuts = cut_before_second_marker(order)
+    path = run(far, delays, cuts, RELEASE_1_1, order)
     wrong = never_sent(path.delivered)
     assert len(wrong) > 400
     assert wrong[0][0] // 2 - wrong[0][1] // 2 == INTERVAL
@@ -101,13 +105,8 @@ def test_release_1_1_pairs_markers_one_interval_apart(order):
 
 @pytest.mark.parametrize("order", [0, 1])
 def test_release_1_2_reads_past_aged_marker(order):
-    far = send(traffic(), 0, marker_interval=INTERVAL)
-    marker = marker_cycles(far[0])[1]
-    cut = (0, marker - 10, marker + 20)
-    if order:
-        far, cut = cross(far), (1, marker - 10, marker + 20)
-
-    path = run(far, cross((0, 2)) if order else (0, 2), [cut], RELEASE_1_2, order)
+    far, delays, cuts = cut_before_second_marker(order)
+    path = run(far, delays, cuts, RELEASE_1_2, order)
     assert never_sent(path.delivered) == []
     assert resumes_at(path.delivered, 2 * INTERVAL)
     assert path.link.events == ["realign"]
