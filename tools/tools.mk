@@ -28,6 +28,14 @@ SYNTH_STAMP_LINE := generated-by:
 # The log holds the whole output; on a failure its last lines are shown.
 pnr_run = $(PNR) -threads $(THREADS) -no_splash -exit -log $(1) $(2) > /dev/null || { tail -5 $(1); exit 1; }
 
+# Hold repair of the ends that miss the margin alone, and setup repair of the
+# failing paths alone behind the tree, for levels that set them
+PNR_HOLD_REPAIR  := tools/hooks/hold_repair.tcl
+PNR_SETUP_REPAIR := tools/hooks/setup_repair.tcl
+
+# Settings of the router that levels may add to every stage
+PNR_SETTINGS     := tools/hooks/router_settings.tcl
+
 # ------------------------------------------------------------------------------
 # Equivalence
 # ------------------------------------------------------------------------------
