@@ -61,25 +61,28 @@ RTL_COMMON  := rtl/common/pa_pkg.sv $(filter-out %/pa_pkg.sv,$(sort $(wildcard r
 
 include flow/pa_lane.mk
 include flow/totana_pa.mk
+include flow/totana_pa_2_0.mk
 
 # ------------------------------------------------------------------------------
 # Stages of one level
 # ------------------------------------------------------------------------------
-# $(1) is the design. Each stage has a stamp that hashes the content of its
+# $(1) is the level, and $(1)_DESIGN its module where the two differ. Each
+# stage has a stamp that hashes the content of its
 # inputs, the stamp of the stage before and its settings.
 define level
 
+$(1)_DESIGN ?= $(1)
 $(1)_DIR   := $(BUILD)/$(1)
 $(1)_STAMP := $(BUILD)/$(1)/stamps
 
-$(1)_ENV = DESIGN=$(1) PLATFORM=$(PLATFORM) BUILD_DIR=$(BUILD)/$(1) \
+$(1)_ENV = DESIGN=$$($(1)_DESIGN) PLATFORM=$(PLATFORM) BUILD_DIR=$(BUILD)/$(1) \
            LEF_FILES="$(TECH_LEF) $(CELL_LEFS) $$($(1)_MACRO_LEFS)" \
            LIB_FILES="$(LIBS_SS) $$($(1)_MACRO_LIBS)" \
            SDC_FILE=$$($(1)_SDC) \
            MIN_LAYER=$$($(1)_MIN_LAYER) MAX_LAYER=$$($(1)_MAX_LAYER) \
            SUPPLY_LAYER=$$($(1)_SUPPLY_LAYER) \
            DENSITY=$$($(1)_DENSITY) PADDING=$$($(1)_PADDING) MAX_FANOUT=$(MAX_FANOUT) \
-           DONT_USE="$(DONT_USE)"
+           DONT_USE="$(DONT_USE)"$$(if $$($(1)_SETTINGS), $$($(1)_SETTINGS))
 
 # Synthesis
 $$($(1)_STAMP)/synth: $$($(1)_MACRO_LIBS) FORCE
@@ -89,13 +92,13 @@ $$($(1)_STAMP)/synth: $$($(1)_MACRO_LIBS) FORCE
 $$($(1)_DIR)/synth.v: $$($(1)_STAMP)/synth $(LIBS_SS) $$($(1)_MACRO_LIBS)
 	@mkdir -p $$($(1)_DIR)/synth
 	@echo "synthesis of $(1)"
-	TOP=$(1) SYNTH_DIR=$$($(1)_DIR)/synth THREADS=$(THREADS) \
+	TOP=$$($(1)_DESIGN) SYNTH_DIR=$$($(1)_DIR)/synth THREADS=$(THREADS) \
 	  LIB_FILES="$(LIBS_SS)" MACRO_LIBS="$$($(1)_MACRO_LIBS)" \
 	  DONT_USE="$(DONT_USE)" LEAK_PRICE=$(LEAK_PRICE) \
 	  BLACKBOXES="$$($(1)_BLACKBOXES)" RTL_FILES="$$($(1)_RTL)" \
 	  SDC_FILES="$$($(1)_SDC)" SDC_HELPER_DIR=$(SDC_HELPER) \
 	  $$(call synth_run,$$($(1)_DIR)/synth/synth.log)
-	mv $$($(1)_DIR)/synth/$(1).v $$@
+	mv $$($(1)_DIR)/synth/$$($(1)_DESIGN).v $$@
 
 # Floorplan: outline, pins, scan cells and taps
 $$($(1)_STAMP)/floorplan: $$($(1)_DIR)/synth.v $$($(1)_PLAN_INPUTS) FORCE
@@ -106,7 +109,7 @@ $$($(1)_STAMP)/floorplan: $$($(1)_DIR)/synth.v $$($(1)_PLAN_INPUTS) FORCE
 
 $$($(1)_DIR)/1_floorplan.odb: $$($(1)_STAMP)/floorplan
 	@mkdir -p $$($(1)_DIR)/floorplan $$($(1)_DIR)/logs $$($(1)_DIR)/reports
-	$(PYTHON) flow/floorplan.py $$($(1)_LEVEL) --top $(1) --netlist $$($(1)_DIR)/synth.v \
+	$(PYTHON) flow/floorplan.py $$($(1)_LEVEL) --top $$($(1)_DESIGN) --netlist $$($(1)_DIR)/synth.v \
 	  --lef $(TECH_LEF) $(CELL_LEFS) $$($(1)_MACRO_LEFS) --out-dir $$($(1)_DIR)/floorplan \
 	  --keep-plain $$($(1)_KEEP_PLAIN) $$($(1)_FLOORPLAN)
 	$$($(1)_ENV) NETLIST=$$($(1)_DIR)/synth.v KEEP_PLAIN="$$($(1)_KEEP_PLAIN)" \
@@ -114,14 +117,14 @@ $$($(1)_DIR)/1_floorplan.odb: $$($(1)_STAMP)/floorplan
 
 # Power grid
 $$($(1)_STAMP)/pdn: $$($(1)_STAMP)/floorplan FORCE
-	@$$(STAMP) $$@ $$< flow/pdn.tcl flow/pdn_$(1).tcl
+	@$$(STAMP) $$@ $$< flow/pdn.tcl flow/pdn_$$($(1)_DESIGN).tcl
 
 $$($(1)_DIR)/2_pdn.odb: $$($(1)_STAMP)/pdn $$($(1)_DIR)/1_floorplan.odb
 	$$($(1)_ENV) $$(call pnr_run,$$($(1)_DIR)/logs/2_pdn.log,flow/pdn.tcl)
 
 # Global placement, timing driven
 $$($(1)_STAMP)/global: $$($(1)_STAMP)/pdn FORCE
-	@$$(STAMP) $$@ $$< flow/global_place.tcl --text "$$(subst ",,$$($(1)_ENV))"
+	@$$(STAMP) $$@ $$< flow/global_place.tcl $$($(1)_HOOKS) --text "$$(subst ",,$$($(1)_ENV))"
 
 $$($(1)_DIR)/3_1_global.odb: $$($(1)_STAMP)/global $$($(1)_DIR)/2_pdn.odb
 	$$($(1)_ENV) $$(call pnr_run,$$($(1)_DIR)/logs/3_1_global.log,flow/global_place.tcl)
@@ -138,7 +141,7 @@ $$($(1)_DIR)/3_2_scan.odb: $$($(1)_STAMP)/scan $$($(1)_DIR)/3_1_global.odb
 
 # Repair and detailed placement
 $$($(1)_STAMP)/place: $$($(1)_STAMP)/scan FORCE
-	@$$(STAMP) $$@ $$< flow/place.tcl flow/report.tcl
+	@$$(STAMP) $$@ $$< flow/place.tcl flow/report.tcl $$($(1)_PLACE_FILES)
 
 $$($(1)_DIR)/3_3_place.odb: $$($(1)_STAMP)/place $$($(1)_DIR)/3_2_scan.odb
 	$$($(1)_ENV) $$(call pnr_run,$$($(1)_DIR)/logs/3_3_place.log,flow/place.tcl)
@@ -150,7 +153,7 @@ $(1)_LATE_TEXT = $$(subst ",,$$($(1)_LATE_ENV))
 
 # Clock trees and repair behind them
 $$($(1)_STAMP)/cts: $$($(1)_STAMP)/place $$($(1)_MACRO_LIBS_FF) FORCE
-	@$$(STAMP) $$@ $$< flow/setup.tcl flow/cts.tcl flow/clock_$(1).tcl flow/report.tcl \
+	@$$(STAMP) $$@ $$< flow/setup.tcl flow/cts.tcl flow/clock_$$($(1)_DESIGN).tcl flow/report.tcl $$($(1)_HOOKS) \
 	  $$($(1)_SDC) $$($(1)_SDC_SOURCES) $$($(1)_MACRO_LIBS) $$($(1)_MACRO_LIBS_FF) $$($(1)_CLOCK_INPUTS) \
 	  --text "$$($(1)_LATE_TEXT)"
 
@@ -159,7 +162,7 @@ $$($(1)_DIR)/4_cts.odb: $$($(1)_STAMP)/cts $$($(1)_DIR)/3_3_place.odb $(LIBS_FF)
 
 # Global routing and repair on its wires
 $$($(1)_STAMP)/grt: $$($(1)_STAMP)/cts FORCE
-	@$$(STAMP) $$@ $$< flow/global_route.tcl $$(wildcard flow/global_route_$(1).tcl)
+	@$$(STAMP) $$@ $$< flow/global_route.tcl $$(wildcard flow/global_route_$$($(1)_DESIGN).tcl) $$($(1)_HOOKS)
 
 $$($(1)_DIR)/5_1_grt.odb: $$($(1)_STAMP)/grt $$($(1)_DIR)/4_cts.odb
 	$$($(1)_LATE_ENV) $$(call pnr_run,$$($(1)_DIR)/logs/5_1_grt.log,flow/global_route.tcl)
@@ -172,7 +175,7 @@ $$($(1)_DIR)/5_2_route.odb: $$($(1)_STAMP)/route $$($(1)_DIR)/5_1_grt.odb
 	$$($(1)_LATE_ENV) $$(call pnr_run,$$($(1)_DIR)/logs/5_2_route.log,flow/detail_route.tcl)
 
 # Scripted changes on the routed database, where the level has them
-$(1)_ECO    = $$(wildcard flow/eco_$(1).tcl)
+$(1)_ECO    = $$(wildcard flow/eco_$$($(1)_DESIGN).tcl)
 $(1)_ROUTED = $$(if $$($(1)_ECO),5_3_eco.odb,5_2_route.odb)
 
 $$($(1)_STAMP)/eco: $$($(1)_STAMP)/route FORCE
@@ -191,7 +194,7 @@ $$($(1)_DIR)/6_final.odb: $$($(1)_STAMP)/final $$($(1)_DIR)/$$($(1)_ROUTED)
 
 # GDS, merged from the cells' and blocks' streams
 $$($(1)_DIR)/final.gds: $$($(1)_DIR)/6_final.odb flow/stream.py $$($(1)_BLOCK_GDS)
-	$(KLAYOUT) -zz -r flow/stream.py -rd design=$(1) -rd def=$$($(1)_DIR)/final.def \
+	$(KLAYOUT) -zz -r flow/stream.py -rd design=$$($(1)_DESIGN) -rd def=$$($(1)_DIR)/final.def \
 	  -rd lyt=$(PLATFORM)/KLayout/asap7.lyt -rd lefs="$(TECH_LEF) $(CELL_LEFS) $$($(1)_MACRO_LEFS)" \
 	  -rd cells="$(CELL_GDS)" -rd blocks="$$($(1)_BLOCK_GDS)" -rd allow_empty='$$($(1)_EMPTY_CELLS)' \
 	  -rd pins_drawn=$$($(1)_PINS_DRAWN) -rd out=$$@.tmp > $$($(1)_DIR)/logs/final_gds.log 2>&1 \
@@ -208,19 +211,19 @@ $$($(1)_VIEWS)/abstract.sdc: $$($(1)_STAMP)/views
 	@mkdir -p $$(@D)
 	grep -v '^ *set_driving_cell' $$($(1)_SDC) > $$@
 
-$$($(1)_VIEWS)/$(1).lef: $$($(1)_STAMP)/views $$($(1)_DIR)/6_final.odb
+$$($(1)_VIEWS)/$$($(1)_DESIGN).lef: $$($(1)_STAMP)/views $$($(1)_DIR)/6_final.odb
 	$$($(1)_ENV) CORNER=none OUT_DIR=$$($(1)_VIEWS) \
 	  $$(call pnr_run,$$($(1)_DIR)/logs/abstract_lef.log,flow/abstract.tcl)
 
-$$($(1)_VIEWS)/$(1)_%.lib: $$($(1)_STAMP)/views $$($(1)_DIR)/6_final.odb $$($(1)_VIEWS)/abstract.sdc \
+$$($(1)_VIEWS)/$$($(1)_DESIGN)_%.lib: $$($(1)_STAMP)/views $$($(1)_DIR)/6_final.odb $$($(1)_VIEWS)/abstract.sdc \
                            $(LIBS_SS) $(LIBS_FF) $(LIBS_TT) \
                            $$($(1)_MACRO_LIBS_ss) $$($(1)_MACRO_LIBS_ff) $$($(1)_MACRO_LIBS_tt)
 	$$($(1)_ENV) CORNER=$$* OUT_DIR=$$($(1)_VIEWS) VIEW_SDC=$$($(1)_VIEWS)/abstract.sdc \
 	  CORNER_LIBS="$$(call corner_libs,$$(shell echo $$* | tr a-z A-Z)) $$($(1)_MACRO_LIBS_$$*)" \
 	  $$(call pnr_run,$$($(1)_DIR)/logs/abstract_$$*.log,flow/abstract.tcl)
 
-$(1)_HANDOFF = $$($(1)_DIR)/final.gds $$($(1)_VIEWS)/$(1).lef \
-               $$(foreach c,ss ff tt,$$($(1)_VIEWS)/$(1)_$$(c).lib)
+$(1)_HANDOFF = $$($(1)_DIR)/final.gds $$($(1)_VIEWS)/$$($(1)_DESIGN).lef \
+               $$(foreach c,ss ff tt,$$($(1)_VIEWS)/$$($(1)_DESIGN)_$$(c).lib)
 
 # Flow checks: endpoints, constraints, macros and supplies
 $$($(1)_DIR)/reports/checks.ok: $$($(1)_STAMP)/scan flow/checks.tcl $$($(1)_DIR)/3_2_scan.odb
@@ -240,7 +243,7 @@ $$($(1)_DIR)/reports/floorplan.ok: $$($(1)_STAMP)/scan flow/check_floorplan.py $
 # Equivalence of the stitched netlist and the RTL
 $$($(1)_DIR)/equiv/pass: $$($(1)_STAMP)/scan tools/equiv.sh scripts/drop_ports.py $$($(1)_DIR)/3_2_scan.odb
 	rm -f $$@
-	TOP=$(1) RTL_FILES="$$($(1)_RTL)" LIB_FILES="$(LIBS_SS)" MACRO_LIBS="$$($(1)_MACRO_LIBS)" \
+	TOP=$$($(1)_DESIGN) RTL_FILES="$$($(1)_RTL)" LIB_FILES="$(LIBS_SS)" MACRO_LIBS="$$($(1)_MACRO_LIBS)" \
 	  BLACKBOXES="$$($(1)_BLACKBOXES)" CLOCKS="$$($(1)_CLOCKS)" THREADS=$(THREADS) \
 	  $$(call equiv_run,$$($(1)_DIR)/equiv,$$($(1)_DIR)/3_2_scan.v,$$($(1)_DIR)/synth/stages)
 	touch $$@
@@ -254,6 +257,7 @@ endef
 
 $(eval $(call level,pa_lane))
 $(eval $(call level,totana_pa))
+$(eval $(call level,totana_pa_2_0))
 
 # ------------------------------------------------------------------------------
 # Lane partition
@@ -523,3 +527,4 @@ FORCE:
 # ------------------------------------------------------------------------------
 include mk/measure.mk
 include mk/eco.mk
+include mk/release.mk

@@ -13,6 +13,9 @@ estimate_parasitics -placement
 # Trees
 # ------------------------------------------------------------------------------
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+if {[info exists ::env(CLOCK_BUFFERS)]} {
+  set clock_buffers $::env(CLOCK_BUFFERS)
+}
 set root_buffer   BUFx16f_ASAP7_75t_L
 
 # The tree builder leaves a clock of a few registers without a tree, and a
@@ -74,8 +77,16 @@ estimate_parasitics -placement
 # Repair
 # ------------------------------------------------------------------------------
 repair_design
-repair_timing -setup -setup_margin 0
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+if {[info exists ::env(SETUP_REPAIR)]} {
+  source $::env(SETUP_REPAIR)
+} else {
+  repair_timing -setup -setup_margin 0
+}
+if {[info exists ::env(HOLD_REPAIR)]} {
+  source $::env(HOLD_REPAIR)
+} else {
+  repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+}
 detailed_placement
 check_placement -verbose
 

@@ -33,7 +33,11 @@ estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 0
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+if {[info exists ::env(HOLD_REPAIR)]} {
+  source $::env(HOLD_REPAIR)
+} else {
+  repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+}
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/5_1_grt.congestion_after.rpt
 check_placement -verbose

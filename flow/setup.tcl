@@ -55,6 +55,9 @@ proc load_stage {odb} {
   if {[info exists ::clock_tree_built]} {
     set_propagated_clock [all_clocks]
   }
+  if {[info exists ::env(ROUTER_SETTINGS)]} {
+    source $::env(ROUTER_SETTINGS)
+  }
   source $::platform/setRC.tcl
   set_wire_rc -clock -layer M5
   set_routing_layers -signal $::env(MIN_LAYER)-$::env(MAX_LAYER)
