@@ -4,6 +4,9 @@
 
 source flow/setup.tcl
 load_stage 3_2_scan.odb
+if {[info exists ::env(SPARE_CELLS)]} {
+  source flow/spare_cells.tcl
+}
 
 set padding $::env(PADDING)
 set_placement_padding -global -left $padding -right $padding
@@ -24,7 +27,11 @@ detailed_placement
 # Setup
 # ------------------------------------------------------------------------------
 estimate_parasitics -placement
-repair_timing -setup
+set options {}
+if {[info exists ::env(PLACE_SETUP_OPTIONS)]} {
+  set options $::env(PLACE_SETUP_OPTIONS)
+}
+repair_timing -setup {*}$options
 detailed_placement
 optimize_mirroring
 

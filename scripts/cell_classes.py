@@ -17,7 +17,7 @@ import sys
 CLASSES = [
     ("spare cells",                  r"spare_"),
     ("placement and setup buffers",  r"rebuffer\d"),
-    ("hold buffers",                 r"hold\d"),
+    ("hold buffers",                 r"hold\d|hold_routed"),
     ("slew and capacitance buffers", r"load_slew\d"),
     ("port buffers",                 r"(input|output)\d|port_buffer"),
     ("fanout and wire-length buffers", r"(fanout|max_length)\d"),
@@ -95,7 +95,7 @@ def chain_sinks(def_path, prefix):
     def end_of(instance):
         for _ in range(1000):
             driven = loads.get(output_net.get(instance), [])
-            onward = [load for load, _ in driven if re.match(prefix + r"\d", load)]
+            onward = [load for load, _ in driven if re.match(prefix + r"(\d|_)", load)]
             if not onward:
                 return instance, driven
             instance = onward[0]
@@ -104,7 +104,7 @@ def chain_sinks(def_path, prefix):
     counts = collections.Counter()
     chains = collections.Counter()
     for instance in master:
-        if not re.match(prefix + r"\d", instance):
+        if not re.match(prefix + r"(\d|_)", instance):
             continue
         last, driven = end_of(instance)
         kind = sink_kind(driven, master)

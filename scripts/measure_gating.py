@@ -112,9 +112,12 @@ def main():
         if port != "clk_core" or gates:
             fail(f"{name}/clk_core_free is not on the free trunk ({port} {gates})")
 
-    # Top flops
-    top_gated = top_free = 0
+    # Top flops; spare flops have their clock pin tied and stand outside the share
+    top_gated = top_free = spare = 0
     for name in registers(top, macros):
+        if name.startswith("spare_"):
+            spare += 1
+            continue
         port, gates = top_clocks.trace(name)
         if port is None:
             fail(f"top register {name} has no clock traced to a port")
@@ -135,6 +138,8 @@ def main():
     print(f"{'level':<10} {'gated':>8} {'free':>8}")
     print(f"{'pa_lane':<10} {lane_count['clk_core']:8d} {lane_count['clk_core_free']:8d}   (each of {lanes})")
     print(f"{'totana_pa':<10} {top_gated:8d} {top_free:8d}")
+    if spare:
+        print(f"{'spare':<10} {spare:8d}   (clock pin tied, not counted)")
     print(f"share behind a regional gate {100 * share:.1f}% of {total} core-clock flops (at least {100 * MIN_SHARE:.0f}%)")
     if share < MIN_SHARE:
         fail(f"{100 * share:.1f}% under {100 * MIN_SHARE:.0f}%")
