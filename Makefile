@@ -371,10 +371,11 @@ $(HANDOFF_LANE)/lane_pins.rst: $(LANE_DIR)/6_final.odb $(TOP_DIR)/6_final.odb sc
 
 HANDOFF_DOCS := $(HANDOFF_TOP)/trunk_plan.rst $(HANDOFF_LANE)/lane_pins.rst
 
-handoff: $(call handoff_views,pa_lane) $(call handoff_views,totana_pa) $(HANDOFF_DOCS) eco-handoff eco12-handoff
+handoff: $(call handoff_views,pa_lane) $(call handoff_views,totana_pa) $(HANDOFF_DOCS) eco-handoff eco12-handoff \
+         rel20-handoff
 
 # The generated documents are committed with their generators
-handoff-docs: $(HANDOFF_DOCS) eco-handoff-docs eco12-handoff-docs
+handoff-docs: $(HANDOFF_DOCS) eco-handoff-docs eco12-handoff-docs rel20-handoff-docs
 	cp $(HANDOFF_TOP)/trunk_plan.rst doc/trunk_plan.rst
 	cp $(HANDOFF_LANE)/lane_pins.rst doc/lane_pins.rst
 
@@ -384,7 +385,8 @@ HANDOFF_CHECK := $(HANDOFF_DIR)/check
 check_lefs     = $(TECH_LEF) $(CELL_LEFS) $(if $(filter totana_pa,$(1)),$(SRAM_LEF) $(HANDOFF_LANE)/pa_lane.lef)
 check_libs     = $(LIBS_SS) $(if $(filter totana_pa,$(1)),$(SRAM_LIB) $(HANDOFF_LANE)/pa_lane_ss.lib)
 
-handoff-check: $(HANDOFF_CHECK)/pa_lane/pass $(HANDOFF_CHECK)/totana_pa/pass eco-handoff-check eco12-handoff-check
+handoff-check: $(HANDOFF_CHECK)/pa_lane/pass $(HANDOFF_CHECK)/totana_pa/pass eco-handoff-check eco12-handoff-check \
+               rel20-handoff-check
 
 $(HANDOFF_CHECK)/%/pass: $(call handoff_views,pa_lane) $(call handoff_views,totana_pa) \
                          scripts/handoff_check.py flow/handoff_check.tcl
@@ -393,12 +395,13 @@ $(HANDOFF_CHECK)/%/pass: $(call handoff_views,pa_lane) $(call handoff_views,tota
 	  --lef $(call check_lefs,$*) --lib $(call check_libs,$*)
 	touch $@
 
-# Every level from a clean build to GDS: the lane, release 1.0's top and the
-# ECOs of releases 1.1 and 1.2, each on the routed top before it. The lane,
-# release 1.0's top and release 1.1's top must come out as released (r25).
-# Then the sign-off runs: the lane first, with eight checks side by side,
-# then release 1.0's top and release 1.2's top side by side, four checks
-# each. Release 1.1 is not signed again; its GDS is compared with r25's.
+# Every level from a clean build to GDS: the lane, release 1.0's top, the
+# ECOs of releases 1.1 and 1.2 on the routed top before each, and release
+# 2.0's top. The lane and the tops of releases 1.0, 1.1 and 1.2 must come out
+# as released. Then the sign-off runs: the lane first, with eight checks side
+# by side, then release 2.0's top and release 1.2's top side by side, four
+# checks each, then release 2.0's own checks and measurements. Releases 1.0
+# and 1.1 are not signed again; their GDS is compared.
 SIGNOFF_JOBS ?= 4
 LANE_SIGNOFF_JOBS ?= 8
 SIGNOFF_LOGS := $(BUILD)/signoff-logs
@@ -406,17 +409,17 @@ SIGNOFF_LOGS := $(BUILD)/signoff-logs
 # A failing level does not stop the others; the target fails at the end.
 signoff:
 	$(MAKE) clean
-	$(MAKE) lane top eco eco12 handoff picture
+	$(MAKE) lane top eco eco12 $(rel20_DIR)/final.gds handoff picture
 	@status=0; mkdir -p $(SIGNOFF_LOGS); \
 	$(MAKE) released-check || status=1; \
 	$(SIGNOFF) run signoff/pa_lane.toml -j $(LANE_SIGNOFF_JOBS) || status=1; \
-	$(SIGNOFF) run signoff/totana_pa.toml -j $(SIGNOFF_JOBS) > $(SIGNOFF_LOGS)/totana_pa.log 2>&1 & base=$$!; \
-	$(SIGNOFF) run signoff/totana_pa_1_2.toml -j $(SIGNOFF_JOBS) > $(SIGNOFF_LOGS)/totana_pa_1_2.log 2>&1 & next=$$!; \
-	wait $$base || status=1; \
+	$(SIGNOFF) run signoff/totana_pa_2_0.toml -j $(SIGNOFF_JOBS) > $(SIGNOFF_LOGS)/totana_pa_2_0.log 2>&1 & next=$$!; \
+	$(SIGNOFF) run signoff/totana_pa_1_2.toml -j $(SIGNOFF_JOBS) > $(SIGNOFF_LOGS)/totana_pa_1_2.log 2>&1 & last=$$!; \
 	wait $$next || status=1; \
-	cat $(SIGNOFF_LOGS)/totana_pa.log $(SIGNOFF_LOGS)/totana_pa_1_2.log; \
-	$(MAKE) measure || status=1; \
-	$(MAKE) measure-eco12 || status=1; \
+	wait $$last || status=1; \
+	cat $(SIGNOFF_LOGS)/totana_pa_2_0.log $(SIGNOFF_LOGS)/totana_pa_1_2.log; \
+	$(MAKE) rel20 || status=1; \
+	$(MAKE) measure-rel20 || status=1; \
 	exit $$status
 
 # ------------------------------------------------------------------------------
@@ -436,8 +439,18 @@ LANE_PICTURE := runs/figures/pa_lane.png
 ECO_PICTURE  := runs/figures/totana_pa_eco.png
 
 ECO12_PICTURE := runs/figures/totana_pa_1_2.png
+REL20_PICTURE := runs/figures/totana_pa_2_0.png
 
-picture: $(PICTURE) $(LANE_PICTURE) $(ECO_PICTURE) $(ECO12_PICTURE)
+picture: $(PICTURE) $(LANE_PICTURE) $(ECO_PICTURE) $(ECO12_PICTURE) $(REL20_PICTURE)
+
+# The die alone, so that the spare cell groups can be boxed from the DEF
+$(REL20_PICTURE): $(BUILD)/totana_pa_2_0/6_final.odb flow/picture.tcl scripts/mark_picture.py
+	@mkdir -p $(@D)
+	QT_QPA_PLATFORM=offscreen LEF_FILES="$(TECH_LEF) $(CELL_LEFS) $(totana_pa_2_0_MACRO_LEFS)" \
+	  DEF_FILE=$(BUILD)/totana_pa_2_0/final.def PICTURE=$@ WIDTH=1400 AREA=die \
+	  openroad -no_splash -exit flow/picture.tcl > $(BUILD)/totana_pa_2_0/logs/picture.log 2>&1
+	$(PYTHON) scripts/mark_picture.py --png $@ --def $(BUILD)/totana_pa_2_0/final.def --lef $(CELL_LEFS) \
+	  --out $@ >> $(BUILD)/totana_pa_2_0/logs/picture.log
 
 $(ECO12_PICTURE): $(BUILD)/totana_pa_1_2/6_final.odb flow/picture.tcl
 	@mkdir -p $(@D)
@@ -517,7 +530,7 @@ pnr-%: FORCE
 
 clean:
 	rm -rf $(BUILD)/pa_lane $(BUILD)/totana_pa $(BUILD)/totana_pa_eco $(BUILD)/eco \
-	  $(BUILD)/totana_pa_1_2 $(BUILD)/eco12 \
+	  $(BUILD)/totana_pa_1_2 $(BUILD)/eco12 $(BUILD)/totana_pa_2_0 \
 	  $(BUILD)/flow/depth $(BUILD)/handoff
 
 FORCE:

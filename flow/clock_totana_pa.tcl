@@ -347,7 +347,7 @@ proc lane_tree_path {} {
 set lane_tree_path [lane_tree_path]
 puts [format "clock: lane clock tree path %.1f ps" $lane_tree_path]
 set ::clock_tree_built 1
-read_constraints
+read_wired_constraints
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 

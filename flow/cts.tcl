@@ -69,7 +69,7 @@ foreach net [[ord::get_db_block] getNets] {
 # Constraints against the built tree
 # ------------------------------------------------------------------------------
 set ::clock_tree_built 1
-read_constraints
+read_wired_constraints
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
@@ -82,6 +82,7 @@ if {[info exists ::env(SETUP_REPAIR)]} {
 } else {
   repair_timing -setup -setup_margin 0
 }
+lane_hold_uncertainty
 if {[info exists ::env(HOLD_REPAIR)]} {
   source $::env(HOLD_REPAIR)
 } else {

@@ -26,6 +26,45 @@ global_route -start_incremental
 set eco_nets {}
 source flow/eco_$design.tcl
 
+# Hold on the extracted routes, where the level asks for it. The stage's
+# constraints picked their port reference on these routes, as sign-off does,
+# and each end under the hold margin with setup to spare gets one delay
+# buffer ahead of its pin. The buffers' nets and the nets they split are
+# routed anew.
+if {[info exists ::env(ROUTED_HOLD_REPAIR)]} {
+  set margin $::env(HOLD_MARGIN)
+  with_output_to_variable text {
+    report_checks -path_delay min -corner fast -slack_max $margin -group_path_count 100000 \
+      -endpoint_path_count 1 -format end
+  }
+  set ends {}
+  foreach line [split $text \n] {
+    if {[regexp {^(\S+/\S+) \(\S+\)\s+\S+\s+\S+\s+(\S+) \((MET|VIOLATED)\)} $line -> pin slack]} {
+      lappend ends $pin $slack
+    }
+  }
+  set added 0
+  foreach {pin slack} $ends {
+    set setup [get_property [get_pins $pin] slack_max]
+    if {$setup < 50.0} {
+      puts "eco: hold at $pin left as it is, setup slack $setup ps"
+      continue
+    }
+    set buffer [insert_buffer -load_pins [get_pins $pin] -buffer_cell BUFx2_ASAP7_75t_R \
+      -buffer_name hold_routed -net_name hold_routed]
+    incr added
+    puts [format "eco: hold %.1f ps at %s, buffer %s" $slack $pin [get_full_name $buffer]]
+    foreach iterm [[[ord::get_db_block] findInst [get_full_name $buffer]] getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        lappend eco_nets $net
+      }
+    }
+  }
+  set eco_nets [lsort -unique $eco_nets]
+  puts "eco: $added hold buffers on extracted routes, [llength $eco_nets] nets routed again"
+}
+
 foreach inst $standing {
   $inst setPlacementStatus LOCKED
 }

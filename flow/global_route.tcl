@@ -33,6 +33,7 @@ estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 0
+lane_hold_uncertainty
 if {[info exists ::env(HOLD_REPAIR)]} {
   source $::env(HOLD_REPAIR)
 } else {

@@ -51,7 +51,7 @@ proc load_stage {odb} {
   if {[regexp {^[456]_} $odb]} {
     set ::clock_tree_built 1
   }
-  read_constraints
+  read_wired_constraints
   if {[info exists ::clock_tree_built]} {
     set_propagated_clock [all_clocks]
   }
@@ -91,4 +91,57 @@ proc enable_register {gate} {
     set frontier $inputs
   }
   error "no enable register found for [$gate getName]"
+}
+
+# ------------------------------------------------------------------------------
+# Hold margin at the lanes
+# ------------------------------------------------------------------------------
+# Flat timing of the lanes' netlists reads hold at the lanes' scan inputs up to
+# 12 ps worse than the lanes' timing views do, so the lanes' core and transmit
+# clock pins take LANE_HOLD_UNCERTAINTY in place of the constraints' hold
+# uncertainty for hold repair. The receive inputs read better flat and keep
+# theirs.
+proc lane_hold_uncertainty {} {
+  if {![info exists ::env(LANE_HOLD_UNCERTAINTY)]} {
+    return
+  }
+  set pins [get_pins -quiet {u_lane*/clk_core u_lane*/clk_tx}]
+  set_clock_uncertainty -hold $::env(LANE_HOLD_UNCERTAINTY) $pins
+  puts "hold uncertainty $::env(LANE_HOLD_UNCERTAINTY) ps at [llength $pins] lane clock pins"
+}
+
+# ------------------------------------------------------------------------------
+# Constraints on estimated wires
+# ------------------------------------------------------------------------------
+# Port budgets count from the register nearest the mean clock arrival, which
+# the constraints pick as they are read. Read before any parasitics, the pick
+# goes by clock arrivals without wires and lands up to 10 ps from the mean
+# that sign-off finds on extracted wires. With WIRED_REFERENCE set, wires are
+# estimated first.
+proc read_wired_constraints {} {
+  if {[info exists ::env(WIRED_REFERENCE)]} {
+    source $::platform/setRC.tcl
+    set_wire_rc -clock -layer M5
+    if {[routed_block]} {
+      # Each corner reads the extracted file, or the fast corner misses it
+      extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
+      set spef $::build_dir/reference.spef
+      write_spef $spef
+      foreach corner [sta::corners] {
+        read_spef -corner [$corner name] $spef
+      }
+    } else {
+      estimate_parasitics -placement
+    }
+  }
+  read_constraints
+}
+
+proc routed_block {} {
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
+      return 1
+    }
+  }
+  return 0
 }

@@ -20,23 +20,29 @@ $(BUILD)/totana_pa_2_0/stamps/synth: $(BUILD)/eco12/src/patched
 # Placement
 # ------------------------------------------------------------------------------
 # Global placement leaves the netlist alone, and the repairs behind it buffer
-# only for limits and timing (runs/r29). Spare cells go in after the chains
-# are stitched.
+# only for limits (runs/r29): setup repair at placement sizes and adds no
+# buffers, since sizing alone closed the clock there. Spare cells go in
+# after the chains are stitched.
 totana_pa_2_0_PLACE_FILES = flow/spare_cells.tcl
 
 # ------------------------------------------------------------------------------
 # Clock trees and hold repair
 # ------------------------------------------------------------------------------
 # Hold repair mends the ends that miss the margin and pads no others, so the
-# margin itself carries what the top and flat timing must keep at FF. Leaf
-# buffers stay at BUFx8 and below, at half the energy of a BUFx12f.
+# margin itself carries what the top and flat timing must keep at FF; the
+# lanes' scan inputs, which read worse flat, take more (flow/setup.tcl). Port
+# budgets pick their reference register on estimated or extracted wires, and
+# a last hold repair runs on the extracted routes. Leaf buffers stay
+# at BUFx8 and below, at half the energy of a BUFx12f.
 totana_pa_2_0_HOOKS       = $(PNR_HOLD_REPAIR) $(PNR_SETUP_REPAIR) $(PNR_SETTINGS)
 totana_pa_2_0_HOLD_MARGIN = 10
 totana_pa_2_0_CLOCK_CELLS = BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L
 
 totana_pa_2_0_SETTINGS = PLACEMENT_REPAIR=0 SPARE_CELLS=2 HOLD_REPAIR=$(PNR_HOLD_REPAIR) \
                          SETUP_REPAIR=$(PNR_SETUP_REPAIR) ROUTER_SETTINGS=$(PNR_SETTINGS) \
-                         CLOCK_BUFFERS="$(totana_pa_2_0_CLOCK_CELLS)"
+                         CLOCK_BUFFERS="$(totana_pa_2_0_CLOCK_CELLS)" \
+                         WIRED_REFERENCE=1 LANE_HOLD_UNCERTAINTY=25 ROUTED_HOLD_REPAIR=1 \
+                         PLACE_SETUP_OPTIONS="-sequence sizeup,swap,vt_swap"
 
 # ------------------------------------------------------------------------------
 # Hand-off, measurements and own checks

@@ -138,11 +138,11 @@ stands.
 2.4 Ports, fanout and the clock tree
 ------------------------------------
 
-Each port has a buffer of its own (807), which the integration notes
-promise the chip team, and these stay. Fanout and wire-length buffers
-(433) serve the register block's fields, which fan out to the four links
-over 400 um, and the resets; they grow a little once the placer no longer
-buffers ahead of them (D1: 595). The clock tree (531 cells, 5.14 mW) has
+Each port has a buffer of its own (807). The sign-off's check of port
+buffers fails any input that meets logic directly (run r13), so these stay.
+Fanout and wire-length buffers (433) come from electrical repair on nets
+over the fanout limit of 24 and on long wires; they grow a little once the
+placer no longer buffers ahead of them (D1: 595). The clock tree (531 cells, 5.14 mW) has
 196 leaf buffers, 177 of them BUFx12f at 1.05 pJ a transition, where a
 BUFx6f takes 0.53 pJ and half the input load; a leaf drives 20 to 36
 registers within a few microns, and the registers' clock-pin energy is
