@@ -487,8 +487,11 @@ SIGNOFF     := signoff
 .PHONY: ci ci-model ci-bench ci-early model
 ci: ci-model ci-bench ci-flow ci-early
 
+# Release 2.0's sources and bench are release 1.2's, which ci-bench-eco12
+# runs; its configuration is read here, and its layout runs in make signoff.
 ci-model:
 	$(PYTHON) -m pytest -q tests
+	$(SIGNOFF) validate signoff/totana_pa_2_0.toml
 
 # The four benches run side by side
 .PHONY: ci-bench-top ci-bench-lane ci-bench-eco ci-bench-eco12

@@ -65,4 +65,4 @@ rel20-places: $(rel20_DIR)/final.gds $(BUILD)/totana_pa_1_2/final.gds scripts/ch
 	  --def $(rel20_DIR)/final.def
 
 rel20-spares: $(rel20_DIR)/final.gds scripts/spare_cells.py
-	$(PYTHON) scripts/spare_cells.py --def $(rel20_DIR)/final.def --lef $(CELL_LEFS)
+	$(PYTHON) scripts/spare_cells.py --def $(rel20_DIR)/final.def --lef $(CELL_LEFS) $(totana_pa_MACRO_LEFS)

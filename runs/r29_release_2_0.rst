@@ -235,3 +235,62 @@ cells in all (130 flops, 364 gates, 91 ties). A link's two groups then hold
 20 flops and 56 gates, enough for a 16-bit counter with its compare and
 control. They count in ``placed_cells`` and are named ``spare_*``, so every
 table of this record gives them apart.
+
+6. Layout attempts
+==================
+
+Each attempt is a whole layout of release 2.0 from synthesis to GDS in a
+development build folder, about five minutes; the settings carry over from
+one attempt to the next unless the row says otherwise. Cells are the top's
+own, spare cells aside, by ``scripts/cell_classes.py``. Setup is the flow's
+final report at SS. Hold at FF is the flow's final report for attempts a
+and b, and from attempt c on a one-corner timing run on the extracted
+routes, which reads as the sign-off does (attempt c: -0.4 ps there, -1.4 ps
+in the sign-off run, +5.1 ps in the flow's report). Power is the top's own
+cells at the workload, from the sign-off command's power check.
+
+======= ============================================= ======== ========= ========= ==========
+Attempt Change                                        Cells    Setup ps  Hold ps   Power mW
+======= ============================================= ======== ========= ========= ==========
+a       settings of section 3                         31,583   +40.6     +4.5
+b       setup repair behind the tree on failing        31,631   +22.1     +6.7
+        paths alone; hold margin 10 ps
+c       noise cures off                               26,409   +40.2     -0.4      15.67
+d       port reference on estimated wires; 25 ps at   26,393   +74.9     +2.1
+        the lanes' core and transmit clock pins
+e       hold repair on the routed database, hook      26,400   +31.5     +3.1
+f       one delay buffer on each end under the        26,502   +73.8     +10.0
+        margin on the extracted routes
+g       power recovery at global route (dropped)      26,478   +73.0     +10.0     15.74
+h       placement setup repair without buffering      26,379   +64.6     +10.0     15.72
+        (``-skip_buffering``; it still buffered)
+i       placement setup repair by sizing, pin and     26,002   +35.7     +10.2     15.59
+        Vt swaps (``-sequence``); recovery dropped
+======= ============================================= ======== ========= ========= ==========
+
+Attempt a showed the next two causes. Behind the clock tree, setup repair
+found six failing ends and added 3,378 buffers to paths that met, for the
+slack that it keeps in hand; with the repair held to the failing paths
+(b) those buffers went, but electrical repair at global route then cured
+4,732 nets "into or over blocks" with 5,023 buffers. These are the router's
+noise cures against switching neighbours (D2 had ruled out the coupling
+estimate), which no check of the sign-off asks for; with them off (c) that
+stage added 26 buffers. Attempt c's sign-off run passed every check up to
+the planted faults but hold, where two lane scan inputs missed by 1.4 ps.
+Two causes lay behind that. The flow's stages read the constraints before
+any wires, so the register that port budgets count from was picked on bare
+clock arrivals and stood up to 13 ps from the one that sign-off picks on
+extracted wires (d fixes the pick on estimated wires, and the routed stage
+on extracted ones). And flat timing reads the lanes' scan inputs up to
+12 ps worse than the lanes' timing views (measure-flat: -12.0 ps), which
+the 25 ps at the lanes' clock pins covers. The router's hold repair on the
+routed database worked on placement estimates and left ends at 3 ps (e);
+one delay buffer ahead of each end under the margin on the extracted routes
+(f) left none under 10 ps. At placement, setup repair took the worst slack
+from -383 ps to +51 ps by sizing alone and then added 596 to 647 buffers for
+2 ps more (c to h); restricted to sizing and swaps (i) it reached +47 ps
+with none. Power recovery at global route (g) gave nothing at the
+workload and was dropped.
+
+Attempt i is the layout of release 2.0 that the release run rebuilds from
+the committed flow.

@@ -41,6 +41,21 @@ totana_pa_1_2,setup_slack_ns,0.025546
 totana_pa_1_2,synth_cells,21824
 totana_pa_1_2,timed_endpoints,23919
 totana_pa_1_2,wire_length_um,269456
+totana_pa_2_0,bench_cycles_per_word,1.9297
+totana_pa_2_0,cell_area_um2,4050.64
+totana_pa_2_0,core_area_um2,56797.6
+totana_pa_2_0,die_area_um2,58153.9
+totana_pa_2_0,excepted_endpoints,856
+totana_pa_2_0,exceptions,12
+totana_pa_2_0,hold_slack_ns,0.009253
+totana_pa_2_0,max_delays_ns,2.60404
+totana_pa_2_0,own_power_mw,15.594
+totana_pa_2_0,period_ns,0.88889
+totana_pa_2_0,power_mw,95.606
+totana_pa_2_0,setup_slack_ns,0.041112
+totana_pa_2_0,synth_cells,21824
+totana_pa_2_0,timed_endpoints,23919
+totana_pa_2_0,wire_length_um,237943
 totana_pa_eco,bench_cycles_per_word,1.9297
 totana_pa_eco,cell_area_um2,4599.87
 totana_pa_eco,core_area_um2,56797.6
