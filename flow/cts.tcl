@@ -82,12 +82,7 @@ if {[info exists ::env(SETUP_REPAIR)]} {
 } else {
   repair_timing -setup -setup_margin 0
 }
-lane_hold_uncertainty
-if {[info exists ::env(HOLD_REPAIR)]} {
-  source $::env(HOLD_REPAIR)
-} else {
-  repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
-}
+repair_hold
 detailed_placement
 check_placement -verbose
 

@@ -33,12 +33,7 @@ estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 0
-lane_hold_uncertainty
-if {[info exists ::env(HOLD_REPAIR)]} {
-  source $::env(HOLD_REPAIR)
-} else {
-  repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
-}
+repair_hold
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/5_1_grt.congestion_after.rpt
 check_placement -verbose

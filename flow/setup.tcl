@@ -111,6 +111,20 @@ proc lane_hold_uncertainty {} {
 }
 
 # ------------------------------------------------------------------------------
+# Hold repair
+# ------------------------------------------------------------------------------
+# A level's own hold repair, where it names one, else the stock repair to
+# the margin
+proc repair_hold {} {
+  lane_hold_uncertainty
+  if {[info exists ::env(HOLD_REPAIR)]} {
+    source $::env(HOLD_REPAIR)
+  } else {
+    repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+  }
+}
+
+# ------------------------------------------------------------------------------
 # Constraints on estimated wires
 # ------------------------------------------------------------------------------
 # Port budgets count from the register nearest the mean clock arrival, which
