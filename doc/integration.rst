@@ -391,14 +391,14 @@ E1   1.0, 1.1         A burst that falls on one lane alone in mid-burst     1.2
                       specification, section 3.6.1; design review,
                       finding L5. Shown by the ``lane_cut`` run of release
                       1.1's bench (``make eco-lane-cut``, which fails).
-E2   1.0, 1.1, 1.2    A PWR_REQ or PWR_CNF frame lost on the line, for      open
+E2   1.0 to 2.0       A PWR_REQ or PWR_CNF frame lost on the line, for      open
                       example to a cut of one lane. The power-mode
                       controller has no timeout, so the change does not
                       end, even after the line is back: the requester
                       waits for PWR_CNF, and a responder that has sent it
                       waits with its burst ended. Interface specification,
                       section 3.6.1; design review, finding B7.
-E3   1.0, 1.1, 1.2    A burst that ends directly after a data word, as a    open
+E3   1.0 to 2.0       A burst that ends directly after a data word, as a    open
                       disable with words queued can end it, loses its last
                       link word at the receiver: the word that a receive
                       lane is still taking in when its burst falls does not
@@ -408,3 +408,46 @@ E3   1.0, 1.1, 1.2    A burst that ends directly after a data word, as a    open
 
 A link whose far end and wiring keep both lanes' bursts together never meets
 E1. No workaround in software was verified for E1, E2 or E3.
+
+12. Release 2.0
+===============
+
+Release 2.0 has release 1.2's function, outline, ports, pin shapes, pin
+order, keep-out, lane places and SRAM places, so it replaces release 1.2
+without a change of the chip's floorplan, and the sections above hold for
+it. Its cells are placed and routed anew with fewer buffers (specification,
+section 15), and it carries 585 spare cells in 13 groups for metal-only
+changes (specification, section 15.4). Errata E2 and E3 stand in release
+2.0, since its function is release 1.2's. The following table gives the
+figures that differ, from the release run r30.
+
+=================================== ===================== =====================
+Figure                              Release 2.0           Release 1.2
+=================================== ===================== =====================
+Top cells, own, spare cells aside   26,002                33,457
+Spare cells                         585                   none
+Top cell power at the workload      15.59 mW              17.46 mW
+Core-clock registers of the top     5,067                 5,067
+Mean register clock arrival, SS     371.0 ps              359.2 ps
+Latest register clock arrival, SS   419.8 ps              404.5 ps
+Gate input spread, SS and FF        8.3 ps, 6.8 ps        7.9 ps, 6.3 ps
+Top grid IR drop, VDD and VSS       1.12%, 1.18%          1.31%, 1.18%
+Top grid at a lane's pins           0.80%, 0.92%          0.81%, 0.92%
+Setup and hold slack, top           +41.1 ps, +9.3 ps     +25.5 ps, +6.9 ps
+=================================== ===================== =====================
+
+The arrivals and the gate input spread are those of the trunk plan of
+release 2.0 (Core clock trunk plan, release 2.0, sections 1 and 2). The
+port budgets count from the mean arrival, which is 12 ps later than release
+1.2's at SS, so the chip clocks its link-side registers that much later
+than for release 1.2. The constraints are release 1.0's. Release 2.0's
+views are built and read back as release 1.0's are (``make rel20-handoff
+rel20-handoff-check``).
+
+The router's cures of nets against switching neighbours were left off in
+release 2.0, since no check of the sign-off judges crosstalk (run record
+r29). Release 1.2 had them, on the nets into the lanes and the SRAMs and the
+wires over them, as a side effect of the router's repairs. Crosstalk is
+not analysed for either release; a chip flow that checks signal integrity
+should include release 2.0's top.
+

@@ -618,3 +618,216 @@ inputs stand at one value. For release 1.2 the same solver also proves the
 routed nets of large support that the patch reuses, which release 1.1's
 patch was made without (run record r26). The goals on the frozen figures
 were set from the estimate in run record r26 before the first layout run.
+
+
+15. Release 2.0: recovered power and area
+=========================================
+
+15.1 Function and outline
+-------------------------
+
+Release 2.0 is release 1.2 laid out anew. Its sources and bench are release
+1.2's, as the patches of ``eco/`` give them, and its outline, ports, pin
+shapes, pin order, keep-out, lane places and SRAM places are release 1.2's,
+so it replaces release 1.2 in the chip's floorplan without change. The
+sign-off configuration of release 2.0 holds the ports, pins, pin order and
+outline against release 1.2's routed database, and ``make rel20-places``
+checks that every lane stands where release 1.2 placed it.
+
+15.2 Layout
+-----------
+
+Release 2.0 runs the top's flow with the settings of the following table,
+which the released tops leave off. The causes behind them are given in run
+record r29.
+
+============================ ===============================================
+Setting                      Effect
+============================ ===============================================
+placer's own repair undone   global placement leaves the netlist as
+                             synthesized, and the place stage buffers only
+                             for limits
+setup repair at placement    sizes, swaps pins and threshold voltages, and
+                             adds no buffers
+setup repair behind the tree only the failing paths are repaired, a few
+                             cells at a time
+hold repair                  only the ends under the margin get hold cells;
+                             the margin is 10 ps, and 25 ps at the lanes'
+                             core and transmit clock pins, whose scan inputs
+                             read up to 12 ps worse in flat timing
+port reference               the register that port budgets count from is
+                             picked on estimated or extracted wires, as in
+                             sign-off, not on bare clock arrivals
+routed hold                  ends under the margin on the extracted routes
+                             get one delay buffer each before the routes are
+                             finished
+noise cures                  left off, since no check of the sign-off judges
+                             crosstalk
+clock leaves                 BUFx4, BUFx6f and BUFx8; no BUFx12f
+spare cells                  13 groups, section 15.4
+============================ ===============================================
+
+The router's noise cures buffered nets into the lanes and SRAMs and wires
+over them against switching neighbours. Release 2.0 has no such guard, and
+crosstalk stays outside what the project checks (integration notes, section
+12).
+
+15.3 Sizes
+----------
+
+The following table gives the top's placed cells by the flow step that
+named them, against release 1.2's, with the power of each class at the
+workload (sign-off power report by instance, typical corner). Release 1.2's
+patch cells count as synthesized logic in release 2.0, whose netlist is
+synthesized from release 1.2's sources. The figures are those of the release
+run (run record r30) and come from ``scripts/cell_classes.py``.
+
+=============================== ====== ====== ======= =======
+Cells                           1.2    2.0    1.2 mW  2.0 mW
+=============================== ====== ====== ======= =======
+placement and setup buffers      5,463     34   1.942   0.025
+hold buffers                     2,444  1,791   0.418   0.369
+slew and capacitance buffers     1,846    716   0.260   0.676
+port buffers                       807    809   0.380   0.403
+fanout and wire-length buffers     462    272   0.065   0.080
+clock tree                         531    551   5.137   4.251
+rebuilt gates                      392     46   0.049   0.010
+patch cells                        938      0   0.325   0.000
+registers                        5,089  5,089   7.436   7.561
+clock gates                         21     21   0.120   0.119
+synthesized logic               15,464 16,673   1.330   2.100
+own cells, spare cells aside    33,457 26,002  17.462  15.594
+spare cells                          0    585   0.000   0.000
+placed cells                    33,457 26,587
+=============================== ====== ====== ======= =======
+
+Release 2.0's own cells are 7,455 (22%) fewer than release 1.2's and draw
+1.87 mW (10.7%) less, nearly all of it in the buffers that the placer and
+the repairs no longer add. Synthesized logic draws more, since its gates
+now drive the loads that buffers took before. Of release 2.0's hold buffers,
+480 delay the lanes' receive inputs, whose hold at the pin (18.3 ps at FF
+in the lanes' view) counts from the recovered clock at that pin, and 358
+the link input registers, whose leaf stands after the mean arrival that
+the ports' minimum delay of 0 counts from. The registers' clock pins and the
+clock tree draw 11.8 mW, three quarters of the top's own power, and set the
+floor of what a change of layout can save.
+
+15.4 Spare cells
+----------------
+
+The top carries 13 groups of spare cells for metal-only changes. Each link
+engine has one group beside its power-mode controller and one beside its
+deskew, and one group stands beside the register block. Each of these is
+placed at the mean place of its unit's registers after global placement.
+Four more groups stand along the north strip at the odd eighths of the core
+width, midway between the SRAM tops and the north edge. A group that would
+land on an SRAM is moved sideways until it clears the SRAM by 1 um, and
+detailed placement then legalizes its cells among their neighbours.
+
+The groups are named after the unit beside them (``link0_pmc`` stands beside
+``u_link0.u_pmc``, ``regs`` beside ``u_regs``), and ``strip0`` to ``strip3``
+stand on the north strip from west to east. The following table gives the
+mean place and the cell counts of each group in release 2.0's routed top
+(run r30). The group beside link 3's power-mode controller stands above
+lane 4, where that controller's registers were placed, near the register
+block.
+
+============ ============ ===== ========= ========= ============ ====== ====
+Group        Place (um)   Flops Two-input Inverters Multiplexers AND-OR Ties
+============ ============ ===== ========= ========= ============ ====== ====
+link0_pmc    159.3, 97.1  10    14        4         2            8      7
+link0_deskew 81.3, 99.0   10    14        4         2            8      7
+link1_pmc    206.1, 100.4 10    14        4         2            8      7
+link1_deskew 171.0, 96.9  10    14        4         2            8      7
+link2_pmc    311.2, 92.4  10    14        4         2            8      7
+link2_deskew 368.1, 99.8  10    14        4         2            8      7
+link3_pmc    307.5, 89.5  10    14        4         2            8      7
+link3_deskew 425.6, 97.6  10    14        4         2            8      7
+regs         258.9, 100.7 10    14        4         2            8      7
+strip0       65.1, 108.0  10    14        4         2            8      7
+strip1       193.8, 107.9 10    14        4         2            8      7
+strip2       322.9, 107.9 10    14        4         2            8      7
+strip3       451.7, 107.9 10    14        4         2            8      7
+total                     130   182       52        26           104    91
+============ ============ ===== ========= ========= ============ ====== ====
+
+Every group holds the same cells, which the following table lists by kind.
+The library has no 2:1 multiplexer, so an AO22 with one of the group's
+inverters on its select serves as one.
+
+============ ============================================== =====
+Kind         Cells                                          Count
+============ ============================================== =====
+Flops        ``SDFHx1``                                     10
+Two-input    4 ``NAND2x1``, 4 ``NOR2x1``, 4 ``XOR2x1``,     14
+             2 ``XNOR2x1``
+Inverters    ``INVx1``                                      4
+Multiplexers ``AO22x1``                                     2
+AND-OR       2 each of ``AO21x1``, ``AOI21x1``, ``AOI22x1`` 8
+             and ``OAI21x1``
+Ties         ``TIELOx1``, at most 16 inputs each            7
+============ ============================================== =====
+
+All gates are of the RVT kind at the x1 drive. The 13 groups hold 585 cells
+with 91.9 um\ :sup:`2` of cell area, 1.9% of the top's cell area. A link's
+two groups together hold 20 flops and 56 gates. A 16-bit counter with its
+compare and control needs about 18 flops and 50 gates, so one such change
+fits within the groups of any one link.
+
+Every input of a spare cell is tied low to a tie cell of its own group, and
+every output is open. With all inputs low the gates hold constant outputs,
+and the flops see no clock edge. The spare gates, their tie cells and the
+tie nets are kept from repair by dont_touch, so no stage sizes, buffers or
+removes them. The flops are left without dont_touch, because the database
+refuses to connect a pin of a dont_touch cell and the clock tree builder
+would stop at such a register. With clock and data tied, repair has nothing
+to change on them. In release 2.0's routed top every spare cell keeps its
+master and its tied inputs (``make rel20-spares``), and detailed routing
+finished with no violations.
+
+The spare flop is a scan flop without reset. The top's registers reset
+synchronously through logic ahead of their data input, so a spare flop needs
+no reset pin, and a scan flop lets the changed logic stay on a chain. The
+asynchronous-reset flop of the library has no scan input and would be left
+off every chain.
+
+A metal-only change that uses a spare flop first lifts dont_touch from the
+tie nets that it cuts. It then connects the flop as follows.
+
+* Clock. ``CLK`` leaves its tie net and joins the nearest leaf net of its
+  link's gated tree, below ``u_link_gateK``. Logic of the power-mode
+  controller runs on the free-running clock, and a flop for it joins the
+  nearest leaf of the free-running tree instead. The leaf buffer then drives
+  one more clock pin, and its slew is checked again.
+* Reset. The new data and the link's synchronous reset meet in a spare gate
+  ahead of ``D``, as in the synthesized registers. The flop has only ``QN``,
+  so the logic after it takes the inverted state or passes ``QN`` through a
+  spare inverter.
+* Scan. ``SE`` joins the nearest net of the ``scan_en`` tree. The flop is
+  spliced into the chain of its clock (chain 24 + K for link K's gated
+  registers, chain 28 for the free-running logic). It takes over the ``SI``
+  net of a nearby register on that chain and drives that register's ``SI``
+  from its ``QN``. The chain grows by one cell and its inversion changes, so
+  the chain report and the scan shift testbench take the new length.
+
+A spare gate is used by lifting dont_touch from it and from its tie net,
+cutting the inputs that the change needs from the tie net and connecting the
+gate's output to its new load. Unused inputs stay tied low. An input that
+must be held high (a NAND2 used as an inverter, for example) is taken from a
+spare inverter whose input stays tied low.
+
+Spare cells are found by name. Every spare instance is named
+``spare_GROUP_ROLEN`` and every tie net ``spare_GROUP_lowN``, where GROUP is
+a group of the table above and ROLE one of ``dff``, ``nand``, ``nor``,
+``xor``, ``xnor``, ``inv``, ``mux``, ``ao21``, ``aoi21``, ``aoi22``,
+``oai21`` and ``tie`` (for example ``spare_link2_pmc_dff3``). Placement adds
+the groups when ``SPARE_CELLS`` is set to the number of copies of the base
+group in each group, which is 2 for this release.
+
+``scripts/spare_cells.py`` reads a DEF and the cell LEFs and counts every
+group by kind. It fails if a spare input is not tied, a spare output drives
+a load, a group of the plan is missing, or the two groups of any link fall
+short of the counter budget. The budget is that of the counter above, with
+at least 24 two-input gates, 12 AND-OR cells, 6 inverters and 4 multiplexers
+among them. With ``--table`` it prints the table of places and counts given
+above.

@@ -39,3 +39,7 @@ r27_release_1_2,totana_pa_1_2,signoff,25.5,0.0,6.9,,0,4618.0,r27_release_1_2.rst
 r28_release_1_2,pa_lane,signoff,200.4,0.0,4.3,,0,2142.5,r28_release_1_2.rst
 r28_release_1_2,totana_pa,signoff,29.7,0.0,6.9,,0,4509.2,r28_release_1_2.rst
 r28_release_1_2,totana_pa_1_2,signoff,25.5,0.0,6.9,,0,4618.0,r28_release_1_2.rst
+r29_release_2_0,totana_pa_2_0,signoff,41.1,0.0,9.3,,0,4050.6,r29_release_2_0.rst
+r30_release_2_0,pa_lane,signoff,200.4,0.0,4.3,,0,2142.5,r30_release_2_0.rst
+r30_release_2_0,totana_pa_2_0,signoff,41.1,0.0,9.3,,0,4050.6,r30_release_2_0.rst
+r30_release_2_0,totana_pa_1_2,signoff,25.5,0.0,6.9,,0,4618.0,r30_release_2_0.rst

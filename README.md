@@ -8,74 +8,93 @@ engines with eight deskew SRAMs. The lane partition, `pa_lane`, holds one
 transmit and one receive lane with their elastic buffers; it is hardened once
 and placed eight times along the PHY edge.
 
-![Routed top level, release 1.2](runs/figures/totana_pa_1_2.png)
+![Routed top level, release 2.0](runs/figures/totana_pa_2_0.png)
 
-The picture shows the routed top of release 1.2 from run r28: eight lanes in
+The picture shows the routed top of release 2.0 from run r30: eight lanes in
 PHY lane order along the south edge, the PLL keep-out between lanes 1 and 2,
 each link's SRAM pair above the channel between its lanes, and the top's
-logic in the north strip. Releases 1.0 and 1.1 (`runs/figures/totana_pa.png`,
-`runs/figures/totana_pa_eco.png`) have the same outline, lanes, SRAMs and
-cells in the same places; each ECO's cells sit among them. The routed lane
-is in `runs/figures/pa_lane.png`.
+logic in the north strip, with the 13 spare cell groups boxed in magenta.
+Release 1.2 (`runs/figures/totana_pa_1_2.png`) has the same outline, lanes
+and SRAMs; releases 1.0 and 1.1 (`runs/figures/totana_pa.png`,
+`runs/figures/totana_pa_eco.png`) have release 1.2's cells in the same
+places. The routed lane is in `runs/figures/pa_lane.png`.
 
 ## Status
 
-**Release 1.2 is commit `3cccaad`, run r28.** It fixes the burst end on one
-lane (interface specification, section 3.6.1; design review, finding L5) as
-an ECO on release 1.1's routed top (specification, section 14). One `make
-signoff` from a clean checkout of that commit rebuilt the lane, release
-1.0's top and the ECOs of releases 1.1 and 1.2 to GDS with the hand-off
-views, found the GDS of the lane, release 1.0 and release 1.1 equal to their
-released checksums, and ended:
+**Release 2.0 is commit `8d90435`, run r30.** It lays release 1.2's
+function out again with 22% fewer own cells and 10.7% less own cell power,
+and with spare cells for metal-only changes (specification, section 15).
+It replaces release 1.2 without a change of the chip's floorplan: outline,
+ports, pin shapes, pin order, keep-out, lane places and SRAM places are
+release 1.2's. One `make signoff` from a clean checkout of that commit
+rebuilt the lane, release 1.0's top, the ECOs of releases 1.1 and 1.2 and
+release 2.0's top to GDS with the hand-off views, found the GDS of the lane
+and of releases 1.0, 1.1 and 1.2 equal to their released checksums, and
+ended in 1 h 31 min on this machine (largest process 7.6 GB resident):
 
 ```
 SIGNOFF PASS pa_lane: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
-SIGNOFF PASS totana_pa: 31 passed; not applicable: frozen, antenna, rebuilt
+SIGNOFF PASS totana_pa_2_0: 32 passed; not applicable: antenna, rebuilt
 SIGNOFF PASS totana_pa_1_2: 32 passed; not applicable: antenna, rebuilt
 ```
 
-Release 1.2's top met its frozen table against release 1.1's routed
-database and every goal on the frozen figures, which were set from the
-estimate committed before its first layout run (run record r26, section 2),
-and its `faults` check caught all seven planted faults, the disabled drop
-included. Its bench runs `lane_cut` inside its twelfth run,
-`lane_order_cut`, since the bench allows twelve runs. `make measure`
-(release 1.0) and `make measure-eco12` (release 1.2) passed every
-measurement, and `make handoff-check` read the views of the lane and the
-three tops back cleanly. `signoff/pending` is empty. Record:
-`runs/r28_release_1_2.rst`. The run before, r27 from commit `1e93dc6`,
-passed every check but one item of release 1.2's `record` check: the power
-figure recorded from a development build lacked the lanes' power, and
-commit `3cccaad` corrected it (record r27). The change's versions and
-failed attempts are in `runs/r26_burst_end_eco.rst`. The commits after `3cccaad` add
-the records of r27 and r28, the runs table, the integration notes' release
-1.2 figures and this README; none is an input of a layout or of the
-sign-off command's checks.
+Release 2.0's top met its frozen table (ports, pins, pin order and outline
+against release 1.2's routed database) and its goals on placed cells, cell
+area and own cell power, which were set from the estimate committed before
+its first layout run (run record r29, section 4), and its `faults` check
+caught release 1.2's seven planted faults on release 1.2's sources. `make
+rel20` found every lane where release 1.2 placed it and no SRAM moved, and
+every spare group whole with its inputs tied; `make measure-rel20` passed
+every measurement, and `make handoff-check`, run after it on the same
+build folder (2 min), read the views of the lane and the four tops back
+cleanly. `signoff/pending` is empty. Records:
+`runs/r29_release_2_0.rst` (causes, estimate, attempts) and
+`runs/r30_release_2_0.rst` (release run). Commit `8d90435` is commit `958b403`, which
+holds release 2.0's sign-off record, with one procedure for the hold
+repair of two stages; it rebuilds the lane and the tops bit for bit. The
+commits after it hold the records and documents alone.
+
+**Release 1.2 is commit `3cccaad`, run r28**, signed again in run r30 beside
+release 2.0. It fixes the burst end on one lane (interface specification,
+section 3.6.1; design review, finding L5) as an ECO on release 1.1's routed
+top (specification, section 14). Its GDS came out of run r30 bit for bit as
+in r28 (sha256 `63612593...0439b88d0`). Its record is
+`runs/r28_release_1_2.rst`, with the versions and attempts in
+`runs/r26_burst_end_eco.rst`.
 
 **Release 1.1 is commit `56ef6f1`, run r25.** It adds the per-link lane
 order `LINK_CTRL.lane_swap` (interface specification, section 3.7) as an ECO
-on release 1.0's top. Run r28 did not sign it again: its GDS came out
+on release 1.0's top. Run r30 did not sign it again: its GDS came out
 bit for bit as in r25 (sha256 `c3c0d56d...27e517b5`). Its patches and bench
 are unchanged, and `make eco-lane-cut` still fails on it (errata E1).
 
 **Release 1.0 is commit `8e41e20`, run r22**, signed off at both levels.
 Its RTL, testbench and scripts are frozen: `rtl/` and `tb/` are locked, and
 releases 1.1 and 1.2 are patches in `eco/` that make applies to copies under
-`build/`. Run r28 rebuilt its GDS bit for bit (sha256 of the top
+`build/`. Run r30 rebuilt its GDS bit for bit (sha256 of the top
 `23369106...a92473e82d`, of the lane `090cb5e0...3054c2efd`) and signed
-its top again. Its targets table is in `runs/r22_release_1_0.rst`.
+the lane again; its top was last signed in run r28. Its targets table is in
+`runs/r22_release_1_0.rst`.
 
 Errata (integration notes, section 11):
 - E1, releases 1.0 and 1.1: a burst that falls on one lane alone can
   deliver words that were never sent. Fixed in release 1.2.
-- E2, every release: a PWR_REQ or PWR_CNF lost on the line, as to a cut,
-  leaves the power-mode change waiting, since the controller has no timeout
-  (design review, finding B7). Open; it needs a change of its own.
-- E3, every release: a burst that ends directly after a data word, as a
-  disable with words queued can end it, loses that last word at the
-  receiver (finding B9). Open; the lane partition does not change.
+- E2, every release, 2.0 included: a PWR_REQ or PWR_CNF lost on the line,
+  as to a cut, leaves the power-mode change waiting, since the controller
+  has no timeout (design review, finding B7). Open; it needs a change of
+  its own.
+- E3, every release, 2.0 included: a burst that ends directly after a data
+  word, as a disable with words queued can end it, loses that last word at
+  the receiver (finding B9). Open; the lane partition does not change.
 
 Open, and not blocking the release:
+- Release 2.0 leaves the router's cures against switching neighbours off,
+  which release 1.2 had on the nets into and over the lanes and SRAMs; no
+  check of the sign-off judges crosstalk, and none was run (integration
+  notes, section 12).
+- Release 2.0's own cell power meets its goal by 0.12 mW only (15.59 mW
+  against 15.71 mW); the registers' clock pins and the clock tree draw
+  three quarters of it (specification, section 15.3).
 - A cut whose lane locks again before the running lane holds more than 60
   words drops words without an event (interface specification, section
   3.6.1); `LINK_STATUS` shows the cut only while it lasts.
@@ -88,91 +107,88 @@ Open, and not blocking the release:
 Not checked: the lanes are timed at the top by their Liberty views, so flat
 timing is the project's own measurement; IR drop is static, and the SRAM
 figures rest on a typical-only model, so SRAM power, IR drop and SRAM timing
-are estimates.
+are estimates. Release 2.0's spare cells are placed, tied and checked, but
+no metal-only change has been made with them.
 
-## Targets, release 1.2
+## Targets, release 2.0
 
 The following table gives the specification's targets against the measured
-results of the release 1.2 top, with the lane of the same run. Every figure
-comes from run r28, a clean checkout of commit `3cccaad`, through `make
-signoff`. Release 1.1's figures are in run record r25, release 1.0's in r22
-and r28.
+results of the release 2.0 top, with the lane of the same run. Every figure
+comes from run r30, a clean checkout of commit `8d90435`, through `make
+signoff`. Release 1.2's figures are in run record r28, release 1.1's in r25,
+release 1.0's in r22 and r28.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Cycles per link word, workload | at most 1.93 | 1.9297 | bench, lane and release 1.2 top |
-| Setup slack, both modes, SS | not negative | lane +200.4 ps, top +25.5 ps | sign-off `slack` |
-| Hold slack, both modes, FF | not negative | lane +4.3 ps, top +6.9 ps | sign-off `slack` |
-| Flat timing across both levels | not negative | setup +18.4 ps (func SS), hold +4.8 ps (FF) | `make measure-eco12` |
-| Core insertion delay | at most 600 ps | 435.5 ps | `make measure-eco12` |
-| Regional and divider gate input spread | within 30 ps | 7.9 ps (SS), 6.3 ps (FF) | `make measure-eco12`, trunk plan |
-| Core skew, top and lanes together | at most 100 ps | 62.5 ps | `make measure-eco12` |
-| Each lane clock's skew | at most 80 ps | clk_tx 48.6 ps, each clk_rx 5.6 ps | `make measure-eco12` |
-| Core-clock flops behind a regional gate | at least 90% | 93.3% of 16,147 | `make measure-eco12` |
-| SLVT share | at most 25% | lane 0.1%, top 3.5% | `make measure-eco12` |
-| Lane utilization | 58% | 57.7% at the floorplan (60.0% routed) | `make measure-eco12` |
-| Channels between partitions | at most 10 um | 7.99 to 8.13 um | `make measure-eco12` |
-| Static IR drop, each rail | 3% (lane 1.0%, top 2.0%) | lane 0.21%, top 1.31%, both at a lane 1.12% | sign-off `ir`, integration notes |
-| SRAM power in the IR run | at least 1.5 mW each | 4.73 to 4.77 mW (estimates) | `make measure-eco12` |
-| Scan chains | 31, shift intact | 31 chains, 28,710 cells, all intact | `make measure-eco12` |
-| Control outputs after reset, four-state | none unknown | 0 of 512 checks | `make measure-eco12` |
+| Cycles per link word, workload | at most 1.93 | 1.9297 | bench, lane and release 2.0 top |
+| Setup slack, both modes, SS | not negative; top at least +15 ps | lane +200.4 ps, top +41.1 ps | sign-off `slack` |
+| Hold slack, both modes, FF | not negative; top at least +4 ps | lane +4.3 ps, top +9.3 ps | sign-off `slack` |
+| Flat timing across both levels | setup at least +15 ps, hold at least +4 ps | setup +35.2 ps (func SS), hold +7.9 ps (FF) | `make measure-rel20` |
+| Core insertion delay | at most 600 ps | 453.8 ps | `make measure-rel20` |
+| Regional and divider gate input spread | within 30 ps | 8.3 ps (SS), 6.8 ps (FF) | `make measure-rel20`, trunk plan |
+| Core skew, top and lanes together | at most 100 ps | 76.4 ps | `make measure-rel20` |
+| Each lane clock's skew | at most 80 ps | clk_tx 40.4 ps, each clk_rx 5.6 ps | `make measure-rel20` |
+| Core-clock flops behind a regional gate | at least 90% | 93.3% of 16,147 (130 spare flops apart) | `make measure-rel20` |
+| SLVT share | at most 25% | lane 0.1%, top 3.5% | `make measure-rel20` |
+| Lane utilization | 58% | 57.7% at the floorplan (60.0% routed) | `make measure-rel20` |
+| Channels between partitions | at most 10 um | 7.99 to 8.13 um | `make measure-rel20` |
+| Static IR drop, each rail | 3% (lane 1.0%, top 2.0%) | lane 0.21%, top 1.12% and 1.18%, both at a lane 1.11% | sign-off `ir`, integration notes |
+| SRAM power in the IR run | at least 1.5 mW each | 4.73 to 4.77 mW (estimates) | `make measure-rel20` |
+| Scan chains | 31, shift intact | 31 chains, 28,710 cells, all intact | `make measure-rel20` |
+| Control outputs after reset, four-state | none unknown | 0 of 512 checks | `make measure-rel20` |
 | Coverage, lines and branches | at least 90% | top 98.5% / 97.4%, lane 98.9% / 98.7% | sign-off `coverage` |
 | Mutants caught | 85% of 30, 70% of 20 | top 93.3% / 95%, lane 100% / 85% | sign-off `mutants` |
 | Die area (outline at RTL freeze) | lane 3,876 um2, top 58,160 um2 | 3,875.0 and 58,153.9 um2 | sign-off `goals` |
-| Placed cells | about 178,000 (lane 20,000, top 18,000) | 141,153: lane 13,462 x 8, top 33,457 | sign-off `placement` |
+| Placed cells | about 178,000 (lane 20,000, top 18,000) | 134,283: lane 13,462 x 8, top 26,587 with 585 spare cells | sign-off `placement` |
+| Lanes' places, outline, pins | release 1.2's | equal; no SRAM moved | sign-off `frozen`, `make rel20` |
+| Spare cells | a 16-bit counter with compare and control on any link | 13 groups, 585 cells; 20 flops and 56 gates for each link | `make rel20` |
 
-The ECO's own targets are goals on the frozen figures against release 1.1's
-routed database, set from the estimate in run record r26, section 2, before
-the first layout run:
+Release 2.0's own targets are goals against release 1.2, set from the
+estimate in run record r29, section 4, before the first layout run:
 
-| Frozen figure | Goal | Measured |
-|---|---|---|
-| Cells added | at most 450 | 343 |
-| Cells removed | at most 250 | 21 |
-| Cells resized | 0 | 0 |
-| Cells moved | 0 | 0 |
-| Nets routed again | at most 1,600 | 1,226 |
-
-The behaviour targets of section 3.6.1 are checked by the bench's `lane_cut`
-cases: no word that was never sent and no pair of two link words on any
-link, in either lane order, and the link aligned again on marker j, j + 1
-or j + 2 within the bound: at most 334.6 ns from lock to the first word in
-r28's bench run, and 546.6 ns in the simulator's run of `lane_cut` (record
-r26), against 639.1 ns at M = 120.
+| Figure | Release 1.2 | Goal | Measured |
+|---|---|---|---|
+| Placed cells, own (spare cells aside) | 33,457 | at most 28,957 (29,542 with spares) | 26,002 (26,587) |
+| Cell area | 4,618.0 um2 | at most 4,450 um2 | 4,050.6 um2 |
+| Own cell power at the workload | 17.46 mW | at most 15.71 mW | 15.59 mW |
 
 ## Building and testing
 
 The test command is `.ci/run`, which installs what it needs and runs
-`make ci`: the reference model's tests; the sign-off command's `lock`,
+`make ci`: the reference model's tests and the project's script tests, and a
+read of release 2.0's sign-off configuration; the sign-off command's `lock`,
 `design`, `bench`, `coverage` and `mutants` checks on the lane, on release
 1.0's top, on release 1.1's top and on release 1.2's top (the patched RTL
 and benches under `build/eco/src` and `build/eco12/src`), the four side by
 side; the lane through global placement with the flow checks, the
 equivalence check of that netlist against the RTL and the floorplan and
 scan check; and the early sign-off runs of the lane and release 1.0's top.
-It took 13.4 minutes on commit `3cccaad` from a clean clone with an empty
-HOME, while a release run shared the machine.
+Release 2.0's sources and bench are release 1.2's, so CI's release 1.2
+bench covers them. It took 13.4 minutes on commit `958b403` from a clean
+clone with an empty HOME, while the release run shared the machine.
 
 Only `make signoff` runs the layouts to GDS, the sign-off command's other
 checks (layout, timing, power, IR drop, DRC, LVS, gate-level simulation, the
-frozen table and goals, the planted faults) and the measurements.
+frozen table and goals, the planted faults), release 2.0's place and spare
+checks and the measurements.
 
 | Command | What it does |
 |---|---|
 | `make lane`, `make top` | each level of release 1.0 from synthesis to GDS |
 | `make eco`, `make eco12` | release 1.1 on release 1.0's routed top, and release 1.2 on release 1.1's: the patched RTL synthesized, the changed cones brought into the routed top, placed, repaired and routed, then GDS and scan chains; checks the frozen table against the committed one. One template in `mk/eco.mk` serves both |
 | `make eco-src`, `make eco12-src` | the frozen RTL and bench copied under `build/eco/src` or `build/eco12/src` and the release's patches of `eco/` applied in order |
-| `make released-check` | the GDS of the lane, release 1.0's top and release 1.1's top against their released checksums, `eco/released.sha256` |
-| `make signoff` | every level and both ECOs from a clean build folder to GDS with the hand-off views and pictures, `make released-check`, the sign-off command on the lane, then on release 1.0's top and release 1.2's top side by side, then `make measure` and `make measure-eco12` |
-| `make measure`, `make measure-eco`, `make measure-eco12` | the project's own measurements listed in the targets table, on release 1.0's, 1.1's or 1.2's top |
-| `make handoff` | GDS, LEF, Liberty at SS, TT and FF, netlists with and without physical cells, SPEF and SDC of the lane and the three tops, the trunk plans and the lane pin order |
-| `make handoff-check` | each level's hand-off views read back in a fresh timing session, the three tops included |
+| `make released-check` | the GDS of the lane and of the tops of releases 1.0, 1.1 and 1.2 against their released checksums, `eco/released.sha256` |
+| `make signoff` | every level, both ECOs and release 2.0's top from a clean build folder to GDS with the hand-off views and pictures, `make released-check`, the sign-off command on the lane, then on release 2.0's top and release 1.2's top side by side, then `make rel20` and `make measure-rel20` |
+| `make rel20` | release 2.0's top from synthesis of release 1.2's sources to GDS (`flow/totana_pa_2_0.mk` holds its settings), then `rel20-places` (every lane where release 1.2 placed it, SRAMs that moved reported) and `rel20-spares` (every spare group whole, inputs tied, outputs open) |
+| `make measure`, `make measure-eco`, `make measure-eco12`, `make measure-rel20` | the project's own measurements listed in the targets table, on the top of release 1.0, 1.1, 1.2 or 2.0 |
+| `make handoff` | GDS, LEF, Liberty at SS, TT and FF, netlists with and without physical cells, SPEF and SDC of the lane and the four tops, the trunk plans and the lane pin order |
+| `make handoff-check` | each level's hand-off views read back in a fresh timing session, the four tops included |
 | `make handoff-docs` | copies the generated trunk plans and lane pin order into `doc/` |
 | `make eco-frozen`, `make eco12-frozen` | writes a release's frozen table from its patch stage's record |
 | `make eco-lane-cut` | release 1.1's listed miss: its bench's `lane_cut` run alone, which fails (errata E1) |
 | `make ci-flow` | the lane through global placement, flow checks, equivalence, floorplan check |
 | `make model` | the two Murphi models (outside CI; needs the `rumur` package) |
-| `make picture` | the layout pictures of the lane and the three tops |
+| `make picture` | the layout pictures of the lane and the four tops, release 2.0's with its spare groups boxed |
 
 Build products go to `build/`, which may be a link to a cache folder.
 `scripts/ir_split.py` splits a sign-off IR run's drop by metal and via level
@@ -198,6 +214,6 @@ with it) and Python 3 with pytest, NumPy and pandas are also used.
 | `doc/constraints.rst` | budgets, bounds and exceptions |
 | `doc/design_review.rst` | the plan and change review findings and what covers each |
 | `doc/models.rst` | the protocol models and what they found |
-| `doc/trunk_plan.rst`, `doc/trunk_plan_eco.rst`, `doc/trunk_plan_1_2.rst`, `doc/lane_pins.rst` | hand-off documents of the tops of releases 1.0, 1.1 and 1.2 and of the lane, generated |
+| `doc/trunk_plan.rst`, `doc/trunk_plan_eco.rst`, `doc/trunk_plan_1_2.rst`, `doc/trunk_plan_2_0.rst`, `doc/lane_pins.rst` | hand-off documents of the tops of releases 1.0, 1.1, 1.2 and 2.0 and of the lane, generated |
 | `eco/` | the patches of the RTL and the bench of releases 1.1 (`lane_order_*`) and 1.2 (`burst_end_*`), and the released GDS checksums |
 | `runs/` | run records and the table of runs |
