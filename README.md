@@ -164,8 +164,9 @@ side; the lane through global placement with the flow checks, the
 equivalence check of that netlist against the RTL and the floorplan and
 scan check; and the early sign-off runs of the lane and release 1.0's top.
 Release 2.0's sources and bench are release 1.2's, so CI's release 1.2
-bench covers them. It took 13.4 minutes on commit `958b403` from a clean
-clone with an empty HOME, while the release run shared the machine.
+bench covers them. It took 12.4 minutes on commit `1213593` from a clean
+clone with an empty HOME and an empty environment, with the machine
+otherwise idle.
 
 Only `make signoff` runs the layouts to GDS, the sign-off command's other
 checks (layout, timing, power, IR drop, DRC, LVS, gate-level simulation, the
@@ -201,7 +202,9 @@ the team's synthesis, place-and-route, simulation and equivalence tools,
 which `tools/README.rst` names with their versions and the step each runs.
 Verilator, OpenROAD (pictures, hand-off readback and the IR
 split), KLayout, the Z3 SAT solver (the ECO's cone comparison proves nets
-with it) and Python 3 with pytest, NumPy and pandas are also used.
+with it) and Python 3 with pytest, NumPy and pandas are also used. `.ci/run`
+installs make, patch and pytest (the distribution's `python3-pytest`)
+where they are missing.
 
 ## Documents
 
