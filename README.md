@@ -95,6 +95,12 @@ Open, and not blocking the release:
 - Release 2.0's own cell power meets its goal by 0.12 mW only (15.59 mW
   against 15.71 mW); the registers' clock pins and the clock tree draw
   three quarters of it (specification, section 15.3).
+- Causes of added cells that stand in release 2.0 (run record r29,
+  sections 2 and 3): hold at the lanes' receive inputs (512 buffers in
+  release 1.2), which the locked lane's own clock latency sets; the SRAM
+  nets' slew buffers and the port buffers; and the link input registers'
+  late leaf against a minimum input delay of 0, left to the hold repair
+  rather than scheduled in the tree.
 - A cut whose lane locks again before the running lane holds more than 60
   words drops words without an event (interface specification, section
   3.6.1); `LINK_STATUS` shows the cut only while it lasts.
