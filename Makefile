@@ -484,8 +484,17 @@ $(LANE_PICTURE): $(LANE_DIR)/6_final.odb flow/picture.tcl
 CI_DIR      := $(BUILD)/ci
 SIGNOFF     := signoff
 
+CI_ECO12_JOBS ?= 8
+
+# The benches and the flow run side by side, since release 1.2's bench
+# takes longest; CI fails when either fails, once both have ended.
 .PHONY: ci ci-model ci-bench ci-early model
-ci: ci-model ci-bench ci-flow ci-early
+ci: ci-model
+	status=0; \
+	$(MAKE) --no-print-directory ci-bench & bench=$$!; \
+	$(MAKE) --no-print-directory ci-flow ci-early || status=1; \
+	wait $$bench || status=1; \
+	exit $$status
 
 # Release 2.0's sources and bench are release 1.2's, which ci-bench-eco12
 # runs; its configuration is read here, and its layout runs in make signoff.
@@ -508,7 +517,7 @@ ci-bench-eco: eco-src
 	$(SIGNOFF) run signoff/totana_pa_eco.toml --only $(ECO_CI_CHECKS) --out $(CI_DIR)/totana_pa_eco
 
 ci-bench-eco12: eco12-src
-	$(SIGNOFF) run signoff/totana_pa_1_2.toml --only $(ECO_CI_CHECKS) --out $(CI_DIR)/totana_pa_1_2
+	$(SIGNOFF) run signoff/totana_pa_1_2.toml --only $(ECO_CI_CHECKS) -j $(CI_ECO12_JOBS) --out $(CI_DIR)/totana_pa_1_2
 
 # The top's early run reads the lane's timing views, so the lane is built first
 ci-early: early-defs views
