@@ -485,9 +485,11 @@ CI_DIR      := $(BUILD)/ci
 SIGNOFF     := signoff
 
 CI_ECO12_JOBS ?= 8
+CI_NICE       := nice -n 10
 
-# The benches and the flow run side by side, since release 1.2's bench
-# takes longest; CI fails when either fails, once both have ended.
+# The benches and the flow run side by side, and the other benches yield to
+# release 1.2's, which takes longest; CI fails when either fails, once both
+# have ended.
 .PHONY: ci ci-model ci-bench ci-early model
 ci: ci-model
 	status=0; \
@@ -508,13 +510,13 @@ ci-bench:
 	$(MAKE) -j 4 ci-bench-top ci-bench-lane ci-bench-eco ci-bench-eco12
 
 ci-bench-top:
-	$(SIGNOFF) run signoff/totana_pa.toml --only lock,design,bench,coverage,mutants --out $(CI_DIR)/totana_pa
+	$(CI_NICE) $(SIGNOFF) run signoff/totana_pa.toml --only lock,design,bench,coverage,mutants --out $(CI_DIR)/totana_pa
 
 ci-bench-lane:
-	$(SIGNOFF) run signoff/pa_lane.toml --only lock,design,coverage,mutants --out $(CI_DIR)/pa_lane
+	$(CI_NICE) $(SIGNOFF) run signoff/pa_lane.toml --only lock,design,coverage,mutants --out $(CI_DIR)/pa_lane
 
 ci-bench-eco: eco-src
-	$(SIGNOFF) run signoff/totana_pa_eco.toml --only $(ECO_CI_CHECKS) --out $(CI_DIR)/totana_pa_eco
+	$(CI_NICE) $(SIGNOFF) run signoff/totana_pa_eco.toml --only $(ECO_CI_CHECKS) --out $(CI_DIR)/totana_pa_eco
 
 ci-bench-eco12: eco12-src
 	$(SIGNOFF) run signoff/totana_pa_1_2.toml --only $(ECO_CI_CHECKS) -j $(CI_ECO12_JOBS) --out $(CI_DIR)/totana_pa_1_2
