@@ -52,7 +52,8 @@ cleanly. `signoff/pending` is empty. Records:
 `runs/r30_release_2_0.rst` (release run). Commit `8d90435` is commit `958b403`, which
 holds release 2.0's sign-off record, with one procedure for the hold
 repair of two stages; it rebuilds the lane and the tops bit for bit. The
-commits after it hold the records and documents alone.
+commits after it change the records, the documents and CI alone (`.ci/run`
+and the Makefile's `ci` targets), none of which `make signoff` runs.
 
 **Release 1.2 is commit `3cccaad`, run r28**, signed again in run r30 beside
 release 2.0. It fixes the burst end on one lane (interface specification,
@@ -170,9 +171,12 @@ side; the lane through global placement with the flow checks, the
 equivalence check of that netlist against the RTL and the floorplan and
 scan check; and the early sign-off runs of the lane and release 1.0's top.
 Release 2.0's sources and bench are release 1.2's, so CI's release 1.2
-bench covers them. It took 12.4 minutes on commit `1213593` from a clean
-clone with an empty HOME and an empty environment, with the machine
-otherwise idle.
+bench covers them. The four benches run beside the lane's flow and the early
+runs. Release 1.2's bench sets CI's length, because the simulator's
+conversion of it takes about 8.5 minutes on one core, so the other benches
+run at a lower priority. CI took 18.7 minutes on commit `004e6f9` from a
+clean clone with an empty HOME and an empty environment, with the machine
+otherwise idle (15 cores).
 
 Only `make signoff` runs the layouts to GDS, the sign-off command's other
 checks (layout, timing, power, IR drop, DRC, LVS, gate-level simulation, the
@@ -210,7 +214,9 @@ Verilator, OpenROAD (pictures, hand-off readback and the IR
 split), KLayout, the Z3 SAT solver (the ECO's cone comparison proves nets
 with it) and Python 3 with pytest, NumPy and pandas are also used. `.ci/run`
 installs make, patch and pytest (the distribution's `python3-pytest`)
-where they are missing.
+where they are missing, and runs the tests on the first Python that has
+pytest: the one named by `PYTHON`, `python3` on the path, then the system's
+`/usr/bin/python3`.
 
 ## Documents
 
