@@ -43,3 +43,4 @@ r29_release_2_0,totana_pa_2_0,signoff,41.1,0.0,9.3,,0,4050.6,r29_release_2_0.rst
 r30_release_2_0,pa_lane,signoff,200.4,0.0,4.3,,0,2142.5,r30_release_2_0.rst
 r30_release_2_0,totana_pa_2_0,signoff,41.1,0.0,9.3,,0,4050.6,r30_release_2_0.rst
 r30_release_2_0,totana_pa_1_2,signoff,25.5,0.0,6.9,,0,4618.0,r30_release_2_0.rst
+r31_ci_order,totana_pa_1_2,ci,,,,,,,r31_ci_order.rst

@@ -174,9 +174,9 @@ Release 2.0's sources and bench are release 1.2's, so CI's release 1.2
 bench covers them. The four benches run beside the lane's flow and the early
 runs. Release 1.2's bench sets CI's length, because the simulator's
 conversion of it takes about 8.5 minutes on one core, so the other benches
-run at a lower priority. CI took 18.7 minutes on commit `004e6f9` from a
+run at a lower priority. CI took 18.8 minutes on commit `4750e27` from a
 clean clone with an empty HOME and an empty environment, with the machine
-otherwise idle (15 cores).
+otherwise idle (15 cores); run record r31 gives the runs behind that order.
 
 Only `make signoff` runs the layouts to GDS, the sign-off command's other
 checks (layout, timing, power, IR drop, DRC, LVS, gate-level simulation, the
