@@ -51,10 +51,12 @@ rst_core_n    Link engines and the core side of every lane reset. ``linkK_tx_rea
 rst_reg_n     The register port resets: configuration registers return to their reset
               values, so every link is disabled and ends its burst. No register access
               completes while it is asserted. Core registers keep their values.
-rst_tx_n      The transmit side of every lane resets, ``phy_txN_burst`` falls and
-              ``phy_txN_data`` is zero. Words accepted on ``linkK_tx_data`` but not yet
-              sent are discarded. ``linkK_tx_ready`` is low until the transmit buffers are
-              out of reset on both sides, and every enabled link then starts a new burst.
+rst_tx_n      The transmit side of every lane resets. ``phy_txN_burst`` and
+              ``phy_txN_data`` are cleared on the first ``clk_tx`` edge after the
+              assertion, so the word that they hold at that edge is still sent.
+              Words accepted on ``linkK_tx_data`` but not yet sent are discarded.
+              ``linkK_tx_ready`` is low until the transmit buffers are out of reset on
+              both sides, and every enabled link then starts a new burst.
 rst_rxN_n     The receive side of lane N resets and drops code-group lock. Link N/2
               drops the received data of both its lanes, sets ``realign`` and realigns
               at the next marker seen on both lanes.
@@ -138,11 +140,12 @@ frames and delivers the remaining symbols in order, packed from symbol 0.
 2.4 Transmit flow control
 -------------------------
 
-``linkK_tx_ready`` is low while the link is disabled, in reset, changing its
-power mode (section 4), sending a PACP frame, or while either transmit buffer
-has less free space than the words already on their way to it. With the link
-in a burst and ``linkK_tx_valid`` always 2'b11, the link accepts one word in
-every 1.9295 core cycles on average, which is the line rate.
+``linkK_tx_ready`` is low while the link is disabled, in reset, sending a PACP
+frame, or while either transmit buffer has less free space than the words
+already on their way to it. In a power-mode change it is low from step 4 until
+the new burst starts in step 5 (section 4.2). With the link in a burst and
+``linkK_tx_valid`` always 2'b11, the link accepts one word in every 1.9295
+core cycles on average, which is the line rate.
 
 2.5 Receive flow control
 ------------------------
@@ -292,7 +295,9 @@ a disable with words queued can end it, therefore loses its last link word
 
 A code or disparity error in any other code group does not drop data. The
 symbol is delivered, an invalid code group as ERR (K30.7), and ``code_error``
-or ``disparity_error`` is set. A symbol whose second code group is a K code is
+or ``disparity_error`` is set. A filler is removed whatever its second code
+group holds, and an error in that code group still sets ``code_error`` or
+``disparity_error``. Any other symbol whose second code group is a K code is
 delivered as ERR with a zero second byte.
 
 While ``linkK_rx_ready`` is low the link keeps taking words from the lanes
@@ -687,7 +692,8 @@ shows it. ``LINK_EVENT`` bits are set by the link and cleared by writing 1; when
 the link sets a bit in the same cycle as a write clears it, the bit stays set.
 Each event is seen once: an event that occurs while its bit is set leaves it
 set. A received user PACP frame overwrites ``PACP_RX_*`` and sets ``pacp_rx``
-again. ``gear`` in ``LINK_STATUS`` is the gear of the last completed change.
+again. ``gear`` in ``LINK_STATUS`` is the gear in use, which a change takes in
+step 5 of section 4.2.
 
 5.3 Core registers
 ------------------

@@ -550,8 +550,11 @@ the 1,882,812 states are found.
    sequence goes first.
 6. The scrambler steps on every code group except COM and SKP, K code groups
    included. The receiver also steps on invalid code groups.
-7. A K code group in the second place of a received lane word, which only a
-   line error can cause, is delivered as ERR with a zero second byte.
+7. A received filler is removed whatever its second code group holds, and
+   an error in that code group still sets ``code_error`` or
+   ``disparity_error``. In any other lane word a K code group in the second
+   place, which only a line error can cause, is delivered as ERR with a zero
+   second byte.
 
 5.4 Link words and PACP
 -----------------------
