@@ -47,7 +47,9 @@ Port          Effect when asserted alone
 rst_core_n    Link engines and the core side of every lane reset. ``linkK_tx_ready`` and
               ``linkK_rx_valid`` are low. Transmit bursts end. Core registers (section
               5.3) answer SLVERR. Configuration registers keep their values. After
-              release every enabled link starts a new burst and realigns.
+              release every enabled link starts a new burst and realigns. A link may
+              set ``realign`` and ``marker_error`` while it aligns again after the
+              release.
 rst_reg_n     The register port resets: configuration registers return to their reset
               values, so every link is disabled and ends its burst. No register access
               completes while it is asserted. Core registers keep their values.
@@ -143,9 +145,13 @@ frames and delivers the remaining symbols in order, packed from symbol 0.
 ``linkK_tx_ready`` is low while the link is disabled, in reset, sending a PACP
 frame, or while either transmit buffer has less free space than the words
 already on their way to it. In a power-mode change it is low from step 4 until
-the new burst starts in step 5 (section 4.2). With the link in a burst and
-``linkK_tx_valid`` always 2'b11, the link accepts one word in every 1.9295
-core cycles on average, which is the line rate.
+the new burst starts in step 5 (section 4.2). With the link in a burst, S and
+M (register ``LANE_CFG``) at 0 and ``linkK_tx_valid`` always 2'b11, the link
+accepts one word in every 1.9295 core cycles on average, which is the line
+rate. Each skip word takes one word slot of the line and each alignment
+sequence three, so with S and M set the link accepts one word in every
+1.9295 x (1 + 1/S + 3/M) core cycles on average, leaving out the term of an
+interval at 0.
 
 2.5 Receive flow control
 ------------------------
@@ -242,7 +248,7 @@ consecutive K28.5 code groups at one alignment, alternating in disparity,
 without a code or disparity error. The alignment does not change while the
 lane is locked. It loses lock when ``phy_rxN_burst`` falls, and after four
 consecutive words that each hold a code error; the second case raises
-``lock_lost``.
+``lock_lost``. Code groups received without code-group lock set no event.
 
 In lock, COM and SKP code groups are removed and the rest are packed two to a
 word. A COM empties the packing register, so the first code group after a COM
@@ -467,6 +473,9 @@ a power-mode change, therefore changes no word on any lane and takes effect
 at the next disable or at the next enable after a disable. A gear change
 keeps the order in use.
 
+A disabled link still receives. Its lanes lock and align, and it delivers
+received words on ``linkK_rx_data``.
+
 When the order in use changes, the link drops its received data and realigns
 as after the ``realign`` command (section 3.6), and ``realign`` is set. Words
 already received are not delivered in either order. The receive side keeps
@@ -478,11 +487,14 @@ A disable does not empty the transmit buffers of the lanes. Words that the
 link accepted before the disable and has not yet sent stay there and go out
 first in the next burst, on the PHY lanes to which they were written. If the
 order in use changes in between, the far end therefore receives those words
-with their two symbols exchanged. Inside a burst the link keeps at most 64
-words in each transmit buffer, which the lanes send within 128 core cycles,
-so a link that is given no word and no PACP frame for at least 256 core
-cycles before its disable holds only filler words. Filler words are the same
-in either order, so its order can then be changed without effect on the data.
+with their two symbols exchanged. A word accepted in the first core cycle of a
+disable, which begins on the register clock edge at which ``enable`` falls
+(for a write, the edge on which ``BVALID`` rises), is striped in the new
+order. Inside a burst the link keeps at most 64 words in each transmit
+buffer, which the lanes send within 128 core cycles, so a link that is given
+no word and no PACP frame for at least 256 core cycles before its disable
+holds only filler words. Filler words are the same in either order, so its
+order can then be changed without effect on the data.
 
 The resets act on the order as follows. ``rst_core_n`` alone sets the order
 in use to 0 while it is asserted. ``LINK_CTRL`` keeps its value, so an enabled
@@ -547,6 +559,9 @@ Type   Name      Length Data symbol 1
 2      PWR_CNF   1      granted gear in bits 2:0
 other  user      0..4   from ``PACP_TX_DATA``, received into ``PACP_RX_DATA``
 ====== ========= ====== ========================================================
+
+Types 1 and 2 belong to the power-mode controller, and software must not send
+them with ``pacp_send``.
 
 4.2 Power-mode change
 ---------------------
@@ -686,13 +701,21 @@ The following table gives the register map. Link K has its registers at
      - 0x00000000
      - [15:0] data symbol 3; [31:16] data symbol 4
 
+Bits that the map does not list read as zero and ignore writes.
 ``LINK_CMD`` reads as zero and each bit written as 1 starts its command once.
+A command acts in its link within three core cycles of its write response.
+``pm_request`` acts on the second core clock edge after the edge on which
+``BVALID`` rises, and ``pacp_send`` and ``realign`` on the third. While the
+link's regional clock gates are closed in a power-mode change (section 4.2,
+step 4), ``pacp_send`` and ``realign`` act on the first clock edge after the
+gates reopen.
 ``pacp_send`` while a frame is being sent is ignored; ``LINK_STATUS.pacp_tx_busy``
 shows it. ``LINK_EVENT`` bits are set by the link and cleared by writing 1; when
 the link sets a bit in the same cycle as a write clears it, the bit stays set.
 Each event is seen once: an event that occurs while its bit is set leaves it
 set. A received user PACP frame overwrites ``PACP_RX_*`` and sets ``pacp_rx``
-again. ``gear`` in ``LINK_STATUS`` is the gear in use, which a change takes in
+again. Data symbols beyond the received frame's length read as zero.
+``gear`` in ``LINK_STATUS`` is the gear in use, which a change takes in
 step 5 of section 4.2.
 
 5.3 Core registers
