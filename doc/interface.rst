@@ -301,7 +301,12 @@ a disable with words queued can end it, therefore loses its last link word
 
 A code or disparity error in any other code group does not drop data. The
 symbol is delivered, an invalid code group as ERR (K30.7), and ``code_error``
-or ``disparity_error`` is set. A filler is removed whatever its second code
+or ``disparity_error`` is set. A code group whose 6b and 4b sub-blocks are
+valid but which no column of the code holds is a disparity error, and the
+sub-blocks' value is delivered. The exception is a 4b sub-block that is a
+form of y = 7 which the code does not use after that 6b sub-block and
+running disparity (A7 in place of P7, P7 in place of A7, or K28 with P7),
+which is a code error. A filler is removed whatever its second code
 group holds, and an error in that code group still sets ``code_error`` or
 ``disparity_error``. Any other symbol whose second code group is a K code is
 delivered as ERR with a zero second byte.
@@ -708,7 +713,9 @@ A command acts in its link within three core cycles of its write response.
 ``BVALID`` rises, and ``pacp_send`` and ``realign`` on the third. While the
 link's regional clock gates are closed in a power-mode change (section 4.2,
 step 4), ``pacp_send`` and ``realign`` act on the first clock edge after the
-gates reopen.
+gates reopen. After ``realign`` acts, the words in the destripe register, the
+output register and the skid buffer, at most five link words, are still
+delivered.
 ``pacp_send`` while a frame is being sent is ignored; ``LINK_STATUS.pacp_tx_busy``
 shows it. ``LINK_EVENT`` bits are set by the link and cleared by writing 1; when
 the link sets a bit in the same cycle as a write clears it, the bit stays set.
