@@ -155,6 +155,8 @@ def plan_lane(args):
         core = total / args.utilization
         width = snap_up(math.sqrt(core / args.aspect), args.width_step)
         height = snap_up(core / width, 2 * ROW_HEIGHT)
+        if args.core_size:
+            width, height = args.core_size
         rows = round(height / ROW_HEIGHT)
         taps = rows * (2 + width / (4 * args.tap_distance))
         total = area + taps * tap.width * tap.height
@@ -492,6 +494,8 @@ def main():
     parser.add_argument("--aspect", type=float, default=1.667)
     parser.add_argument("--width-step", type=float, default=0.432)
     parser.add_argument("--margin", type=float, nargs=2, default=[1.08, 1.08])
+    # A rebuilt lane keeps the outline and pins of the one that the top places
+    parser.add_argument("--core-size", type=float, nargs=2)
     # top
     parser.add_argument("--lane-plan")
     parser.add_argument("--sram", default="fakeregfile_32x46")

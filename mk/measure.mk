@@ -3,7 +3,9 @@
 # ==============================================================================
 
 MEASURE        := $(BUILD)/measure
-MEASURE_LEFS    = $(TECH_LEF) $(CELL_LEFS) $(totana_pa_MACRO_LEFS)
+LANE_BUILD     ?= $(BUILD)/pa_lane
+lane_build      = $(subst $(BUILD)/pa_lane/,$(LANE_BUILD)/,$(1))
+MEASURE_LEFS    = $(TECH_LEF) $(CELL_LEFS) $(call lane_build,$(totana_pa_MACRO_LEFS))
 MEASURE_RUNS   := func_SS func_FF shift_SS shift_FF
 POWER_REPORT   ?= $(BUILD)/signoff/totana_pa/power/instances.tsv
 
@@ -47,7 +49,7 @@ $(MEASURE)/$(1)/netlist.v: scripts/measure_export.tcl FORCE
 endef
 
 $(eval $(call measure_export,pa_lane,$(LANE_DB),$(TECH_LEF) $(CELL_LEFS),$(LIBS_SS)))
-$(eval $(call measure_export,totana_pa,$(TOP_DB),$(MEASURE_LEFS),$(LIBS_SS) $(totana_pa_MACRO_LIBS)))
+$(eval $(call measure_export,totana_pa,$(TOP_DB),$(MEASURE_LEFS),$(LIBS_SS) $(call lane_build,$(totana_pa_MACRO_LIBS))))
 
 LANE_LAYOUT    := $(MEASURE)/pa_lane/layout.def
 TOP_LAYOUT     := $(MEASURE)/totana_pa/layout.def
@@ -59,7 +61,7 @@ $(TOP_LAYOUT): $(MEASURE)/totana_pa/netlist.v
 # ------------------------------------------------------------------------------
 run_mode   = $(word 1,$(subst _, ,$(1)))
 run_corner = $(word 2,$(subst _, ,$(1)))
-view_lib   = $(LANE_VIEWS)/pa_lane_$(subst S,s,$(subst F,f,$(1))).lib
+view_lib   = $(LANE_BUILD)/views/pa_lane_$(subst S,s,$(subst F,f,$(1))).lib
 
 # The flat run counts the core-clock budgets from the reference that the run
 # of the top alone writes (scripts/measure_timing.tcl).
@@ -99,7 +101,7 @@ measure-vt: $(LANE_LAYOUT) $(TOP_LAYOUT)
 	$(PYTHON) scripts/measure_vt.py --def pa_lane=$(LANE_LAYOUT) totana_pa=$(TOP_LAYOUT)
 
 measure-floorplan: $(LANE_LAYOUT) $(TOP_LAYOUT)
-	$(PYTHON) scripts/measure_floorplan.py --lane-plan $(BUILD)/pa_lane/floorplan/plan.json \
+	$(PYTHON) scripts/measure_floorplan.py --lane-plan $(LANE_BUILD)/floorplan/plan.json \
 	  --lane-def $(LANE_LAYOUT) --top-def $(TOP_LAYOUT) --lef $(MEASURE_LEFS)
 
 measure-sram-power:
@@ -113,7 +115,7 @@ KIT_MODELS     := $(foreach kind,AO INVBUF OA SIMPLE,$(PLATFORM)/verilog/stdcell
 CELL_MODELS    := $(MEASURE)/cells/cells.v
 SRAM_MODEL     := tb/models/fakeregfile_32x46.sv
 NETLISTS       := $(MEASURE)/pa_lane/netlist.v $(MEASURE)/totana_pa/netlist.v
-LANE_CHAINS    ?= $(BUILD)/pa_lane/scan/chains.json
+LANE_CHAINS    ?= $(LANE_BUILD)/scan/chains.json
 TOP_CHAINS     ?= $(BUILD)/totana_pa/scan/chains.json
 
 $(CELL_MODELS): scripts/measure_cell_models.py

@@ -7,8 +7,12 @@
 # ------------------------------------------------------------------------------
 # Every release after 1.0 has the same hand-off views, trunk plan, read-back
 # and measurements, from its own build folder. A release R names, as R_<name>,
-# DIR, SRC, RTL, HANDOFF, TRUNK, MEASURE, CONFIG and TITLE (mk/eco.mk).
+# DIR, SRC, RTL, HANDOFF, TRUNK, MEASURE, CONFIG and TITLE (mk/eco.mk), and
+# the lane it places as LANE_HANDOFF, LANE_VIEWS, LANE_RTL and MEASURE_LANE.
 define release_handoff
+$(1)_LANE_HANDOFF ?= $$(HANDOFF_LANE)
+$(1)_LANE_VIEWS   ?= $$(call handoff_views,pa_lane)
+
 $(1)_HANDOFF_VIEWS = $$(addprefix $$($(1)_HANDOFF)/totana_pa,.gds .lef .v _physical.v .spef \
                       $$(foreach corner,$$(CORNERS),_$$(corner).lib) \
                       $$(foreach mode,$$(MODES) crossings,_$$(mode).sdc))
@@ -39,10 +43,10 @@ $$($(1)_HANDOFF)/totana_pa_%.sdc: sdc/totana_pa_%.sdc
 	sed -E 's|^( *source +)sdc/(totana_pa_crossings\.sdc)|\1\2|' $$< > $$@
 
 # Clock arrivals and the trunk plan of the release's top
-$$($(1)_HANDOFF)/arrivals_%.tsv: $$(call handoff_views,pa_lane) $$($(1)_HANDOFF_VIEWS) \
+$$($(1)_HANDOFF)/arrivals_%.tsv: $$($(1)_LANE_VIEWS) $$($(1)_HANDOFF_VIEWS) \
                                flow/handoff_arrivals.tcl $$(LIBS_SS) $$(LIBS_FF)
 	CORNER=$$(call upper,$$*) OUT_FILE=$$@ SDC_DIR=$$($(1)_HANDOFF) SDC_FILE=totana_pa_func.sdc \
-	  LANE_NETLIST=$$(HANDOFF_LANE)/pa_lane.v LANE_SPEF=$$(HANDOFF_LANE)/pa_lane.spef \
+	  LANE_NETLIST=$$($(1)_LANE_HANDOFF)/pa_lane.v LANE_SPEF=$$($(1)_LANE_HANDOFF)/pa_lane.spef \
 	  TOP_NETLIST=$$($(1)_HANDOFF)/totana_pa.v TOP_SPEF=$$($(1)_HANDOFF)/totana_pa.spef \
 	  LIB_FILES="$$(call corner_libs,$$(call upper,$$*)) $$(SRAM_LIB)" \
 	  $$(call pnr_run,$$($(1)_HANDOFF)/arrivals_$$*.log,flow/handoff_arrivals.tcl)
@@ -65,25 +69,25 @@ $(1)-handoff-docs: $$($(1)_HANDOFF)/trunk_plan.rst
 
 $(1)-handoff-check: $$(HANDOFF_CHECK)/$$(notdir $$($(1)_HANDOFF))/pass
 
-$$(HANDOFF_CHECK)/$$(notdir $$($(1)_HANDOFF))/pass: $$(call handoff_views,pa_lane) $$($(1)_HANDOFF_VIEWS) \
+$$(HANDOFF_CHECK)/$$(notdir $$($(1)_HANDOFF))/pass: $$($(1)_LANE_VIEWS) $$($(1)_HANDOFF_VIEWS) \
                                      scripts/handoff_check.py flow/handoff_check.tcl
 	rm -f $$@
 	$$(PYTHON) scripts/handoff_check.py --level totana_pa --views $$($(1)_HANDOFF) --out-dir $$(@D) \
-	  --lef $$(call check_lefs,totana_pa) --lib $$(call check_libs,totana_pa)
+	  --lef $$(call check_lefs,totana_pa,$$($(1)_LANE_HANDOFF)) --lib $$(call check_libs,totana_pa,$$($(1)_LANE_HANDOFF))
 	touch $$@
 
 # ------------------------------------------------------------------------------
 # $($(1)_TITLE): measurements
 # ------------------------------------------------------------------------------
 # The same measurements as release 1.0's, on the release's database and RTL
-$(1)_RESET_RTL = $$(pa_lane_RTL) $$(filter-out $$($(1)_SRC)/rtl/common/% $$($(1)_SRC)/rtl/lane/%,$$($(1)_RTL))
+$(1)_RESET_RTL = $$(or $$($(1)_LANE_RTL),$$(pa_lane_RTL)) $$(filter-out $$($(1)_SRC)/rtl/common/% $$($(1)_SRC)/rtl/lane/%,$$($(1)_RTL))
 
 .PHONY: measure-$(1)
 measure-$(1): $$($(1)_SRC)/patched
 	$$(MAKE) --no-print-directory measure MEASURE=$$($(1)_MEASURE) \
 	  TOP_DB=$$($(1)_DIR)/final.def TOP_CHAINS=$$($(1)_DIR)/scan/chains.json \
 	  POWER_REPORT=$$(BUILD)/signoff/$$($(1)_CONFIG)/power/instances.tsv \
-	  RESET_RTL="$$($(1)_RESET_RTL)"
+	  RESET_RTL="$$($(1)_RESET_RTL)" $$($(1)_MEASURE_LANE)
 endef
 
 $(eval $(call release_handoff,eco))
