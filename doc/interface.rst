@@ -280,15 +280,28 @@ lane skips the words of its own buffer, so with skewed lanes one lane can
 skip past the marker at which the other waits, and ``marker_error`` can then
 follow the cause before the link aligns on a later marker.
 
-A lane's burst end takes its lock away without an event. The link delivers
-every pair already buffered, ends its alignment once no pair is left and
-either 16 cycles pass without a pop or a lane locks on a new burst, and
-aligns again on the next markers of both lanes. The far end ends the bursts
-of both lanes together, so nothing is lost, with one exception in every
-release: a word that a receive lane is still taking in when its burst falls
-does not reach its buffer. A burst that ends directly after a data word, as
-a disable with words queued can end it, therefore loses its last link word
-(integration notes, erratum E3).
+A lane's burst end takes its lock away without an event. The word that a
+lane delivers after a break of at least eight word periods without a word,
+as after the sync pattern, is the first word of a burst. A word after a
+break of at most two word periods, as after an alignment sequence or a skip
+word, never is, and a word after a break in between may be either.
+
+The link delivers every pair of the ended burst already buffered, and never
+pairs a first word with a word of the other lane's ended burst. It ends its
+alignment without an event once one lane's next word is the first word of a
+burst while the other lane has lost lock since its own last first word, or
+once no pair is left and either 16 cycles pass without a pop or a lane locks
+on a new burst. A lane that has lost lock reads past its words up to its
+next first word, markers included, so the link aligns on the new burst's own
+marker words, however close the bursts and whatever the skew within the
+window. A first word that a lane holds as its marker stays held when the
+lane's lock falls, for at most 124 cycles of waiting, so a burst shorter than
+the lane skew still aligns on its own markers or is dropped, and its words
+never pair with those of another burst. The exception is a short burst that
+one lane misses entirely, to a cut or to errors in its sync pattern: the
+other lane's held first word then pairs with the next burst's first word if
+that comes within the hold time. The far end ends the bursts of both lanes
+together, so nothing is lost.
 
 A code or disparity error in any other code group does not drop data. The
 symbol is delivered, an invalid code group as ERR (K30.7), and ``code_error``
@@ -306,11 +319,7 @@ latency of section 2.6 holds again once that backlog has drained.
 A burst that falls on one lane alone in mid-burst is a line fault, for
 example a cut wire. The lane whose burst fell is the cut lane and the other
 lane of the link the running lane. Lanes are named by PHY lane, whatever the
-lane order of section 3.7. Release 1.2 handles the fault as follows.
-Releases 1.0 and 1.1 do not (erratum E1 of the integration notes): there the
-running lane stops at its next marker until its buffer overflows, and if the
-wire comes back first, markers one interval apart can pair and words that
-were never sent are delivered.
+lane order of section 3.7. The link handles the fault as follows.
 
 *Start.* The cut lane's burst end takes its lock away without an event, as
 any burst end does. ``LINK_STATUS`` shows ``rx_burst`` low for that PHY
@@ -322,9 +331,7 @@ a row raises ``lock_lost`` instead and is then a loss of lock of section
 *Words before the cut.* The link ends its alignment as at a burst end: it
 delivers every link word whose word on the cut lane reached its receive
 buffer before the cut, in order, and ends its alignment once no such word
-is left and 16 cycles pass without a pop. The word that the cut lane was
-still receiving when its burst fell does not reach its buffer, so the last
-link word before the cut can be dropped. ``LINK_STATUS.aligned`` then
+is left and 16 cycles pass without a pop. ``LINK_STATUS.aligned`` then
 falls. The running lane is not popped in that time, so its receive buffer
 can fill first when it is the early lane by more than about 44 words, or
 while ``linkK_rx_ready`` is low. Both lanes then drop their data as in
@@ -338,8 +345,8 @@ aligns again.
 *Words after the cut.* Every later word is dropped on both lanes until the
 link is aligned again. The running lane searches for its next marker and
 waits at it. The cut lane discards nothing, so the wait of section 3.6 does
-not bound how long the running lane holds its marker. Release 1.2 bounds
-the marker's age instead. While the other lane is quiet, that is while it
+not bound how long the running lane holds its marker. The link bounds the
+marker's age instead. While the other lane is quiet, that is while it
 has no lock or has sent no word since it locked, a lane keeps at most 60
 words behind its read word, counting its deskew buffer, the words in flight
 and its receive buffer. Once more than 60 stand there, it reads past its
@@ -350,10 +357,14 @@ other lane's first word, its marker, arrives, while a marker of the
 alignment sequence before would be at least the marker interval and one
 marker word less the skew, 65 words. So a marker can only pair with the
 other lane's marker of the same alignment sequence. While the link
-searches, a lane without lock reads past every word it holds, so a marker
-that a lane held when its own lock fell never pairs either. No word that
+searches, a lane that has lost lock reads past every word it holds up to
+its next first word (section 3.6), so a marker that a lane held when its own
+lock fell never pairs either, unless it is a first word within its hold
+time. A lane that locks again after a break too short to mark a first word
+reads past its markers for about 16 words after it locks. No word that
 was never sent and no pair of symbols from two different link words is
-delivered. The running lane's receive buffer does not fill however long the
+delivered, except as section 3.6 gives for a short burst that one lane
+misses. The running lane's receive buffer does not fill however long the
 cut lasts, except as the words before the cut give.
 
 *Events.* ``realign`` is set each time a lane starts to read past old words
@@ -389,20 +400,19 @@ after the marker is on ``linkK_rx_data`` while ``linkK_rx_ready`` is high
 (section 2.6). At HS-G4B with M = 120 and no skip words this is 369 link
 words, at most 712 core cycles.
 
-*Normal burst end.* A burst end on both lanes of an aligned link within the
-skew window is not changed, and neither is a burst start: the words behind
-the early lane's marker stay within the lane skew until the late lane's
-marker arrives, and a lane that locks holds nothing from before. With skew
-up to 56 words, release 1.2 then delivers, drops and reports exactly as
-release 1.1. One case differs: a burst that ends while the link is still
-searching is dropped up to its end, since its lanes read past what they
-hold once their lock falls, where release 1.1 could still align on the
-burst's last marker and deliver the words after it.
+*Normal burst end.* A burst end on both lanes within the skew window and a
+burst start follow section 3.6: the words behind the early lane's marker
+stay within the lane skew until the late lane's marker arrives, and a lane
+that locks reads past what it holds from before up to its first word. A
+burst that ends while the link is still searching is dropped up to its end,
+since its lanes read past what they hold once their lock falls, unless a
+lane holds the burst's first word as its marker.
 
 The cut meets the other functions as follows.
 
 * *Both lanes cut.* Two cuts together are a burst end of the link, with no
-  event. A lane that held a marker when its own lock fell reads past it.
+  event. A lane that held a marker when its own lock fell reads past it, a
+  first word once its hold time of section 3.6 has passed.
   Each lane locks again on the next alignment sequence that it receives
   whole. If they lock on different sequences, the earlier lane reads past
   its marker once more than 60 words stand behind it while the later lane
@@ -416,8 +426,10 @@ The cut meets the other functions as follows.
 * *Rebond.* A cut while a new burst aligns with a new skew is handled as
   above: the lane that has lock waits at the new burst's marker, and reads
   past it once more than 60 words stand behind it while the other lane has
-  sent none since it locked. A marker of the old burst that a lane
-  still held was read past when its lock fell at the burst end.
+  sent none since it locked. A marker of the old burst that a lane still
+  held was read past when its lock fell at the burst end, or, if it was
+  that burst's first word, pairs only with the other lane's first word
+  within its hold time.
 * *PACP frame.* The words of a frame after the cut are dropped. The
   symbols before the cut reach the PACP receiver, which does not accept the
   frame: the next frame header cuts it short and sets ``pacp_crc_error``

@@ -3,6 +3,7 @@
 # ---------------------------------------------------------------------------
 
 from collections import deque
+from dataclasses import dataclass
 
 from model.code8b10b import ESC_PA, FLR, USER_CONTROL
 from model.lane import RxWord
@@ -13,6 +14,7 @@ FRAME_MAX    = 4
 RELEASE_1_0  = "1.0"
 RELEASE_1_1  = "1.1"
 RELEASE_1_2  = "1.2"
+RELEASE_3_0  = "3.0"
 
 # A lane waits at its marker for at most this many words of the other lane,
 # the skew window of the interface specification, section 3.6.
@@ -25,6 +27,21 @@ AGE_WAIT     = MARKER_WAIT + 4
 
 # deskew SRAM and elastic buffer of a lane held at its marker
 HOLD_WORDS   = 62 + 64
+
+# A lane word after at least this many word periods without one is the first
+# word of a burst in release 3.0. Inside a burst a lane leaves out at most
+# the two COM words of an alignment sequence, and a burst starts with eight
+# sync words.
+FIRST_GAP    = 6
+
+# A lane that locks again with no first word, after a cut of a few words,
+# leaves its ended burst this many words after it locked
+RELOCK_WORDS = 16
+
+# A first word held across its own lane's loss of lock is read past after
+# this many words. Its partner comes within the skew window, and the next
+# alignment sequence's marker at least M + 1 words later.
+FIRST_HOLD   = 64
 
 FILLER_SYMBOL = (1 << 16) | (0x9C << 8)
 
@@ -117,6 +134,12 @@ def stripe(items):
 # Receive alignment
 # ---------------------------------------------------------------------------
 
+@dataclass(frozen=True)
+class LinkWord(RxWord):
+    """A lane word in the deskew buffers, with its first-word mark."""
+    burst_start: bool = False
+
+
 class Deskew:
     """Marker alignment of the two lanes of a link, at word level.
 
@@ -126,10 +149,11 @@ class Deskew:
     without a word since it locked, so the count stops then.
     """
 
-    def __init__(self, release=RELEASE_1_2):
+    def __init__(self, release=RELEASE_3_0):
         self.release = release
-        self.aged_flags = release == RELEASE_1_2
-        self.lock_gate = release == RELEASE_1_2
+        self.aged_flags = release in (RELEASE_1_2, RELEASE_3_0)
+        self.lock_gate = release in (RELEASE_1_2, RELEASE_3_0)
+        self.burst_marks = release == RELEASE_3_0
         self.events = []
         self.aligned = False
         self.queues = (deque(), deque())
@@ -138,6 +162,11 @@ class Deskew:
         self.locked = [True, True]
         self.quiet = [False, False]
         self.aged = False
+        self.silent = [FIRST_GAP, FIRST_GAP]
+        self.behind = [True, True]
+        self.relocked = [0, 0]
+        self.first_seen = [False, False]
+        self.hold_age = [0, 0]
 
     def _drop(self, *events):
         for queue in self.queues:
@@ -150,6 +179,10 @@ class Deskew:
     def _search(self, lane, word):
         queue = self.queues[lane]
         if not self.held[lane]:
+            if self.burst_marks and self.behind[lane] and not word.burst_start:
+                return
+            if self.burst_marks and word.burst_start and self.locked[lane]:
+                self.behind[lane] = False
             if word.marker and (word.code_error or word.disparity_error):
                 self._drop("marker_error")
             elif word.marker:
@@ -193,11 +226,22 @@ class Deskew:
         self.aged = aged
 
     def _lock_gate(self):
-        """While searching, a lane without lock reads past all it holds."""
+        """While searching, a lane without lock reads past all it holds.
+
+        In release 3.0 this holds until the lane's next first word, and a
+        lane keeps a held first word of a burst for FIRST_HOLD words, since
+        its partner on the other lane can still come.
+        """
         if not self.lock_gate or self.aligned:
             return
         for lane in (0, 1):
-            if not self.locked[lane]:
+            queue = self.queues[lane]
+            gate = not self.locked[lane]
+            if self.burst_marks:
+                gate = self.behind[lane]
+                if queue and queue[0].burst_start and self.hold_age[lane] <= FIRST_HOLD:
+                    continue
+            if gate:
                 self.queues[lane].clear()
                 self.held[lane] = False
                 self.waits[lane] = 0
@@ -209,10 +253,38 @@ class Deskew:
             self.held = [False, False]
             self.aligned = True
 
+    def _turn(self):
+        """A first word on one lane once the other lane's burst has ended.
+
+        The old burst has no pair left, so alignment ends without an event
+        and both lanes search their words: a lane whose burst ended reads
+        past its old words up to its own first word.
+        """
+        for lane in (0, 1):
+            queue = self.queues[lane]
+            if queue and queue[0].burst_start and self.behind[1 - lane]:
+                self._search_again()
+                return True
+        return False
+
     def _pairs(self):
         out = []
         even, odd = self.queues
+        if self.aligned and self.burst_marks:
+            self._turn()
         while self.aligned and even and odd:
+            if self.burst_marks:
+                if self._turn():
+                    break
+                # The link sees a lane's lock fall ahead of that lane's last
+                # words, which here come in the step before the fall. A word
+                # facing the other lane's first word waits for the next step.
+                starts = [q[0].burst_start for q in self.queues]
+                if starts[0] != starts[1] and len(self.queues[starts[0]]) < 2:
+                    break
+                for lane in (0, 1):
+                    if self.queues[lane][0].burst_start and self.locked[lane]:
+                        self.behind[lane] = False
             first = even.popleft()
             second = odd.popleft()
             if not first.marker and not second.marker:
@@ -253,6 +325,29 @@ class Deskew:
                     self._search(1 - lane, word)
                 return
 
+    def _mark(self, words):
+        """First-word marks and the lanes whose burst has ended."""
+        marked = []
+        for lane, word in enumerate(words):
+            if not self.locked[lane]:
+                self.behind[lane] = True
+                self.relocked[lane] = 0
+                self.first_seen[lane] = False
+            else:
+                self.relocked[lane] += 1
+                if self.relocked[lane] >= RELOCK_WORDS and not self.first_seen[lane]:
+                    self.behind[lane] = False
+            if word is None:
+                self.silent[lane] += 1
+                marked.append(None)
+                continue
+            first = self.silent[lane] >= FIRST_GAP
+            self.silent[lane] = 0
+            self.first_seen[lane] |= first
+            marked.append(LinkWord(word.first, word.second, word.marker, word.code_error,
+                                   word.disparity_error, word.skip, first))
+        return marked
+
     def step(self, words, events=(), locked=(True, True)):
         """Take at most one word per lane for one step. Returns aligned pairs.
 
@@ -260,13 +355,17 @@ class Deskew:
         only at the end of the step, as registers do.
         """
         self.locked = list(locked)
+        if self.burst_marks:
+            words = self._mark(words)
         if "overflow" in events:
             self._drop("rx_overflow")
         if "lock_lost" in events or "lane_reset" in events or "realign" in events:
             self._drop()
         # Without the lock gate a marker held across a burst end while the
         # link searches stays held.
-        if "burst_end" in events and (self.aligned or self.lock_gate):
+        if "burst_end" in events and self.burst_marks:
+            self._search_again()
+        elif "burst_end" in events and (self.aligned or self.lock_gate):
             self.end_burst()
         self._lock_gate()
 
@@ -288,6 +387,8 @@ class Deskew:
                 self.quiet[lane] = True
             elif word is not None:
                 self.quiet[lane] = False
+            waiting = self.held[lane] and not self.held[1 - lane]
+            self.hold_age[lane] = self.hold_age[lane] + 1 if waiting else 0
         return pairs
 
     def end_burst(self):
@@ -298,6 +399,19 @@ class Deskew:
         self.waits = [0, 0]
         self.aligned = False
 
+    def _search_again(self):
+        """End alignment without an event and search every word held.
+
+        A lane whose burst has ended reads past its old words up to its own
+        first word, and a held first word stays held.
+        """
+        rest = [list(q) for q in self.queues]
+        self.end_burst()
+        for lane in (0, 1):
+            for word in rest[lane]:
+                self._search(lane, word)
+        self._release()
+
 
 # ---------------------------------------------------------------------------
 # Receive destriping and PACP parsing
@@ -305,7 +419,7 @@ class Deskew:
 
 class LinkReceiver:
 
-    def __init__(self, release=RELEASE_1_2):
+    def __init__(self, release=RELEASE_3_0):
         self.deskew = Deskew(release)
         self.events = []
         self.frames = []

@@ -6,7 +6,7 @@ import pytest
 
 from model.lane import LaneReceiver, RxWord
 from model.lane_order import ReceivePath, cross, send
-from model.link import RELEASE_1_1, RELEASE_1_2, Deskew
+from model.link import RELEASE_1_1, RELEASE_1_2, RELEASE_3_0, Deskew
 
 # The smallest marker interval of the interface specification, section 3.3
 INTERVAL = 120
@@ -21,9 +21,9 @@ WORDS = 700
 RELEASES = [RELEASE_1_1, RELEASE_1_2]
 
 
-def traffic(count=WORDS):
+def traffic(count=WORDS, first=0):
     """Link words of two data symbols, every symbol different."""
-    return [[2 * n, 2 * n + 1] for n in range(count)]
+    return [[2 * n, 2 * n + 1] for n in range(first, first + count)]
 
 
 def marker_cycles(words):
@@ -264,6 +264,26 @@ def test_marker_held_when_own_lock_fell(release):
     assert path.link.events == []
 
 
+# The deskew model's counterexample of a first word kept across its own
+# lane's loss of lock without a bound: both lanes are cut while the early
+# lane holds the burst's first marker and the late lane's has not come. Both
+# lock again on the first alignment sequence, whose marker the held first
+# word must not meet.
+@pytest.mark.parametrize("release", [RELEASE_1_2, RELEASE_3_0])
+@pytest.mark.parametrize("skew", [20, 40, SKEW_WINDOW])
+@pytest.mark.parametrize("at,length", [(5, 5), (10, 30), (20, 30), (30, 60)])
+def test_both_lanes_cut_while_first_marker_held(release, skew, at, length):
+    far = send(traffic(), 0, marker_interval=INTERVAL)
+    first = marker_cycles(far[1])[0] + at
+    cuts = [(lane, first, first + length) for lane in (0, 1)]
+
+    path = run(far, (skew, 0), cuts, release)
+    index = [w[0] // 2 for w in path.delivered]
+    head = index.index(INTERVAL)
+    assert index == list(range(head)) + list(range(INTERVAL, WORDS))
+    assert set(path.link.events) <= {"realign"}
+
+
 # ---------------------------------------------------------------------------
 # Skew window
 # ---------------------------------------------------------------------------
@@ -344,3 +364,73 @@ def test_burst_end_while_searching(release):
     assert cut < 2 * INTERVAL
     assert index[cut:] == tail + list(range(100))
     assert path.link.events == ["realign"]
+
+
+# ---------------------------------------------------------------------------
+# Bursts closer together than the lane skew
+# ---------------------------------------------------------------------------
+
+# Two bursts of 300 words, the second after a few idle words, with the
+# marker interval M = 150. The first burst ends with an alignment sequence,
+# whose marker word lane `lose` misses.
+def close_bursts(skew, gap, lose, release):
+    first = send(traffic(300), 0, marker_interval=150)
+    second = send(traffic(300, 300), 0, marker_interval=150)
+    lanes = []
+    for lane in (0, 1):
+        words = list(first[lane])
+        if lane == lose:
+            words[-1] = None
+        lanes.append(words + [None] * gap + second[lane])
+    return run(lanes, (skew, 0), release=release)
+
+
+# Release 3.0 delivers every pair of the first burst and aligns on the
+# second burst's own marker, without an event
+@pytest.mark.parametrize("skew", [0, 10, 25, 45, SKEW_WINDOW])
+@pytest.mark.parametrize("gap", [2, 8, 20])
+@pytest.mark.parametrize("lose", [0, 1])
+def test_close_burst_aligns_on_its_own_marker(skew, gap, lose):
+    path = close_bursts(skew, gap, lose, RELEASE_3_0)
+    assert path.delivered == traffic(600)
+    assert path.link.events == []
+
+
+# Release 1.2 pairs the early lane's new marker with the late lane's last
+# old marker and drops the second burst up to its next marker
+def test_release_1_2_loses_close_burst_marker():
+    path = close_bursts(25, 8, 1, RELEASE_1_2)
+    assert path.delivered == traffic(300) + traffic(150, 450)
+    assert path.link.events == ["realign", "marker_error"]
+
+
+# A long burst, a burst of `length` words after 30 idle words, and another
+# long burst `gap` idle words later, with S = 19 and M = 0
+def short_burst(skew, length, gap, release):
+    bursts = [send(traffic(300), 0, skip_interval=19),
+              send(traffic(length, 300), 0, skip_interval=19),
+              send(traffic(300, 300 + length), 0, skip_interval=19)]
+    lanes = [a + [None] * 30 + b + [None] * gap + c for a, b, c in zip(*bursts)]
+    return run(lanes, (skew, 0), release=release)
+
+
+# Release 3.0 pairs no symbols of two link words and delivers the last
+# burst whole. The short burst may be dropped.
+@pytest.mark.parametrize("skew", [20, 46, SKEW_WINDOW])
+@pytest.mark.parametrize("length", [1, 5, 20, 26])
+@pytest.mark.parametrize("gap", [4, 7])
+def test_short_burst_never_pairs_across_bursts(skew, length, gap):
+    path = short_burst(skew, length, gap, RELEASE_3_0)
+    last = traffic(300, 300 + length)
+    assert never_sent(path.delivered) == []
+    assert path.delivered[-300:] == last
+    assert set(w[0] // 2 for w in path.delivered[:-300]) <= set(range(300 + length))
+    assert path.link.events == []
+
+
+# Release 1.2 pairs the short burst's marker on the late lane with the
+# next burst's marker on the early lane
+def test_release_1_2_pairs_short_burst_with_next():
+    path = short_burst(46, 20, 4, RELEASE_1_2)
+    assert len(never_sent(path.delivered)) == 20
+    assert path.link.events == ["realign", "marker_error"]
