@@ -450,10 +450,12 @@ class LinkReceiver:
             if word.disparity_error:
                 self.events.append("disparity_error")
 
+            # A filler goes whatever its second code group holds
+            if word.first == (1, FLR[1]):
+                continue
+
             symbol = word_symbol(word)
             code = (symbol >> 8) & 0xFF if is_control(symbol) else None
-            if code == FLR[1]:
-                continue
 
             if self.frame is not None:
                 if not is_control(symbol):

@@ -218,6 +218,17 @@ def test_filler_inside_frame_is_skipped():
     assert link.frames == [(7, [1, 2, 3])]
 
 
+def test_filler_with_k_second_group_is_removed():
+    words = [[0x1111, 0x2222], [0x3333, 0x4444]]
+    even, odd = stripe(words)
+    filler = ((1, 0x9C), (1, 0x3C))
+    from model.lane import LaneTransmitter
+    lanes = [LaneTransmitter().burst(even[:1] + [filler] + even[1:]),
+             LaneTransmitter().burst(odd[:1] + [filler] + odd[1:])]
+    received, link, _ = receive(lanes)
+    assert symbols_of(received) == [0x1111, 0x2222, 0x3333, 0x4444]
+
+
 def test_code_error_in_data_is_delivered():
     lanes = send([[0x1111, 0x2222], [0x3333, 0x4444]])
     lanes[0][10] &= ~0x3FF
