@@ -45,14 +45,24 @@ The following table gives what a reset of one domain alone does.
 Port          Effect when asserted alone
 ============= ===========================================================================
 rst_core_n    Link engines and the core side of every lane reset. ``linkK_tx_ready`` and
-              ``linkK_rx_valid`` are low. Transmit bursts end. Core registers (section
-              5.3) answer SLVERR. Configuration registers keep their values. After
-              release every enabled link starts a new burst and realigns. A link may
-              set ``realign`` and ``marker_error`` while it aligns again after the
-              release.
+              ``linkK_rx_valid`` are low from the assertion on, so no word is
+              transferred at a clock edge at which ``rst_core_n`` is low. Transmit
+              bursts end after the sequence in progress (section 3.3). A lane event
+              that occurs while it is asserted can be lost, and none from before the
+              assertion is reported after the release. Core registers (section 5.3)
+              answer SLVERR. Configuration registers keep their values. After
+              release every enabled link starts a new burst with the intervals then
+              in ``LANE_CFG`` (section 5.2) and realigns. The realignment sets no
+              event of its own, apart from ``realign`` for a change of lane order
+              (section 3.7), but a link may set ``realign`` and ``marker_error``
+              while it aligns again after the release (section 3.6).
 rst_reg_n     The register port resets: configuration registers return to their reset
-              values, so every link is disabled and ends its burst. No register access
-              completes while it is asserted. Core registers keep their values.
+              values, so every link is disabled and ends its burst. ``reg_awready``,
+              ``reg_wready``, ``reg_arready``, ``reg_bvalid`` and ``reg_rvalid`` are
+              low from the assertion on, so no register access completes while it is
+              asserted. An access under way at the assertion is dropped and gets no
+              response after the release, even if its response was waiting. Core
+              registers keep their values.
 rst_tx_n      The transmit side of every lane resets. ``phy_txN_burst`` and
               ``phy_txN_data`` are cleared on the first ``clk_tx`` edge after the
               assertion, so the word that they hold at that edge is still sent.
@@ -110,7 +120,8 @@ groups, first byte first.
 
 The following table lists the K code values. Only the user values may be sent
 on ``linkK_tx_data``. A transmit control symbol with any other value is
-dropped, and the symbols after it close up.
+dropped, and the symbols after it close up. ESC_PA is never delivered on
+``linkK_rx_data``.
 
 ======= ======= ========== ================================================
 Code    Value   Name       Use
@@ -224,8 +235,14 @@ words, starting after the burst's marker word. When both fall due together
 the alignment sequence goes first. Both lanes of a link count the same words,
 so skip words and alignment sequences leave both lanes on the same ``clk_tx``
 cycle. Every symbol pair 2n and 2n+1 leaves its two lanes on the same
-``clk_tx`` cycle. A burst never ends inside the sync pattern, its marker word
-or an alignment sequence.
+``clk_tx`` cycle. Both lanes of a link send a whole burst with the same S and
+M (section 5.2).
+
+A burst never ends inside the sync pattern, its marker word or an alignment
+sequence. A disable, a power-mode change or ``rst_core_n`` that would end it
+there ends it after the sequence, even when the cause has gone by then, and
+a new burst then starts with its own sync pattern. Only ``rst_tx_n`` ends a
+burst at once (section 1.2).
 
 3.4 Scrambling
 --------------
@@ -245,10 +262,22 @@ A lane without code-group lock searches both code groups of each word and the
 boundary between words for the comma of K28.5 (the first seven bits on the
 line, ``abcdeif``, equal to 0011111 or 1100000). It locks after four
 consecutive K28.5 code groups at one alignment, alternating in disparity,
-without a code or disparity error. The alignment does not change while the
-lane is locked. It loses lock when ``phy_rxN_burst`` falls, and after four
-consecutive words that each hold a code error; the second case raises
-``lock_lost``. Code groups received without code-group lock set no event.
+without a code or disparity error. The K28.5 code groups of the word in
+which a lane finds the comma at a new alignment count towards the four. The
+alignment does not change while the lane is locked.
+
+``phy_rxN_burst`` is taken with each PHY word. It must be high with every
+word that holds only bits of the burst and low with every word that holds
+none, and it may have either value with a word that holds both. A lane keeps
+lock through the last word whose first code group lies in a PHY word received
+with ``phy_rxN_burst`` high, and then loses it. A code error in that last
+word raises no event and does not count towards a loss of lock, and a last
+word whose first code group holds one, as the idle line after a burst gives,
+is dropped. Every lane word whose bits all arrived with ``phy_rxN_burst``
+high is therefore received, at any bit offset of the PHY word. A lane also
+loses lock after four consecutive words that each hold a code error, and
+only this case raises ``lock_lost``. Code groups received without code-group
+lock set no event.
 
 In lock, COM and SKP code groups are removed and the rest are packed two to a
 word. A COM empties the packing register, so the first code group after a COM
@@ -310,7 +339,8 @@ never pair with those of another burst. The exception is a short burst that
 one lane misses entirely, to a cut or to errors in its sync pattern: the
 other lane's held first word then pairs with the next burst's first word if
 that comes within the hold time. The far end ends the bursts of both lanes
-together, so nothing is lost.
+together and every word of them is received (section 3.5), so nothing is
+lost.
 
 A code or disparity error in any other code group does not drop data. The
 symbol is delivered, an invalid code group as ERR (K30.7), and ``code_error``
@@ -347,7 +377,10 @@ a row raises ``lock_lost`` instead and is then a loss of lock of section
 *Words before the cut.* The link ends its alignment as at a burst end: it
 delivers every link word whose word on the cut lane reached its receive
 buffer before the cut, in order, and ends its alignment once no such word
-is left and 16 cycles pass without a pop. ``LINK_STATUS.aligned`` then
+is left and 16 cycles pass without a pop. A link word whose bits did not
+all arrive on the cut lane before the cut can be dropped, or delivered with
+ERR in place of the cut lane's symbol, and ``code_error`` or
+``disparity_error`` can then be set. ``LINK_STATUS.aligned`` then
 falls. The running lane is not popped in that time, so its receive buffer
 can fill first when it is the early lane by more than about 44 words, or
 while ``linkK_rx_ready`` is low. Both lanes then drop their data as in
@@ -480,15 +513,16 @@ and ignores writes, and its lanes always run in the order 0. With
 ``lane_swap`` at 0, release 1.1 behaves exactly as release 1.0.
 
 The field is stored and read back as soon as a write sets it. The link takes
-it into its order in use only while the link is disabled, that is while
-``LINK_STATUS`` shows power-mode state 0. This includes the first core cycle
-after ``enable`` is set, so a single write that sets ``enable`` and
-``lane_swap`` together starts the link in the new order. While the link is
-enabled, in any power-mode state, the order in use holds. A write of
-``lane_swap`` while the link is enabled, whether it carries traffic or is in
-a power-mode change, therefore changes no word on any lane and takes effect
-at the next disable or at the next enable after a disable. A gear change
-keeps the order in use.
+it into its order in use only while ``LINK_STATUS`` shows power-mode state
+0, that is while the link is disabled and, after ``enable`` is set, until
+the link leaves state 0. That is the first core cycle after ``enable`` is
+set, or a later one while a new ``LANE_CFG`` value is pending (section 5.2),
+so a single write that sets ``enable`` and ``lane_swap`` together starts the
+link in the new order. In every other power-mode state the order in use
+holds. A write of ``lane_swap`` while the link is out of state 0, whether it
+carries traffic or is in a power-mode change, therefore changes no word on
+any lane and takes effect at the next disable or at the next enable after a
+disable. A gear change keeps the order in use.
 
 A disabled link still receives. Its lanes lock and align, and it delivers
 received words on ``linkK_rx_data``.
@@ -558,14 +592,28 @@ The length is 0 to 4. The CRC-16 has the polynomial 0x1021, starts at 0xFFFF,
 is not reflected and has no final XOR. It covers the bytes of symbols 0 to
 length, first byte first. A frame whose CRC does not match, or whose length is
 over 4, is dropped and sets ``pacp_crc_error``. So is a PWR frame whose
-length is not 1, a frame with a control symbol after its header, and a frame
-cut short by a new header (the new frame is then parsed). A ``pacp_send``
-with a length over 4 sends nothing. The transmitter pads the last word of
-a frame with filler, and filler words may stand between the words of a frame,
-since the transmitter keeps its buffers from running empty. The receiver
-removes fillers before it parses, so a filler is not a control symbol of the
-frame. User symbols are not sent while a frame is sent, and a received frame
-is not delivered on ``linkK_rx_data``.
+length is not 1. A ``pacp_send`` with a length over 4 sends nothing. The
+transmitter pads the last word of a frame with filler, and filler words may
+stand between the words of a frame, since the transmitter keeps its buffers
+from running empty. The receiver removes fillers before it parses, so a
+filler is not a control symbol of the frame. User symbols are not sent while
+a frame is sent, and a received frame is not delivered on ``linkK_rx_data``.
+
+A received frame ends early at the first symbol after its header that is
+neither a data symbol nor a filler, and is then dropped and sets
+``pacp_crc_error``. A user control symbol or ERR that ends a frame is
+delivered on ``linkK_rx_data``, and the symbols after it are received as
+usual, so the rest of the frame is delivered as user symbols. ESC_PA in
+symbol position 0 always starts a new frame, which is parsed, and ends a
+frame in progress.
+ESC_PA in symbol position 1 is never a header, so the symbols after it are
+not taken as a frame. It is dropped, sets ``pacp_crc_error`` and ends a
+frame in progress. The symbol beside it in position 0 is delivered alone
+(``linkK_rx_valid`` 2'b01) when it is a user symbol. When it belongs to a
+frame, that frame is received as usual if the symbol is its last, and is
+dropped otherwise. A frame that a realignment or the end of an alignment
+(section 3.6) cuts off is dropped, and ``pacp_crc_error`` is set when the
+next ESC_PA arrives.
 
 The following table lists the frame types.
 
@@ -736,6 +784,20 @@ set. A received user PACP frame overwrites ``PACP_RX_*`` and sets ``pacp_rx``
 again. Data symbols beyond the received frame's length read as zero.
 ``gear`` in ``LINK_STATUS`` is the gear in use, which a change takes in
 step 5 of section 4.2.
+
+Each link sends with its own copy of S and M, which it takes from
+``LANE_CFG`` only between its bursts (section 3.3). It takes a new value
+once both its lanes' bursts have ended (``phy_txN_burst`` low), at least 10
+core cycles after the disable or the step 4 of a power-mode change that
+ended them, or after the release of ``rst_core_n``. Its next burst starts at least 10
+core cycles after the copy changes. A value written while a link bursts
+therefore takes effect at its first burst after a disable, a power-mode
+change or ``rst_core_n``, and so does the reset value that ``rst_reg_n``
+returns. A burst that restarts after ``rst_tx_n`` alone keeps the link's
+values. After ``rst_core_n`` each link starts with the value then in
+``LANE_CFG``. While a new value waits, an enabled link stays in power-mode
+state 0 and a power-mode change stays in state 6 (reopening). Writes of
+``LANE_CFG`` less than 10 core cycles apart keep it waiting.
 
 5.3 Core registers
 ------------------
