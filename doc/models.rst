@@ -9,11 +9,13 @@ written from the interface specification and the lane partition boundary
 document. Where those documents were silent or in conflict, the rule used is
 listed in section 5.
 
-The models and this document describe all three releases. Release 1.1 adds
-the lane order, and release 1.2 the handling of a burst that ends on one
-lane alone (interface specification, section 3.6.1). Releases 1.0 and 1.1
-share the marker wait, to which release 1.2 adds an age limit and a lock
-gate, and constants or an argument select either rule.
+The models and this document describe releases 1.0 to 3.0. Release 1.1
+adds the lane order, release 1.2 the handling of a burst that ends on one
+lane alone (interface specification, section 3.6.1), and release 3.0 the
+first-word marks that keep the words of two bursts apart (section 3.6).
+Releases 1.0 and 1.1 share the marker wait, to which release 1.2 adds an age
+limit and a lock gate and release 3.0 the first-word marks, and constants or
+an argument select the rule of each release.
 
 1. Reference model
 ==================
@@ -29,8 +31,8 @@ code8b10b     8b10b code groups in ``abcdei fghj`` order, running disparity
 scrambler     lane scrambler (16-bit Galois, 0x0039), PACP CRC-16
 lane          transmit burst, comma alignment and lock, decode, descramble,
               COM and SKP removal, packing, receive word flags
-link          striping, word-level marker alignment with the marker wait of
-              release 1.1 or 1.2 and the burst end on one lane, destriping,
+link          striping, word-level marker alignment with the rule of release
+              1.1, 1.2 or 3.0 and the burst end on one lane, destriping,
               PACP frames
 channel       one burst through both lanes with skew and bit offsets
 power         power-mode exchange at message level, with the first rules
@@ -40,7 +42,7 @@ lane_order    release 1.1: logical to PHY lanes in both directions, a crossed
               the receive path by cycle with cut wires on either PHY lane
 ============= ==============================================================
 
-The tests run in CI with ``python3 -m pytest -q tests`` and take about seven
+The tests run in CI with ``python3 -m pytest -q tests`` and take about 20
 seconds. They were seen to fail on two planted faults. The scrambler feedback
 was changed from 0x0039 to 0x0029, which failed ``test_first_mask_after_com``.
 The marker wait limit was raised by nine words, which failed
@@ -152,6 +154,45 @@ exceed the 56-word wait, the model aligns on marker j. It also aligns on
 marker j when the cut lane locks again before the end of the alignment,
 because a marker on one lane alone counts as that lane's next marker
 (section 5.2), where section 3.6.1 gives a later marker.
+
+1.2 Burst boundaries
+--------------------
+
+Release 3.0 is the default of ``Deskew`` and ``LinkReceiver``. A lane word
+that follows six or more steps without a word of its lane is the first word
+of a burst. Inside a burst a lane leaves out at most the two COM words of an
+alignment sequence, and a burst starts with eight sync words, so the figure
+separates the two cases with room on both sides. A lane that loses its lock
+is behind its link until its next first word, and while the link searches it
+reads past every word up to that first word, markers included. A lane that
+locks again without a first word, after a cut of a few words, stops being
+behind 16 words after its lock returns. While the link is aligned, a first
+word on one lane with the other lane behind ends the alignment without an
+event, once the pairs of the old burst are delivered. A first word that a
+lane holds as its marker stays held across its own loss of lock for 64
+words. Its partner on the other lane comes within the skew window, and the
+next alignment sequence's marker at least M + 1 words later.
+
+The tests in ``test_model_burst_end.py`` cover the following cases.
+
+* Two bursts at skews of 0 to 56 words, the second starting 2 to 20 idle
+  words after the first ends, with one lane missing the first burst's last
+  alignment marker (30 cases). Release 3.0 delivers all 600 words without
+  an event. Release 1.2 pairs the early lane's new marker with the late
+  lane's old one, sets ``marker_error`` and loses 150 words.
+* A burst of 1 to 26 words followed by the next within 2 to 8 idle words,
+  with the even lane 20 to 56 words late, S = 19 and M = 0 (24 cases).
+  Release 3.0 delivers no pair across the two bursts. Release 1.2 delivers
+  20 such pairs.
+* Both lanes cut while one lane holds a first word as its marker (24
+  cases), the case that bounds the hold time.
+
+Two planted faults were run on the 274 tests of the model. With the
+first-word marks off, 36 failed (21 of the close bursts and 15 of the short
+bursts). With the hold time unbounded, 4 of the 24 cases of both lanes cut
+failed. The word-level model leaves out the design's credit-gap
+detection of a first word (11 core cycles without a credit) and its hold
+time in cycles (124), and takes both as word counts.
 
 2. Power-mode exchange model
 ============================
@@ -564,9 +605,14 @@ the 1,882,812 states are found.
    symbol.
 2. The receiver packs symbols within one link word and never holds a symbol
    for the next word, so the latency stays fixed.
-3. Filler symbols inside a PACP frame are skipped. Any other control symbol
-   inside a frame ends it with ``pacp_crc_error`` and is then handled as
-   usual.
-4. ESC_PA in symbol position 1 is dropped and sets ``pacp_crc_error``.
-5. A frame whose length field is over 4 consumes length + 2 symbols and is
-   then dropped with ``pacp_crc_error``.
+3. Filler symbols inside a PACP frame are skipped. Any other symbol after
+   the header that is not a data symbol ends the frame with
+   ``pacp_crc_error`` and is then handled as usual: a user control symbol or
+   ERR is delivered, ESC_PA in position 0 starts a new frame, and ESC_PA in
+   position 1 is dropped under rule 4. ESC_PA followed by a K code group is
+   ERR (rule 5.3.7), so it is not a header.
+4. ESC_PA in symbol position 1 is dropped, sets ``pacp_crc_error``, ends a
+   frame in progress and is never a header. A frame whose last symbol
+   stands beside it in position 0 is received as usual.
+5. A frame whose length field is over 4 takes up to length + 1 data symbols
+   after its header and is then dropped with ``pacp_crc_error``.
