@@ -89,8 +89,9 @@ buffer are full, which sets ``rx_overflow``. Release 1.2 adds two rules:
   therefore drops a held marker only in release 1.2. Release 1.1 keeps it
   and pairs it with the other lane's marker when that arrives.
 
-``Deskew``, ``LinkReceiver`` and ``ReceivePath`` take the release, 1.2 by
-default, and ``Deskew`` has a flag for each rule. The channel model passes
+``Deskew``, ``LinkReceiver`` and ``ReceivePath`` take the release, 3.0 by
+default for the first two and 1.2 for ``ReceivePath``, and ``Deskew`` has a
+flag for each rule. The channel model passes
 no lock status, so its lanes count as locked and never quiet. On the 56
 existing tests that run the link receiver, release 1.2 gives the words and
 events of the earlier model step for step (25,300 steps). On 400 random
