@@ -73,9 +73,12 @@ buffer is emptied and the count returns to ``EB_DEPTH`` when it rises again.
 A rising ``lane_tx_burst`` starts a burst: the sync pattern, the marker word
 and then words from the buffer, with skip words and alignment sequences at
 the intervals of the configuration. A word slot with the buffer empty sends a
-filler word (FLR, D0.0). A falling ``lane_tx_burst`` ends the burst after the
-current word, or after the sync pattern, marker word or alignment sequence in
-progress. The link engine ends a burst only with the buffer empty.
+filler word (FLR, D0.0). A falling ``lane_tx_burst``, or a core reset that
+takes the buffer's core side down, ends the burst after the current word, or
+after the sync pattern, marker word or alignment sequence in progress. An
+end asked for inside one of these is kept until it is done, even if the
+request or the buffer is back by then. A transmit reset ends the burst at
+once. The link engine lowers ``lane_tx_burst`` only with the buffer empty.
 
 3. Status
 =========
@@ -96,14 +99,25 @@ sts_rx_lock_lost   one-cycle pulse: lock was lost through code errors
 ================== ==================================================================
 
 The pulses cross from ``clk_rx`` as toggles. Two events closer together than
-the synchronizer's delay can show as one pulse.
+the synchronizer's delay can show as one pulse. The toggles, their
+synchronizers and their edge detectors clear only with the receive reset. A
+core reset holds the pulses low while the detectors keep following the
+toggles, so an event during the core reset is dropped, unless it is still
+in the synchronizer at the release, and none from before it is reported
+after the release.
 
 4. Configuration
 ================
 
-``cfg_skip_interval`` and ``cfg_marker_interval`` come from the register
-block and change only while the link is disabled. The lane passes them to
-``clk_tx`` through two-stage synchronizers.
+``cfg_skip_interval`` and ``cfg_marker_interval`` come from the link
+engine's copy of ``LANE_CFG``, one copy for both lanes of a link, on the
+free-running core clock. The copy changes only while ``lane_tx_burst`` is
+low and the link sees neither lane in a burst, at least 10 core cycles after
+the link's burst request fell, and it is held for at least 10 core cycles
+before the request rises again. The lane passes each bit to ``clk_tx``
+through a two-stage synchronizer, and the sequencer reads the intervals only
+in data slots, so both lanes of a link use the same values for a whole
+burst.
 
 5. Reset
 ========
