@@ -194,27 +194,34 @@ synchronizer, which takes precedence over the bound of its clock pair.
 Every other crossing is bounded to one period of its destination clock. The
 following table lists them.
 
-========= ============================= ======================= ========== ==============================================
+========= ============================= ======================= ========== =======================================================
 Level     From                          To                      Bound (ps) Crossing
-========= ============================= ======================= ========== ==============================================
+========= ============================= ======================= ========== =======================================================
 pa_lane   clk_rx                        clk_core, clk_core_free 888.89     receive buffer words, write side state, status
 pa_lane   clk_tx                        clk_core, clk_core_free 888.89     transmit read side state, burst status
 pa_lane   clk_core, clk_core_free       clk_tx                  1715.15    transmit buffer words, core side state
 pa_lane   clk_core, clk_core_free       clk_rx                  1715.15    core side state
-pa_lane   ``cfg_*`` pins                clk_tx                  1715.15    skip and marker intervals
+pa_lane   ``cfg_*`` pins                clk_tx                  1715.15    skip and marker intervals, changed only between bursts
 pa_lane   ``rst_core_n``                clk_core_free           888.89     reset synchronizer
 pa_lane   ``rst_tx_n``, ``rst_rx_n``    clk_tx, clk_rx          1715.15    reset synchronizers
-totana_pa clk_core                      clk_tx                  1715.15    burst request of each link
-totana_pa clk_reg                       lane ``cfg_*`` pins     1715.15    lane configuration
+totana_pa clk_core                      clk_tx                  1715.15    burst request and interval copy of each link
 totana_pa ``rst_core_n``, ``rst_reg_n`` clk_core, clk_reg       888.89     reset synchronizers, divider reset
 totana_pa ``rst_tx_n``, ``rst_rxN_n``   clk_tx, lanes           1715.15    reset synchronizers here and in the lanes
-========= ============================= ======================= ========== ==============================================
+========= ============================= ======================= ========== =======================================================
 
 A buffer word is written at least one write cycle before the write pointer
 moves, and it is read no earlier than two read cycles after the pointer's
 first synchronizer stage has taken it. One destination period therefore bounds
 the words safely. ``rst_reg_n`` also reaches the divider's reset synchronizer
 on the core clock, so it takes the core period.
+
+Each link's copy of the skip and marker intervals stands on the
+free-running core clock and drives the ``cfg_*`` pins of both its lanes,
+where each bit is synchronized onto ``clk_tx`` alone. The copy changes only
+between the link's bursts, 10 core cycles away from its burst request on
+either side. That margin holds with the one-period bound of the request and
+of the copy (specification, section 6.4), so both lanes of a link read the
+same values for a whole burst.
 
 7. Sign-off configuration
 =========================
@@ -256,13 +263,20 @@ pa_lane    elastic buffer words                            qualified
 totana_pa  reset ports into the lanes                      other
 totana_pa  ``rst_core_n``, ``rst_reg_n``, ``rst_tx_n``     reset
 totana_pa  burst request of each link                      synchroniser
-totana_pa  lane configuration registers                    static
+totana_pa  interval copy of each link                      static
 ========== =============================================== ================
 
-A synchronized reset of one buffer side clears the other side's
-synchronizers. Their inputs hold the reset value at that moment, so the
-release changes no flop. The same holds for the event edge detectors, which
-the receive reset clears together with their synchronizer.
+A synchronized reset clears the other side's synchronizers only where it
+also resets their sources: the core reset those of the core-side up flags
+and pointers, the transmit reset those of the transmit read side and the
+burst flag, and the receive reset those of the receive write side, the lock
+and burst flags and the event toggles. Their inputs hold the reset value at
+that moment, so the release changes no flop. The event synchronizers and
+their edge detectors clear with the receive reset alone. The core reset
+holds only the event pulses low, and the detectors keep following the
+toggles through it, since it does not reset the toggles. The core reset
+also clears the core-side synchronizers of the lock and burst levels, which
+run on its own clock, so that is no crossing of resets.
 
 7.3 Scan
 --------
