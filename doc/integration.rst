@@ -291,8 +291,8 @@ documents. The following notes apply to the views.
   ``clock_tree_built`` is set. A flow without the helper must provide that
   procedure.
 * The top's constraints name pins inside the block (the divider gate's
-  output for ``clk_reg``, the lanes' ``cfg_*`` pins) and the SRAM's library
-  cell, so they are read with the netlist, not with the timing view.
+  output for ``clk_reg``) and the SRAM's library cell, so they are read with
+  the netlist, not with the timing view.
 * ``make handoff-check`` reads each level's netlist, constraints and
   parasitics in a fresh timing session, and its LEF and timing views as one
   cell in a wrapper with the clocks of the functional constraints. It
@@ -391,19 +391,19 @@ E1   1.0, 1.1         A burst that falls on one lane alone in mid-burst     1.2
                       specification, section 3.6.1; design review,
                       finding L5. Shown by the ``lane_cut`` run of release
                       1.1's bench (``make eco-lane-cut``, which fails).
-E2   1.0 to 2.0       A PWR_REQ or PWR_CNF frame lost on the line, for      open
+E2   1.0 to 3.0       A PWR_REQ or PWR_CNF frame lost on the line, for      open
                       example to a cut of one lane. The power-mode
                       controller has no timeout, so the change does not
                       end, even after the line is back: the requester
                       waits for PWR_CNF, and a responder that has sent it
                       waits with its burst ended. Interface specification,
                       section 3.6.1; design review, finding B7.
-E3   1.0 to 2.0       A burst that ends directly after a data word, as a    open
+E3   1.0 to 2.0       A burst that ends directly after a data word, as a    3.0
                       disable with words queued can end it, loses its last
                       link word at the receiver: the word that a receive
                       lane is still taking in when its burst falls does not
                       reach its buffer. Interface specification, section
-                      3.6; design review, finding B9.
+                      3.5; design review, findings B9 and F5.
 ==== ================ ===================================================== ==========
 
 A link whose far end and wiring keep both lanes' bursts together never meets
@@ -451,3 +451,33 @@ wires over them, as a side effect of the router's repairs. Crosstalk is
 not analysed for either release; a chip flow that checks signal integrity
 should include release 2.0's top.
 
+13. Release 3.0
+===============
+
+Release 3.0 repairs eleven functional faults of release 2.0 in the lane
+partition and the top (specification, section 16) and adds no function.
+The design review, section 5, lists them with their failing cases. It
+has release 2.0's outline, ports, pin shapes, pin order, keep-out, lane
+places and SRAM places, so it replaces release 2.0 without a change of the
+chip's floorplan, and the sections above hold for it. Erratum E3 is fixed
+in it, and E2 stands.
+
+The lane partition is hardened again from the repaired RTL with release
+1.0's outline and pins, so *Lane partition pin order* holds for it. The top
+is laid out anew around it with release 2.0's flow, settings and spare
+cells. Every hand-off view of both levels is therefore new: the lane's GDS,
+abstract, timing views, netlists and parasitics, and the top's, with its
+trunk plan. The lane's abstract keeps release 1.0's outline and pins, and
+its timing views change with its logic. The top's crossings file no longer
+bounds a path from the register clock into the lanes' ``cfg_*`` pins,
+since the lanes take their intervals from each link's copy on the core
+clock (constraints, section 6.2). The figures of release 3.0, the clock
+arrivals that the port budgets count from among them, are those of run
+record r33. Release 3.0's views are built and read back as release 2.0's
+are.
+
+What differs at the ports is given in the interface specification: the
+ports in reset (section 1.2), the end of a transmit burst (section 3.3),
+the last word of a received burst and the comma search (section 3.5), the
+alignment across bursts (section 3.6), the PACP receiver (section 4.1) and
+the time at which a ``LANE_CFG`` write takes effect (section 5.2).
