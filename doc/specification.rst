@@ -84,7 +84,11 @@ pattern, marker, data, skip words and alignment sequences), the scrambler, two
 8b10b encoders and the output register. The link's ``lane_tx_burst`` request is
 issued by one ``clk_tx`` register for both lanes, and skip and alignment
 counters start on that edge, so both lanes send every word slot on the same
-``clk_tx`` cycle. A falling request ends the burst after the current word,
+``clk_tx`` cycle. Each link keeps one copy of the skip and marker intervals
+for both lanes. The copy takes ``LANE_CFG`` only while the burst request is
+low and neither lane is in a burst, at least 10 core cycles after the
+request fell, and the next request waits 10 core cycles after the copy
+changes (section 6.4). A falling request ends the burst after the current word,
 unless the sync pattern, the burst's marker word or an alignment sequence is
 in progress. The burst then ends after it, so that no burst ends inside one.
 
@@ -129,7 +133,8 @@ Unit             Function                                                Clock
 ================ ======================================================= ==================
 link_stripe      symbols to lane words, filler, transmit credits,        core, gated
                  ``tx_ready``
-link_txstart     burst request to both lanes on one edge                 ``clk_tx``
+link_txstart     burst request to both lanes on one edge, the link's     ``clk_tx``, core
+                 copy of the intervals                                   free-running
 link_deskew      two deskew SRAMs, marker hold, joint release, drain,    core, gated
                  joint pops, drops and realignment
 link_destripe    removal of filler and markers, PACP detection, packing, core, gated
@@ -176,7 +181,8 @@ The far end's burst end takes lock away without an error. The engine still
 delivers every pair already buffered, however long ``rx_ready`` stays low,
 and ends the alignment once no pair is left and either 16 cycles pass
 without a pop or a lane locks on a new burst. No word is skipped, so the
-link aligns on the new burst's own marker word.
+link aligns on the new burst's own marker word. Release 3.0 marks the first
+word of each burst for this (section 16.2).
 
 The SRAM does not define a read of a row written on the same edge. Each lane
 keeps its last two written words (46 bits) in registers, and a read of a row
@@ -294,8 +300,11 @@ Each side of an elastic buffer learns of the other side's reset through a
 synchronizer, and both pointers stay at zero until both sides are out of
 reset. The gate enable registers reset to open, so gated registers see clock
 edges during a core reset. The divider toggle is reset only while both
-``rst_core_n`` and ``rst_reg_n`` are asserted. What a reset of one domain
-alone does at the ports is given in the interface specification, section 1.2.
+``rst_core_n`` and ``rst_reg_n`` are asserted. The ready and valid outputs of
+the link interfaces and of the register port are their registers ANDed with
+the synchronized reset of their domain, so they fall when the reset is
+asserted. What a reset of one domain alone does at the ports is given in
+the interface specification, section 1.2.
 
 6.4 Crossings
 -------------
@@ -308,8 +317,8 @@ Crossing                       Scheme                  Bound
 elastic buffer Gray pointers   two-stage synchronizer  0.889 ns
 lane status to the core        toggle or level, two    one destination
                                stages                  period
-configuration to ``clk_tx``    two stages, static      one destination
-                                                       period
+interval copy to ``clk_tx``    two stages, changed     one destination
+                               only between bursts     period
 burst request to ``clk_tx``    two stages              one destination
                                                        period
 resets                         reset synchronizer      one destination
@@ -318,6 +327,15 @@ resets                         reset synchronizer      one destination
 
 Each bound is a ``set_max_delay -ignore_clock_latency`` with the hold check
 removed. The core and register clocks are synchronous and are timed together.
+
+The interval copy keeps 10 core cycles (8.89 ns) from the burst request on
+either side. A falling request takes one transmit period of wire and four
+``clk_tx`` edges (8.58 ns) to reach the sequencers' input registers, through
+its synchronizer, the start register and the sequencer's burst register. A
+change of the copy settles in both lanes' interval synchronizers within one
+period of wire and three edges (6.86 ns). The sequencer reads the intervals
+only in data slots, with its registered request high, so both lanes of a
+link read the same values for a whole burst.
 
 7. Clock trunk and regional gates
 =================================
@@ -831,3 +849,172 @@ short of the counter budget. The budget is that of the counter above, with
 at least 24 two-input gates, 12 AND-OR cells, 6 inverters and 4 multiplexers
 among them. With ``--table`` it prints the table of places and counts given
 above.
+
+16. Release 3.0: functional repairs
+===================================
+
+16.1 Function
+-------------
+
+Release 3.0 repairs eleven faults of release 2.0 that tests at its ports
+found in the lane partition and the top (design review, section 5). It adds
+no function. The register map, the lane order, the throughput of section 2,
+the seven-cycle latency of section 4.3 and the one-cycle release loop stand.
+Its sources are release 1.2's with the patches ``eco/repairs_3_0_rtl.patch``
+and ``eco/repairs_3_0_tb.patch`` applied after release 1.2's. The rules
+that the repairs follow are those of the interface specification, sections
+1.2, 3.3, 3.5, 3.6, 4.1 and 5.2.
+
+16.2 Receive alignment across bursts
+------------------------------------
+
+Each link's deskew marks the first word of every burst, and never pairs a
+first word with a word of the other lane's ended burst. A credit that
+follows at least 11 core cycles without a credit marks its word as a first
+word. Inside a burst a lane leaves out at most the two COM words of an
+alignment sequence, at most 7 cycles between credits, and a burst starts
+after at least the eight sync words, 16 cycles or more. Each credit notes
+its mark in a table of ``EB_DEPTH`` bits by the word's place in the pop
+order, and the mark follows the word through its pop to its write. The
+deskew SRAM stores it in the bit of the lane word's valid flag, which is
+always set and which the pointers make redundant, so the SRAM keeps its
+width.
+
+The following table lists the logic that the repair adds to each link's
+deskew. All of it runs on the link's gated core clock.
+
+==================== ================================================ =========
+Part                 Function                                         Registers
+==================== ================================================ =========
+gap counts           one for each lane, core cycles since its last    8
+                     credit, up to 11
+credit marks         one table of 64 bits for each lane, the first-   128
+                     word mark of each credited word by its place
+                     in the pop order
+flight marks         the marks of each lane's popped words on their   16
+                     way to the write, oldest first
+first places         each lane's place of its latest first word       14
+behind flags         one for each lane, set while it has no lock,     2
+                     cleared when it reads its latest first word or
+                     31 cycles after its lock returns without one
+relock counts        the 31 cycles, and whether a first word was      12
+                     credited since the lock
+hold count           cycles that a lane holds its marker alone, up    7
+                     to 124
+burst turn           a first word on one lane while the other lane    1
+                     is behind, which ends the alignment
+==================== ================================================ =========
+
+A lane that is behind sees a marker only in a first word that has been
+held for at most 124 cycles. Its partner on the other lane comes within
+the skew window, 112 cycles, and the next alignment sequence's marker 233
+cycles or more after it. Once both lanes' bursts have ended, each lane is
+popped on its own, so the early lane's backlog moves into its SRAM while
+the late lane's new burst is still on its way. An end of alignment for
+want of pairs (section 4.2) drops the words of a lane still in its burst and
+keeps those of a lane whose burst has ended, which run up to its new first
+word. The release loop gains one AND-OR gate on the first-word bit beside
+each marker flag of the SRAM read data, and the paired advance now also
+reads the first-word bits, with registers on every other input of the new
+gates. The latency assertion takes the
+two words written on one edge as one link word only where both stand at
+the same distance from their lanes' heads, so words popped one lane at a
+time after a realignment no longer trip it.
+
+16.3 Receive lane
+-----------------
+
+The comma aligner takes the aligned word from its 40-bit window starting in
+the older PHY word, so its lock now follows that word's burst flag, one
+register later than before. A second new register marks the word taken
+while the newer PHY word already shows the burst low as the burst's last.
+In that word the decoder raises no code error event and does not count
+towards a loss of lock, and it drops the word when its first code group
+holds a code error, since the line is idle after the burst. The search
+position is one-hot: the current alignment or, with no comma there, the
+lowest alignment that holds one. It moves in the word in which the comma is
+found, so the decoder sees that word at the new alignment and its K28.5
+code groups count towards lock. The aligned word is an AND-OR of the ten
+window slices under the one-hot select. The aligner's logic depth grew, and
+its timing at the lane's sign-off is in run record r33.
+
+16.4 Transmit burst end on a core reset
+---------------------------------------
+
+A core reset takes the transmit buffer's up flag down on ``clk_tx``, and the
+burst sequencer used to end the burst on it at once, inside the sync pattern
+if need be. The sequencer now ends a burst on a falling request or a
+falling up flag alike, only outside the sync pattern, the marker word and
+an alignment sequence. One register keeps an end asked for inside one of
+these until it is done, so a core reset shorter than the sequence still
+ends the burst. The sequence words need nothing from the buffer. A transmit
+reset still ends the burst at once.
+
+16.5 Lane events over a core reset
+----------------------------------
+
+Each receive event crosses from ``clk_rx`` as a toggle. Its two-stage
+synchronizer and its edge reference now clear with the receive reset alone,
+the reset of the toggle itself, and follow the toggle through a core reset.
+The core reset clears only the output pulse register. An event from before
+a core reset is therefore never taken as a new edge after it. The receive
+reset reaches these flops on ``clk_core_free`` asynchronously, as it did the
+edge detector before.
+
+16.6 PACP parsing
+-----------------
+
+The destriper takes ESC_PA from the decoded symbol, so ESC_PA followed by a
+K code group is ERR and no header. After a header it sends the frame's
+symbols to the PACP receiver by count only while they are data symbols. Any
+other control symbol in either position ends the frame and goes to the
+user, and ESC_PA in position 0 starts a new frame. ESC_PA in position 1
+goes to the PACP receiver, never to the user. Bit 33 of the PACP word, a
+new cut mark, tells the receiver of a frame ended early or of ESC_PA in
+position 1. The receiver drops the frame that it collects on a cut mark and
+sets ``pacp_crc_error``, unless the frame's last symbol is the cut word's
+symbol 0, and never takes symbol 1 of a cut word into the CRC. The
+receiver's flag for a control symbol inside a frame is gone.
+
+16.7 Ports in reset
+-------------------
+
+``linkK_tx_ready`` (``link_stripe``), ``linkK_rx_valid``
+(``link_destripe``) and ``reg_awready``, ``reg_wready``, ``reg_arready``,
+``reg_bvalid`` and ``reg_rvalid`` (``pa_regs``) are each their register
+ANDed with the synchronized reset of their domain (section 6.3). The
+synchronized reset asserts asynchronously, so each output falls with the
+reset port and no transfer completes at the first edge of a reset.
+``reg_irq`` is not a handshake and keeps its register. The path from each
+reset synchronizer to these ports is timed against their output budgets
+(445 ps and 960 ps), and its figures are in run record r33.
+
+16.8 Lane configuration crossing
+--------------------------------
+
+``link_txstart`` holds each link's copy of the intervals on the
+free-running core clock and drives the ``cfg_*`` pins of both its lanes
+from it (sections 3.2 and 6.4). A registered compare flags a register value
+that differs from the copy, and a core reset forces one reload. The copy
+loads when one of these stands, the burst request is low, both lanes show
+no transmit burst and a settle count of 10 core cycles has run out. The
+count restarts while the request is high and on every load, and while it
+runs or a load is pending the power-mode controller holds the next burst
+request, in state 0 or at the end of state 6. The copy has no reset, since
+the lanes may still send with it during a core reset. The copy, its flags
+and the count add 30 registers to each link on the free-running trunk, 120
+in all, which lowers the share of core-clock flops behind a regional gate
+by an estimated 0.7 points against the 90% target. An enable or the first
+burst after a core reset waits up to about 20 core cycles for the load and
+the settle count.
+
+16.9 Layout
+-----------
+
+Release 3.0's lane is hardened again from the repaired RTL with release
+1.0's core of 46.656 x 77.22 um, so its outline and pins are those of
+release 1.0. Its utilization at the floorplan against the band of section
+10 is given in run record r33. Release 3.0's top is laid out anew around it
+with release 2.0's flow and settings (section 15.2) and with release 2.0's
+spare cells (section 15.4). The sizes and figures of both levels are those
+of run record r33.
