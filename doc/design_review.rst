@@ -569,3 +569,223 @@ The following table lists the findings on the change (B).
 Findings B1 to B8 came from the review, B9 from release 1.2's bench, and
 B10 to B12 from its reference and Murphi models. B1 and B2 changed the RTL before its layout, and
 the versions that followed are in run record r26, section 4.
+
+5. Release 3.0 repairs
+======================
+
+Release 3.0 mends faults that tests at the ports of release 2.0, written
+against the interface specification, found. Each fault got a test of the
+top-level testbench, written from the specification by engineers other
+than the RTL's authors, and every such test but that of F11 was seen to
+fail on release 1.2's sources and to pass on release 3.0's. Where a test
+showed a rule that the specification left open, the rule was taken from
+the repaired RTL into the interface specification. The reference model
+takes the new deskew rule, with cases of close bursts, of bursts shorter
+than the skew and of both lanes cut while a first word is held (*Protocol
+models*, section 1.2). The new tests join the twelve runs of the bench that
+sign-off runs, and the cover column names each test and its run.
+
+The following table lists the findings on release 2.0 (F), one for each
+repaired fault, and then the weaknesses that stay open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - F1
+     - One link, M = 0 or 150, one lane 25 words early. A new burst starts
+       8 idle words after the previous one ends. The early lane's new
+       marker meets the late lane's old filler, ``marker_error`` and
+       ``realign`` are set, and with M = 150 the new burst's first 150
+       words are lost. The deskew judged the end of alignment from word
+       counts that took in the new burst's words.
+     - serious
+     - A credit after at least 11 cycles without one marks a burst's first
+       word, which the deskew SRAM stores. A first word on one lane while the other
+       lane is behind ends the alignment, and a lane that lost lock reads
+       past its words up to its next first word (interface specification,
+       section 3.6; specification, section 16.2).
+     - ``burst_gap`` (run ``burst_gap``): gaps of 1 to 43 idle words at
+       skews 0 to 56 and bursts ending after an alignment sequence; the
+       reference model's close-burst cases.
+   * - F2
+     - Lane 2K+1 46 words early, S = 19, M = 0, a burst of 20 words and
+       the next 4 idle words later. The new burst's first word on lane 2K
+       is delivered with lane 2K+1's word of 29 link words later, with no
+       event. Held markers were released with no notion of their burst.
+     - serious
+     - The same first-word marks. A first word held as a marker stays held
+       across its own lane's loss of lock for at most 124 cycles.
+     - ``burst_short`` (run ``burst_short``): bursts of 14 to 38 words with
+       the even lane 42 to 56 words late; the reference model's short-burst
+       cases.
+   * - F3
+     - A frame header of length 4 followed by K28.2 and the four data
+       symbols: the control symbol is lost and the frame runs on over the
+       data. Two headers in a row: the second frame's data and CRC reach
+       ``linkK_rx_data``. Frame symbols were routed by count alone.
+     - serious
+     - Only data symbols count into a frame. Any other control symbol ends
+       it with ``pacp_crc_error`` and goes to the user, and ESC_PA in
+       position 0 starts a new frame (interface specification, section
+       4.1).
+     - ``pacp_cut`` (run ``pacp_cut``): each user K value at every symbol of
+       a frame of length 4, and six cases of a new header.
+   * - F4
+     - A received word {data, ESC_PA} is delivered with valid 2'b11 and
+       ESC_PA as symbol 1, and ``pacp_crc_error`` is not set.
+     - minor
+     - ESC_PA in position 1 goes to the PACP receiver with a cut mark and
+       is dropped with ``pacp_crc_error``. ESC_PA is taken from the decoded
+       symbol, so ESC_PA with a K code group after it is ERR.
+     - ``pacp_position`` (run ``pacp_position``): ESC_PA in symbol 1 beside
+       data or a user K, ahead of a frame and inside one.
+   * - F5
+     - A burst that ends directly after a data word, with the PHY word
+       starting 0 to 10 bits into the line word, loses its last link word
+       (erratum E3, finding B9). Lock followed the burst flag of the newer
+       PHY word, while the aligned word started in the older one.
+     - serious
+     - Lock follows the older word's burst flag. In the burst's last word a
+       code error raises no event, and a broken first code group drops
+       the word (interface specification, section 3.5).
+     - ``burst_last_word`` (run ``burst_last_word``): bursts ending after a
+       data word at every bit offset 0 to 19.
+   * - F6
+     - A burst at a new bit offset whose sync pattern keeps only its last
+       four K28.5 good: the marker after them is missed and the link
+       aligns one marker interval later. The count was cleared in the word
+       in which the comma was found.
+     - minor
+     - A one-hot search position moves in that word, so its K28.5 count
+       and the decoder sees it at the new alignment.
+     - ``comma_offset`` (run ``comma_offset``).
+   * - F7
+     - ``rst_core_n`` asserted for 2 to 10 core cycles during a link's sync
+       pattern: ``phy_txN_burst`` falls inside the sync pattern. The
+       sequencer ended the burst at once on the buffer's up flag.
+     - moderate
+     - A falling up flag ends the burst after the sequence in progress, as
+       a falling request does, and one register keeps an end asked for
+       inside a sequence until it is done.
+     - ``reset_core_burst`` (run ``reset_core_burst``): 16 core resets of 2
+       to 10 cycles starting at words 0 to 6 of the sync pattern, M = 0.
+   * - F8
+     - Code, disparity, overflow and lock-loss events on a link,
+       ``LINK_EVENT`` read and cleared, then ``rst_core_n`` for 20 cycles
+       with no new error: ``LINK_EVENT`` reads 0x01E. The event
+       synchronizers cleared on the core reset, and their toggles did not.
+     - minor
+     - The synchronizers and edge references clear with the receive reset
+       alone, and the core reset holds only the pulses low. The lane's
+       reset-crossing waiver covers only the crossings whose inputs hold
+       their reset values.
+     - ``reset_core_events`` (run ``reset_core_events``): seven rounds with
+       odd and even event counts.
+   * - F9
+     - ``rst_core_n`` driven low between two core edges with
+       ``linkK_tx_valid`` high: ``linkK_tx_ready`` is still high at the next
+       edge. ``rst_reg_n`` between register edges with a response waiting:
+       ``reg_rvalid`` is still high at the next edge. The outputs were
+       registers with a synchronous reset.
+     - serious
+     - Each ready and valid output is its register ANDed with the
+       synchronized reset of its domain (specification, section 16.7).
+     - ``reset_ports`` (run ``reset_ports``): core resets between edges with
+       words offered, register resets with responses held.
+   * - F10
+     - M of 120 to 140, skew up to 50 words, ``realign`` written every core
+       cycle across an alignment sequence: ``link_deskew: aligned pair not
+       delivered in cycle 6`` stops the simulation on legal input. Words
+       written on one edge just after a realignment belonged to two link
+       words.
+     - minor
+     - The assertion takes the two words written on one edge as one link
+       word only at equal distance from their heads. It still fires with
+       a planted extra pipeline cycle.
+     - ``realign_storm`` (run ``realign_storm``): realign every cycle around
+       the markers, with lane order changes on a disabled link.
+   * - F11
+     - Links at S = 0 and M = 120, ``LANE_CFG`` written with M = 130 or
+       ``rst_reg_n`` asserted. Each lane synchronized the 24 interval bits
+       on its own, so one lane could send an alignment sequence that the
+       other did not. The waivers and constraints assumed the intervals
+       change only while the link is disabled.
+     - serious
+     - One copy of the intervals for both lanes of a link, taken only
+       between bursts with 10 core cycles on either side of the burst
+       request (specification, sections 3.2 and 6.4). Waivers and
+       constraints name the copy.
+     - ``lane_cfg_change`` (run ``lane_cfg_change``): 80 writes and 4
+       register resets in mid-burst, with both lanes' skip words and
+       alignment sequences checked for the same ``clk_tx`` cycle. It
+       failed on release 1.2's sources only with one lane's ``cfg_*``
+       pins forced a ``clk_tx`` cycle late from inside the design, which a
+       test at the ports cannot do. ``link_txstart``'s assertion on the
+       copy's timing, seen to fail with the copy loaded at any time.
+   * - F12
+     - A short burst that one lane misses entirely, to a cut or to errors
+       in its sync pattern: the other lane's held first word pairs with the
+       next burst's first word if that comes within the 124-cycle hold.
+     - minor
+     - None. Interface specification, section 3.6, states it.
+     - None.
+   * - F13
+     - Two protections of the lane that no test reaches: the count clear on
+       a comma at a new alignment in mid-burst, which needs a PHY word
+       boundary shift, and the kept end of a burst, which needs a core
+       reset of one or two cycles in the first two sync slots.
+     - minor
+     - Open.
+     - None.
+   * - F14
+     - A realignment or an end of alignment inside a received PACP frame
+       clears the destriper's frame count but not the PACP receiver's, so
+       ``pacp_crc_error`` is set at the next ESC_PA. The new frame is still
+       parsed.
+     - minor
+     - None. Interface specification, section 4.1, states it.
+     - None.
+   * - F15
+     - Cases of the PACP receiver that no test sends: {FLR, ESC_PA}, a
+       frame whose last symbol stands beside ESC_PA in position 1, ESC_PA
+       in position 1 equal to the frame's CRC, and ESC_PA followed by a K
+       code group. Mutants of these terms would survive.
+     - minor
+     - Open.
+     - None.
+   * - F16
+     - F11's cover: no test at the ports makes the two lanes see a change
+       of the intervals on different edges, the wait of 10 cycles after the
+       request falls was not seen to fail alone, and no test reaches the
+       hold at the end of power-mode state 6.
+     - minor
+     - Open.
+     - ``link_txstart``'s assertion in every run.
+   * - F17
+     - After a core reset each lane starts and ends its burst through its
+       own synchronizer of the buffer's up flag, so the two lanes of a link
+       can end a burst one ``clk_tx`` edge apart, and the margin by which
+       they start on one edge is not proved.
+     - minor
+     - Open.
+     - None beyond the same-cycle check of every PHY transmit pair in
+       every run (finding R5).
+   * - F18
+     - ``burst_gap`` fails on release 1.2's sources only through F5. No
+       input without receive back-pressure was found where the deskew's
+       counting fault of F1 shows alone, and the case of two links wired
+       to each other through a gear change never failed.
+     - minor
+     - Open.
+     - The reference model's close-burst cases.
+
+Run record r33 gives the timing of the new logic: the gates beside the
+release loop, the comma aligner, whose depth grew from about 24 to about 37
+gate levels by a rough count, and the paths from the reset synchronizers to
+the handshake ports.
