@@ -60,9 +60,9 @@ rst_reg_n     The register port resets: configuration registers return to their 
               values, so every link is disabled and ends its burst. ``reg_awready``,
               ``reg_wready``, ``reg_arready``, ``reg_bvalid`` and ``reg_rvalid`` are
               low from the assertion on, so no register access completes while it is
-              asserted. An access under way at the assertion is dropped and gets no
-              response after the release, even if its response was waiting. Core
-              registers keep their values.
+              asserted. An access under way at the assertion gets no response after
+              the release, even if its response was waiting. Core registers keep
+              their values.
 rst_tx_n      The transmit side of every lane resets. ``phy_txN_burst`` and
               ``phy_txN_data`` are cleared on the first ``clk_tx`` edge after the
               assertion, so the word that they hold at that edge is still sent.
