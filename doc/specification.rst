@@ -914,7 +914,7 @@ the late lane's new burst is still on its way. An end of alignment for
 want of pairs (section 4.2) drops the words of a lane still in its burst and
 keeps those of a lane whose burst has ended, which run up to its new first
 word. The release loop gains one AND-OR gate on the first-word bit beside
-each marker flag of the SRAM read data, and the paired advance now also
+each marker flag of the SRAM read data, and the paired advance also
 reads the first-word bits, with registers on every other input of the new
 gates. The latency assertion takes the
 two words written on one edge as one link word only where both stand at
@@ -925,8 +925,8 @@ time after a realignment no longer trip it.
 -----------------
 
 The comma aligner takes the aligned word from its 40-bit window starting in
-the older PHY word, so its lock now follows that word's burst flag, one
-register later than before. A second new register marks the word taken
+the older PHY word, so its lock follows that word's burst flag, one
+register behind the input register. A second new register marks the word taken
 while the newer PHY word already shows the burst low as the burst's last.
 In that word the decoder raises no code error event and does not count
 towards a loss of lock, and it drops the word when its first code group
@@ -935,17 +935,16 @@ position is one-hot: the current alignment or, with no comma there, the
 lowest alignment that holds one. It moves in the word in which the comma is
 found, so the decoder sees that word at the new alignment and its K28.5
 code groups count towards lock. The aligned word is an AND-OR of the ten
-window slices under the one-hot select. The aligner's logic depth grew, and
-its timing at the lane's sign-off is in run record r33.
+window slices under the one-hot select. The aligner is deeper than release
+2.0's, and its timing at the lane's sign-off is in run record r33.
 
 16.4 Transmit burst end on a core reset
 ---------------------------------------
 
-A core reset takes the transmit buffer's up flag down on ``clk_tx``, and the
-burst sequencer used to end the burst on it at once, inside the sync pattern
-if need be. The sequencer now ends a burst on a falling request or a
-falling up flag alike, only outside the sync pattern, the marker word and
-an alignment sequence. One register keeps an end asked for inside one of
+A core reset takes the transmit buffer's up flag down on ``clk_tx``. The
+burst sequencer ends a burst on a falling request or a falling up flag
+alike, only outside the sync pattern, the marker word and an alignment
+sequence. One register keeps an end asked for inside one of
 these until it is done, so a core reset shorter than the sequence still
 ends the burst. The sequence words need nothing from the buffer. A transmit
 reset still ends the burst at once.
@@ -954,12 +953,11 @@ reset still ends the burst at once.
 ----------------------------------
 
 Each receive event crosses from ``clk_rx`` as a toggle. Its two-stage
-synchronizer and its edge reference now clear with the receive reset alone,
+synchronizer and its edge reference clear with the receive reset alone,
 the reset of the toggle itself, and follow the toggle through a core reset.
 The core reset clears only the output pulse register. An event from before
 a core reset is therefore never taken as a new edge after it. The receive
-reset reaches these flops on ``clk_core_free`` asynchronously, as it did the
-edge detector before.
+reset reaches these flops on ``clk_core_free`` asynchronously.
 
 16.6 PACP parsing
 -----------------
@@ -973,8 +971,7 @@ goes to the PACP receiver, never to the user. Bit 33 of the PACP word, a
 new cut mark, tells the receiver of a frame ended early or of ESC_PA in
 position 1. The receiver drops the frame that it collects on a cut mark and
 sets ``pacp_crc_error``, unless the frame's last symbol is the cut word's
-symbol 0, and never takes symbol 1 of a cut word into the CRC. The
-receiver's flag for a control symbol inside a frame is gone.
+symbol 0, and never takes symbol 1 of a cut word into the CRC.
 
 16.7 Ports in reset
 -------------------
