@@ -49,8 +49,8 @@ set_max_delay $core_period -ignore_clock_latency -to [get_pins {u_tx_buffer.u_re
 # Asynchronous inputs
 # ----------------------------------------------------------------------------
 
-# Configuration is static while its link is disabled and is synchronized
-# onto the transmit clock, so it gets one transmit period.
+# The intervals change only while lane_tx_burst is low, and each bit is
+# synchronized onto the transmit clock alone, so it gets one transmit period.
 set_max_delay $line_period -from [get_ports {cfg_skip_interval* cfg_marker_interval*}]
 set_false_path -hold -from [get_ports {cfg_skip_interval* cfg_marker_interval*}]
 

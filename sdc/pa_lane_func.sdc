@@ -81,8 +81,8 @@ set free_reference [at_mean_arrival clk_core_free]
 set_output_delay {*}$free_reference -max $core_outside [get_ports sts_*]
 set_output_delay {*}$free_reference -min 0.0           [get_ports sts_*]
 
-# Configuration leaves register-clock flops at the top, which share the
-# core clock's edges; the crossing onto clk_tx keeps its own bound
+# The intervals leave free-running core-clock flops in the link engine; the
+# crossing onto clk_tx keeps its own bound
 set_input_delay {*}$free_reference -max $core_outside [get_ports cfg_*]
 set_input_delay {*}$free_reference -min 0.0           [get_ports cfg_*]
 

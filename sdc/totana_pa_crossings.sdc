@@ -9,19 +9,13 @@ set line_period 1715.15
 # Core clock to transmit clock
 # ----------------------------------------------------------------------------
 
-# Each link's burst request is a level from its power-mode controller,
-# synchronized onto the transmit clock, so it gets one transmit period.
+# Each link's burst request and its copy of the skip and marker intervals
+# leave free-running core flops in the link engine. The request is a level
+# synchronized onto the transmit clock, and each lane synchronizes the
+# intervals bit by bit, which change only while the request is low. One
+# transmit period bounds both, as the link's 10-cycle settle count assumes.
 set_max_delay $line_period -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_tx]
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_tx]
-
-# ----------------------------------------------------------------------------
-# Lane configuration
-# ----------------------------------------------------------------------------
-
-# Skip and marker intervals change only while the links are disabled, and
-# each lane synchronizes them onto the transmit clock. One transmit period.
-set_max_delay $line_period -ignore_clock_latency -from [get_clocks clk_reg] -to [get_pins {u_lane*/cfg_*}]
-set_false_path -hold -from [get_clocks clk_reg] -to [get_pins {u_lane*/cfg_*}]
 
 # ----------------------------------------------------------------------------
 # Reset ports
