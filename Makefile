@@ -62,6 +62,8 @@ RTL_COMMON  := rtl/common/pa_pkg.sv $(filter-out %/pa_pkg.sv,$(sort $(wildcard r
 include flow/pa_lane.mk
 include flow/totana_pa.mk
 include flow/totana_pa_2_0.mk
+include flow/pa_lane_3_0.mk
+include flow/totana_pa_3_0.mk
 
 # ------------------------------------------------------------------------------
 # Stages of one level
@@ -258,6 +260,8 @@ endef
 $(eval $(call level,pa_lane))
 $(eval $(call level,totana_pa))
 $(eval $(call level,totana_pa_2_0))
+$(eval $(call level,pa_lane_3_0))
+$(eval $(call level,totana_pa_3_0))
 
 # ------------------------------------------------------------------------------
 # Lane partition
@@ -382,8 +386,8 @@ handoff-docs: $(HANDOFF_DOCS) eco-handoff-docs eco12-handoff-docs rel20-handoff-
 # Each level's views read back in fresh timing sessions: the netlist with its
 # constraints and parasitics, then the abstract and timing views as one cell
 HANDOFF_CHECK := $(HANDOFF_DIR)/check
-check_lefs     = $(TECH_LEF) $(CELL_LEFS) $(if $(filter totana_pa,$(1)),$(SRAM_LEF) $(HANDOFF_LANE)/pa_lane.lef)
-check_libs     = $(LIBS_SS) $(if $(filter totana_pa,$(1)),$(SRAM_LIB) $(HANDOFF_LANE)/pa_lane_ss.lib)
+check_lefs     = $(TECH_LEF) $(CELL_LEFS) $(if $(filter totana_pa,$(1)),$(SRAM_LEF) $(or $(2),$(HANDOFF_LANE))/pa_lane.lef)
+check_libs     = $(LIBS_SS) $(if $(filter totana_pa,$(1)),$(SRAM_LIB) $(or $(2),$(HANDOFF_LANE))/pa_lane_ss.lib)
 
 handoff-check: $(HANDOFF_CHECK)/pa_lane/pass $(HANDOFF_CHECK)/totana_pa/pass eco-handoff-check eco12-handoff-check \
                rel20-handoff-check
@@ -395,31 +399,26 @@ $(HANDOFF_CHECK)/%/pass: $(call handoff_views,pa_lane) $(call handoff_views,tota
 	  --lef $(call check_lefs,$*) --lib $(call check_libs,$*)
 	touch $@
 
-# Every level from a clean build to GDS: the lane, release 1.0's top, the
-# ECOs of releases 1.1 and 1.2 on the routed top before each, and release
-# 2.0's top. The lane and the tops of releases 1.0, 1.1 and 1.2 must come out
-# as released. Then the sign-off runs: the lane first, with eight checks side
-# by side, then release 2.0's top and release 1.2's top side by side, four
-# checks each, then release 2.0's own checks and measurements. Releases 1.0
-# and 1.1 are not signed again; their GDS is compared.
-SIGNOFF_JOBS ?= 4
+# Release 3.0 from a clean build to GDS: the lane, the top around it, their
+# hand-off views and pictures, and the references of the chip's floorplan
+# (release 1.0's lane and release 2.0's floorplan). Then the sign-off runs,
+# the lane first, since the top's run reads its verdict, then release 3.0's
+# own checks and measurements. The earlier releases are rebuilt and signed at
+# their own commits (README).
+SIGNOFF_JOBS ?= 8
 LANE_SIGNOFF_JOBS ?= 8
+LAYOUT_JOBS ?= 3
 SIGNOFF_LOGS := $(BUILD)/signoff-logs
 
-# A failing level does not stop the others; the target fails at the end.
+# A failing check does not stop the others; the target fails at the end.
 signoff:
 	$(MAKE) clean
-	$(MAKE) lane top eco eco12 $(rel20_DIR)/final.gds handoff picture
+	$(MAKE) -j $(LAYOUT_JOBS) rel30-layouts lane30-handoff rel30-handoff rel30-picture
 	@status=0; mkdir -p $(SIGNOFF_LOGS); \
-	$(MAKE) released-check || status=1; \
-	$(SIGNOFF) run signoff/pa_lane.toml -j $(LANE_SIGNOFF_JOBS) || status=1; \
-	$(SIGNOFF) run signoff/totana_pa_2_0.toml -j $(SIGNOFF_JOBS) > $(SIGNOFF_LOGS)/totana_pa_2_0.log 2>&1 & next=$$!; \
-	$(SIGNOFF) run signoff/totana_pa_1_2.toml -j $(SIGNOFF_JOBS) > $(SIGNOFF_LOGS)/totana_pa_1_2.log 2>&1 & last=$$!; \
-	wait $$next || status=1; \
-	wait $$last || status=1; \
-	cat $(SIGNOFF_LOGS)/totana_pa_2_0.log $(SIGNOFF_LOGS)/totana_pa_1_2.log; \
-	$(MAKE) rel20 || status=1; \
-	$(MAKE) measure-rel20 || status=1; \
+	$(SIGNOFF) run signoff/pa_lane_3_0.toml -j $(LANE_SIGNOFF_JOBS) || status=1; \
+	$(SIGNOFF) run signoff/totana_pa_3_0.toml -j $(SIGNOFF_JOBS) || status=1; \
+	$(MAKE) rel30-places rel30-spares || status=1; \
+	$(MAKE) measure-rel30 || status=1; \
 	exit $$status
 
 # ------------------------------------------------------------------------------
@@ -427,9 +426,9 @@ signoff:
 # ------------------------------------------------------------------------------
 # The lane from RTL through global placement and stitched chains, the flow
 # checks, equivalence with the RTL, then the floorplan and scan targets.
-ci-flow: $(LANE_DIR)/reports/checks.ok $(LANE_DIR)/equiv/pass $(LANE_DIR)/reports/floorplan.ok
+ci-flow: $(LANE30_DIR)/reports/checks.ok $(LANE30_DIR)/equiv/pass $(LANE30_DIR)/reports/floorplan.ok
 
-early-defs: $(LANE_DIR)/early.def $(TOP_DIR)/early.def
+early-defs: $(LANE30_DIR)/early.def $(BUILD)/totana_pa_3_0/early.def
 
 # ------------------------------------------------------------------------------
 # Layout picture
@@ -484,47 +483,42 @@ $(LANE_PICTURE): $(LANE_DIR)/6_final.odb flow/picture.tcl
 CI_DIR      := $(BUILD)/ci
 SIGNOFF     := signoff
 
-CI_ECO12_JOBS ?= 8
+CI_BENCH_JOBS ?= 8
 CI_NICE       := nice -n 10
 
-# The benches and the flow run side by side, and the other benches yield to
-# release 1.2's, which takes longest; CI fails when either fails, once both
-# have ended.
+# The patched sources come first. Then the benches and the flow run side by
+# side, and the lane's bench yields to the top's, which takes longest; CI
+# fails when either fails, once both have ended.
 .PHONY: ci ci-model ci-bench ci-early model
 ci: ci-model
+	$(MAKE) --no-print-directory rel30-src
 	status=0; \
 	$(MAKE) --no-print-directory ci-bench & bench=$$!; \
 	$(MAKE) --no-print-directory ci-flow ci-early || status=1; \
 	wait $$bench || status=1; \
 	exit $$status
 
-# Release 2.0's sources and bench are release 1.2's, which ci-bench-eco12
-# runs; its configuration is read here, and its layout runs in make signoff.
 ci-model:
 	$(PYTHON) -m pytest -q tests
-	$(SIGNOFF) validate signoff/totana_pa_2_0.toml
+	$(SIGNOFF) validate signoff/pa_lane_3_0.toml
+	$(SIGNOFF) validate signoff/totana_pa_3_0.toml
 
-# The four benches run side by side
-.PHONY: ci-bench-top ci-bench-lane ci-bench-eco ci-bench-eco12
+# Release 3.0's bench on the top, and on the lane for its coverage and mutants
+.PHONY: ci-bench-top ci-bench-lane
 ci-bench:
-	$(MAKE) -j 4 ci-bench-top ci-bench-lane ci-bench-eco ci-bench-eco12
+	$(MAKE) -j 2 ci-bench-top ci-bench-lane
 
-ci-bench-top:
-	$(CI_NICE) $(SIGNOFF) run signoff/totana_pa.toml --only lock,design,bench,coverage,mutants --out $(CI_DIR)/totana_pa
+ci-bench-top: rel30-src
+	$(SIGNOFF) run signoff/totana_pa_3_0.toml --only lock,design,bench,coverage,mutants -j $(CI_BENCH_JOBS) \
+	  --out $(CI_DIR)/totana_pa_3_0
 
-ci-bench-lane:
-	$(CI_NICE) $(SIGNOFF) run signoff/pa_lane.toml --only lock,design,coverage,mutants --out $(CI_DIR)/pa_lane
-
-ci-bench-eco: eco-src
-	$(CI_NICE) $(SIGNOFF) run signoff/totana_pa_eco.toml --only $(ECO_CI_CHECKS) --out $(CI_DIR)/totana_pa_eco
-
-ci-bench-eco12: eco12-src
-	$(SIGNOFF) run signoff/totana_pa_1_2.toml --only $(ECO_CI_CHECKS) -j $(CI_ECO12_JOBS) --out $(CI_DIR)/totana_pa_1_2
+ci-bench-lane: rel30-src
+	$(CI_NICE) $(SIGNOFF) run signoff/pa_lane_3_0.toml --only lock,design,coverage,mutants --out $(CI_DIR)/pa_lane_3_0
 
 # The top's early run reads the lane's timing views, so the lane is built first
-ci-early: early-defs views
-	$(SIGNOFF) run signoff/pa_lane.toml --early $(LANE_DIR)/early.def --out $(CI_DIR)/pa_lane.early
-	$(SIGNOFF) run signoff/totana_pa.toml --early $(TOP_DIR)/early.def --out $(CI_DIR)/totana_pa.early
+ci-early: early-defs $(pa_lane_3_0_HANDOFF)
+	$(SIGNOFF) run signoff/pa_lane_3_0.toml --early $(LANE30_DIR)/early.def --out $(CI_DIR)/pa_lane_3_0.early
+	$(SIGNOFF) run signoff/totana_pa_3_0.toml --early $(BUILD)/totana_pa_3_0/early.def --out $(CI_DIR)/totana_pa_3_0.early
 
 include mk/model.mk
 
@@ -545,6 +539,7 @@ pnr-%: FORCE
 clean:
 	rm -rf $(BUILD)/pa_lane $(BUILD)/totana_pa $(BUILD)/totana_pa_eco $(BUILD)/eco \
 	  $(BUILD)/totana_pa_1_2 $(BUILD)/eco12 $(BUILD)/totana_pa_2_0 \
+	  $(BUILD)/rel30 $(BUILD)/pa_lane_3_0 $(BUILD)/totana_pa_3_0 \
 	  $(BUILD)/flow/depth $(BUILD)/handoff
 
 FORCE:
@@ -555,3 +550,4 @@ FORCE:
 include mk/measure.mk
 include mk/eco.mk
 include mk/release.mk
+include mk/release_3_0.mk

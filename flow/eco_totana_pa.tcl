@@ -37,3 +37,57 @@ foreach port [$block getBTerms] {
   lappend eco_nets $net [[$buffer findITerm Y] getNet]
   puts "eco: [$buffer getName] on input $name"
 }
+
+# ------------------------------------------------------------------------------
+# Long nets of weak drivers
+# ------------------------------------------------------------------------------
+# Where the level asks for it, a signal net whose pins span more than
+# LONG_NET_BUFFER um (half perimeter) and whose driver has the smallest drive
+# gets a buffer at its driver. Sign-off's extracted timing finds such nets
+# over the slew limit where the router's estimate does not (the reset gate of
+# the link ports in release 3.0, 149 um on an INVx1).
+if {[info exists ::env(LONG_NET_BUFFER)]} {
+  set dbu [$block getDefUnits]
+  set long_nets {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]] > 0} {
+      continue
+    }
+    set driver ""
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+      set box [[$iterm getInst] getBBox]
+      lappend xs [$box xCenter]
+      lappend ys [$box yCenter]
+      if {[$iterm isOutputSignal]} {
+        set driver [[[$iterm getInst] getMaster] getName]
+      }
+    }
+    if {$driver eq "" || ![regexp {x1_ASAP7} $driver]} {
+      continue
+    }
+    set span [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] +
+                     [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($dbu)}]
+    if {$span > $::env(LONG_NET_BUFFER)} {
+      lappend long_nets $net $driver $span
+    }
+  }
+  foreach {net driver span} $long_nets {
+    set name [$net getName]
+    insert_buffer -net $name -buffer_cell BUFx4_ASAP7_75t_R -buffer_name long_net_buffer \
+      -net_name long_net_buffered
+    foreach iterm [[$block findNet $name] getITerms] {
+      if {[string match long_net_buffer* [[$iterm getInst] getName]]} {
+        set buffer [$iterm getInst]
+      }
+    }
+    foreach iterm [$buffer getITerms] {
+      set buffered [$iterm getNet]
+      if {$buffered ne "NULL" && ![$buffered isSpecial]} {
+        lappend eco_nets $buffered
+      }
+    }
+    puts [format "eco: %s on %s, %.1f um from %s" [$buffer getName] $name $span $driver]
+  }
+}
