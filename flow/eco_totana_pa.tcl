@@ -39,13 +39,13 @@ foreach port [$block getBTerms] {
 }
 
 # ------------------------------------------------------------------------------
-# Long nets of weak drivers
+# Long nets of logic gates
 # ------------------------------------------------------------------------------
 # Where the level asks for it, a signal net whose pins span more than
-# LONG_NET_BUFFER um (half perimeter) and whose driver has the smallest drive
-# gets a buffer at its driver. Sign-off's extracted timing finds such nets
-# over the slew limit where the router's estimate does not (the reset gate of
-# the link ports in release 3.0, 149 um on an INVx1).
+# LONG_NET_BUFFER um (half perimeter) and whose driver is a logic gate, not a
+# buffer or a block, gets a buffer at its driver. Sign-off's extracted timing
+# finds such nets over the slew limit where the router's estimate does not
+# (the link ports' reset gate in release 3.0, 232 um on an INVx2).
 if {[info exists ::env(LONG_NET_BUFFER)]} {
   set dbu [$block getDefUnits]
   set long_nets {}
@@ -64,7 +64,7 @@ if {[info exists ::env(LONG_NET_BUFFER)]} {
         set driver [[[$iterm getInst] getMaster] getName]
       }
     }
-    if {$driver eq "" || ![regexp {x1_ASAP7} $driver]} {
+    if {$driver eq "" || [string match BUF* $driver] || ![string match *_ASAP7_* $driver]} {
       continue
     }
     set span [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] +
@@ -75,7 +75,7 @@ if {[info exists ::env(LONG_NET_BUFFER)]} {
   }
   foreach {net driver span} $long_nets {
     set name [$net getName]
-    insert_buffer -net $name -buffer_cell BUFx4_ASAP7_75t_R -buffer_name long_net_buffer \
+    insert_buffer -net $name -buffer_cell BUFx6f_ASAP7_75t_R -buffer_name long_net_buffer \
       -net_name long_net_buffered
     foreach iterm [[$block findNet $name] getITerms] {
       if {[string match long_net_buffer* [[$iterm getInst] getName]]} {
