@@ -408,6 +408,8 @@ $(HANDOFF_CHECK)/%/pass: $(call handoff_views,pa_lane) $(call handoff_views,tota
 SIGNOFF_JOBS ?= 8
 LANE_SIGNOFF_JOBS ?= 8
 LAYOUT_JOBS ?= 3
+# --record here writes the runs' figures into runs/signoff.csv
+SIGNOFF_FLAGS ?=
 SIGNOFF_LOGS := $(BUILD)/signoff-logs
 
 # A failing check does not stop the others; the target fails at the end.
@@ -415,8 +417,8 @@ signoff:
 	$(MAKE) clean
 	$(MAKE) -j $(LAYOUT_JOBS) rel30-layouts lane30-handoff rel30-handoff rel30-picture
 	@status=0; mkdir -p $(SIGNOFF_LOGS); \
-	$(SIGNOFF) run signoff/pa_lane_3_0.toml -j $(LANE_SIGNOFF_JOBS) || status=1; \
-	$(SIGNOFF) run signoff/totana_pa_3_0.toml -j $(SIGNOFF_JOBS) || status=1; \
+	$(SIGNOFF) run signoff/pa_lane_3_0.toml -j $(LANE_SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	$(SIGNOFF) run signoff/totana_pa_3_0.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) rel30-places rel30-spares || status=1; \
 	$(MAKE) measure-rel30 || status=1; \
 	exit $$status
