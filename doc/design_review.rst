@@ -5,8 +5,8 @@ Totana-PA design review
 1. Method
 =========
 
-The plan was reviewed before design work against the requirements alone, by
-reviewers with no part in it, in three passes: ordinary operation, limits and
+The plan was reviewed before design work against the requirements alone,
+apart from its writing, in three passes: ordinary operation, limits and
 mode changes, and budgets. A second review of the plan followed. Two further
 findings (T) came from the mutants that survived the top's first whole
 sign-off run, where logic whose effect reached no port was reviewed against
@@ -240,9 +240,9 @@ review (S) and the review of the surviving mutants (T).
 3. Lane-order change
 ====================
 
-The release 1.1 change was reviewed in the same way before its layout, by a
-reviewer with no part in it who had the requirements, the specification and
-the change. The reviewer worked mode changes, each reset, writes in
+The release 1.1 change was reviewed in the same way before its layout,
+apart from its writing and from the requirements, the specification and the
+change alone. The review worked mode changes, each reset, writes in
 mid-traffic and the timing of the new paths through the specification and the
 RTL, with simulations of a crossed board. The bench of the change and the
 reference model, both written from the specification, added L4 to L6, and
@@ -398,7 +398,7 @@ The following table lists the findings on the change (B).
        the end of alignment is counted too.
      - lane_cut: 56 words of skew at M = 120 and S = 0 on every link, the cut
        lane late or early, 12 or 58 words, 12 rounds of phases; no mismatched
-       word. The reviewer's sweeps of this case and its neighbours (231
+       word. The review's sweeps of this case and its neighbours (231
        settings of up to 125 cut phases each) delivered no mismatched word on
        the released RTL (run record r26).
    * - B2
@@ -421,7 +421,7 @@ The following table lists the findings on the change (B).
        lock fell included.
      - lane_cut: both lanes cut 35 words apart and restored together, with a
        marker between the cuts, and a far-end marker held across the burst end
-       of a gear change on links 2 and 3. The reviewer's case lists (72 and 328
+       of a gear change on links 2 and 3. The review's case lists (72 and 328
        cases) delivered no mismatched word on the released RTL (r26).
    * - B3
      - After a wait timeout each lane skips its credits, its words in flight
@@ -561,10 +561,10 @@ The following table lists the findings on the change (B).
        late and neither limit applies. At full size the words queued ahead
        of that marker are estimated at about 45 against 65.
      - minor
-     - None. The estimate leaves 20 words of margin, and the reviewer's
+     - None. The estimate leaves 20 words of margin, and the review's
        sweeps of the released RTL found no mismatched word.
      - Murphi variant short_interval, which fails at 8 words and passes at
-       10; none on the RTL beyond the reviewer's sweeps.
+       10; none on the RTL beyond the review's sweeps.
 
 Findings B1 to B8 came from the review, B9 from release 1.2's bench, and
 B10 to B12 from its reference and Murphi models. B1 and B2 changed the RTL before its layout, and
@@ -575,14 +575,14 @@ the versions that followed are in run record r26, section 4.
 
 Release 3.0 mends faults that tests at the ports of release 2.0, written
 against the interface specification, found. Each fault got a test of the
-top-level testbench, written from the specification by engineers other
-than the RTL's authors, and every such test but that of F11 was seen to
+top-level testbench, written from the specification apart from the RTL,
+and every such test but that of F11 was seen to
 fail on release 1.2's sources and to pass on release 3.0's. Where a test
 showed a rule that the specification left open, the rule was taken from
 the repaired RTL into the interface specification. The reference model
 takes the new deskew rule, with cases of close bursts, of bursts shorter
 than the skew and of both lanes cut while a first word is held (*Protocol
-models*, section 1.2). The new tests join the twelve runs of the bench that
+models*, section 1.2). The new tests are folded into the six runs of the bench that
 sign-off runs, and the cover column names each test and its run.
 
 The following table lists the findings on release 2.0 (F), one for each

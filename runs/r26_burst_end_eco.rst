@@ -85,7 +85,7 @@ is built without it, and its patch stays byte for byte as released.
 The change went through ten versions before its layout was signed off.
 Each was compared against the goals, the later ones were laid out, and each
 was checked against the design review's cases (design review, section 4)
-with the reviewer's simulations of link 3.
+with the review's simulations of link 3.
 
 ========= ========= ========= ======== ====================================================
 Version   Registers Endpoints Copied   Result
@@ -97,7 +97,7 @@ c         44        196       1,107    every B1 case passed; far over the goal
 d         36        36        554      over the goal
 e         8         36        448      388 with proved reuse
 f         8         32        312      laid out; setup missed by 49 ps at SS; 3 of the
-                                       72 cases of the reviewer's first list mismatched
+                                       72 cases of the review's first list mismatched
 g         16        32        285      laid out; setup missed by 98 ps at SS
 h         16        32        275      lock gate; not laid out
 i         20        12        171      the patch stage stopped: its repair resized
@@ -140,7 +140,7 @@ f. **Proved reuse.** An event at the end of alignment with one lane in lock
          u_link3.u_deskew.g_lane[0].u_ram.u_ram/rdata_out[41] to
          u_link3.u_deskew.wait_count[4]$_SDFFE_PP0P_/D; 7 of 11439 endpoints miss
 
-   The reviewer's cases also still mismatched when both lanes were cut
+   The review's cases also still mismatched when both lanes were cut
    apart and the lane that held a marker was the later to lock again.
 g. **Registered age.** Each lane's age flag became a register fed by its own
    counts. The layout missed setup by 98 ps, from the write pointer through
@@ -191,7 +191,7 @@ follows. Run r27 repeats the sign-off from a clean checkout.
   the cut lane's lock to the first word was 546.6 ns, against a bound of
   639.1 ns at M = 120 without skip words. On release 1.1's RTL it failed
   with 583 errors.
-* The design reviewer's simulations of link 3 on the released RTL: 231
+* The design review's simulations of link 3 on the released RTL: 231
   settings of one-lane cuts with up to 125 cut phases each, and 436 listed
   cases, delivered no word that was never sent and no pair of two link
   words. The listed cases that failed are the power-mode changes whose
