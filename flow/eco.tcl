@@ -32,6 +32,12 @@ source flow/eco_$design.tcl
 # buffer ahead of its pin. The buffers' nets and the nets they split are
 # routed anew.
 if {[info exists ::env(ROUTED_HOLD_REPAIR)]} {
+  # The lanes' scan inputs read worse flat than in the lanes' timing views,
+  # so where the level asks, this repair also takes the lanes' hold
+  # uncertainty that the earlier repairs take
+  if {[info exists ::env(ROUTED_LANE_HOLD)]} {
+    lane_hold_uncertainty
+  }
   set margin $::env(HOLD_MARGIN)
   with_output_to_variable text {
     report_checks -path_delay min -corner fast -slack_max $margin -group_path_count 100000 \

@@ -25,7 +25,9 @@ $(foreach name,MACRO_LIBS MACRO_LEFS MACRO_LIBS_FF MACRO_LIBS_ss MACRO_LIBS_ff M
 # ------------------------------------------------------------------------------
 # Release 2.0's settings, and a buffer on each long net of a logic gate,
 # which sign-off's extracted slew finds over its limit (the link ports' reset
-# gate, 232 um on an INVx2)
-totana_pa_3_0_SETTINGS = $(totana_pa_2_0_SETTINGS) LONG_NET_BUFFER=120
+# gate, 232 um on an INVx2). The hold repair on extracted routes takes the
+# lanes' hold uncertainty too, since flat timing otherwise finds a lane's
+# scan input 5.9 ps short of hold at FF.
+totana_pa_3_0_SETTINGS = $(totana_pa_2_0_SETTINGS) LONG_NET_BUFFER=120 ROUTED_LANE_HOLD=1
 
 $(BUILD)/totana_pa_3_0/stamps/synth: $(rel30_SRC)/patched
