@@ -166,6 +166,55 @@ while the lane's buffer is up. A directed case in the ``ports`` run
 releases a core reset as an alignment sequence reaches link 0 and fails
 without the mend.
 
+**Flat hold.** ``make measure-rel30`` on the layout of commit ``e80cf0f``
+failed flat timing at FF, in both modes, on one path::
+
+  func   FF     propagated      208.5        0.0       -5.9       -5.9        208.5        6.7
+  -5.9 scan_in[6] u_lane2/u_tx_buffer.credit$_DFF_P_
+   3.2 scan_in[12] u_lane4/u_tx_buffer.credit$_DFF_P_
+   4.3 scan_in[18] u_lane6/u_tx_buffer.credit$_DFF_P_
+
+The top's own timing with the lanes' views gave +6.7 ps as its worst hold at
+FF. The flat run reads the lanes' scan inputs worse than the views do, which
+release 2.0's flow covers with a hold uncertainty of 25 ps at the lanes'
+clock pins in its hold repairs. The last repair, on the extracted routes,
+did not take that uncertainty, and the path came out of the routing at +14.1
+ps on the views, above that repair's margin of 10 ps (the repair's log, with
+the lanes' uncertainty, now reads ``eco: hold -0.9 ps at
+u_lane2/scan_in[0]``). That repair now takes the lanes' uncertainty too
+(``ROUTED_LANE_HOLD``), which put buffers ahead of the scan inputs of lanes
+1, 2, 4 and 6, and flat hold at FF came out at +5.9 ps against the +4 ps
+target.
+
+**Bench conversion time.** The simulator's conversion of release 3.0's
+bench takes 25 to 40 minutes on one core, against about 12 minutes for
+release 1.2's, and sets the length of sign-off and of CI. A lint of the bench
+with the five new receive tests emptied took 160 s. Lints of variants of the
+bench, each on one core beside other runs on the machine, gave:
+
+=============================================================== ===========
+Variant                                                         Lint
+=============================================================== ===========
+release 3.0's bench                                             over 1500 s
+the far end's word builder (``far_word``) emptied               304 s
+its two calls of the code-group encoder (``far_group``) removed 723 s
+the tests' formatted notes replaced by plain strings            over 1500 s
+no default arguments in the far end's functions                 over 1500 s
+the far end's functions made tasks                              over 1500 s
+the word builder's cut-wire loop removed                        over 1500 s
+``far_word`` a task that can wait                               over 1500 s
+=============================================================== ===========
+
+With ``far_word`` emptied, the simulator's statistics give 466 s in all, 450
+s of it in its gate optimization pass, after 19,850 functions were copied
+into their callers. Every call of a function is copied, so each call of
+``far_data`` or ``far_start`` carries its own copies of ``far_due``,
+``far_sequence``, ``far_word``, ``far_group`` and the encoder's functions,
+and the gate pass spends its time on them. The simulator refuses to keep
+a function that reads the bench's variables as a function of its own. The
+bench was kept as it is for release 3.0, and restructuring it so that the
+word builder has one caller is open.
+
 4. Not run or open
 ==================
 

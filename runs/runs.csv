@@ -44,3 +44,6 @@ r30_release_2_0,pa_lane,signoff,200.4,0.0,4.3,,0,2142.5,r30_release_2_0.rst
 r30_release_2_0,totana_pa_2_0,signoff,41.1,0.0,9.3,,0,4050.6,r30_release_2_0.rst
 r30_release_2_0,totana_pa_1_2,signoff,25.5,0.0,6.9,,0,4618.0,r30_release_2_0.rst
 r31_ci_order,totana_pa_1_2,ci,,,,,,,r31_ci_order.rst
+r32_release_3_0_repairs,pa_lane_3_0,signoff,204.2,0.0,8.6,,0,2137.7,r32_release_3_0_repairs.rst
+r32_release_3_0_repairs,totana_pa_3_0,signoff,15.2,0.0,7.9,,0,,r32_release_3_0_repairs.rst
+r32_release_3_0_repairs,totana_pa_3_0,flat timing,49.2,0.0,-5.9,,,,r32_release_3_0_repairs.rst
