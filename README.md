@@ -8,9 +8,10 @@ engines with eight deskew SRAMs. The lane partition, `pa_lane`, holds one
 transmit and one receive lane with their elastic buffers; it is hardened once
 and placed eight times along the PHY edge.
 
-![Routed top level, release 2.0](runs/figures/totana_pa_2_0.png)
+![Routed top level, release 3.0](runs/figures/totana_pa_3_0.png)
 
-The picture shows the routed top of release 2.0 from run r30: eight lanes in
+The picture shows the routed top of release 3.0 from run r33 (release 2.0's,
+from run r30, is `runs/figures/totana_pa_2_0.png`): eight lanes in
 PHY lane order along the south edge, the PLL keep-out between lanes 1 and 2,
 each link's SRAM pair above the channel between its lanes, and the top's
 logic in the north strip, with the 13 spare cell groups boxed in magenta.
@@ -20,6 +21,51 @@ and SRAMs; releases 1.0 and 1.1 (`runs/figures/totana_pa.png`,
 places. The routed lane is in `runs/figures/pa_lane.png`.
 
 ## Status
+
+**Release 3.0 (commit `40df514`, run r33) is not signed off.** It repairs
+eleven functional faults of release 2.0 in the lane and the top (design
+review, section 5, findings F1 to F11; specification, section 16) and
+keeps release 2.0's floorplan and the lane's release 1.0 outline and pins.
+`make signoff` ran from a clean clone of commit `40df514` in 2 h 53 min.
+Its figures are in `runs/signoff.csv`, and its development record is
+`runs/r32_release_3_0_repairs.rst`. The runs table and a record of its own
+(r33) are not written yet. The run ended:
+
+```
+SIGNOFF PASS pa_lane_3_0: 27 passed; not applicable: lock, macros, antenna, rebuilt, levels, faults, record
+SIGNOFF FAIL totana_pa_3_0 (not signed off): 29 passed; failed: faults; not applicable: lock, antenna, rebuilt, record
+  error burst_end_disabled_3_0: tests/faults/burst_end_disabled_3_0.patch must say in its first lines that it is a deliberate test bug
+measure: FAIL in measure-floorplan
+```
+
+The planted fault's header was added after the run. The top's sign-off has
+not run again, so both misses stand in `signoff/pending`. Lane utilization
+at the floorplan is 57.4%, against the band of 57.5% to 58.5%
+(specification, section 10). The lane keeps release 1.0's core, so that the
+chip's floorplan stays as it is. Every other check and measurement passed:
+
+| Figure (run r33) | Target | Release 3.0 |
+|---|---|---|
+| Setup at SS | lane at least 0, top at least +15 ps | lane +204.2 ps, top +53.9 ps |
+| Hold at FF | lane at least 0, top at least +4 ps | lane +8.6 ps, top +5.9 ps |
+| Flat timing | setup at least +15 ps, hold at least +4 ps | +49.2 ps, +5.9 ps |
+| Coverage | lines and branches at least 90% | top 99.3% and 98.1%, lane 100% and 100% |
+| Mutants | 85% of all, 70% of control | top 90% and 90%, lane 96.7% and 80% |
+| IR drop | lane 1%, top 2% | lane 0.22%, top 1.27% |
+| Core insertion delay, skew, gate spread | 600, 100, 30 ps | 468.3, 74.7, 7.6 ps |
+| Gated core flops, SLVT share | at least 90%, at most 25% | 92.9%; lane 0.3%, top 4.1% |
+| SRAM power, scan, reset | 1.5 mW each; intact; none unknown | 4.73 to 4.75 mW; 31 chains intact; 0 of 512 |
+
+Open in release 3.0: the top's sign-off run again with the fault header;
+the lane utilization; surviving mutants (lane 15, 94, 99, 102, 108; the
+top's are listed in its report) with no new tests yet; findings F12 to F18;
+erratum E2 (E3 is fixed in 3.0); crosstalk, not checked. CI took 59.9
+minutes on commit `03ffb87`, against its aim of 20. The simulator's
+conversion of the bench takes most of that time (run record r32, section 3).
+`make signoff` and CI at this commit build release 3.0 alone, and commit
+`09d407d` rebuilds releases 1.0 to 2.0.
+
+### Releases 1.0 to 2.0
 
 **Release 2.0 is commit `8d90435`, run r30.** It lays release 1.2's
 function out again with 22% fewer own cells and 10.7% less own cell power,
