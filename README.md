@@ -22,11 +22,11 @@ places. The routed lane is in `runs/figures/pa_lane.png`.
 
 ## Status
 
-**Release 3.0 (commit `40df514`, run r33) is not signed off.** It repairs
+**Release 3.0 (commit `03ffb87`, run r33) is not signed off.** It repairs
 eleven functional faults of release 2.0 in the lane and the top (design
 review, section 5, findings F1 to F11; specification, section 16) and
 keeps release 2.0's floorplan and the lane's release 1.0 outline and pins.
-`make signoff` ran from a clean clone of commit `40df514` in 2 h 53 min.
+`make signoff` ran from a clean clone of commit `03ffb87` in 2 h 53 min.
 Its figures are in `runs/signoff.csv`, and its development record is
 `runs/r32_release_3_0_repairs.rst`. The runs table and a record of its own
 (r33) are not written yet. The run ended:
