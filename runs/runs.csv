@@ -47,5 +47,5 @@ r31_ci_order,totana_pa_1_2,ci,,,,,,,r31_ci_order.rst
 r32_release_3_0_repairs,pa_lane_3_0,signoff,204.2,0.0,8.6,,0,2137.7,r32_release_3_0_repairs.rst
 r32_release_3_0_repairs,totana_pa_3_0,signoff,15.2,0.0,7.9,,0,,r32_release_3_0_repairs.rst
 r32_release_3_0_repairs,totana_pa_3_0,flat timing,49.2,0.0,-5.9,,,,r32_release_3_0_repairs.rst
-r33_release_3_0,pa_lane_3_0,signoff,204.2,0.0,8.6,,0,2137.7,
-r33_release_3_0,totana_pa_3_0,signoff,53.9,0.0,5.9,,0,4745.2,
+r33_release_3_0,pa_lane_3_0,signoff,204.2,0.0,8.6,,0,2137.7,r33_release_3_0.rst
+r33_release_3_0,totana_pa_3_0,signoff,53.9,0.0,5.9,,0,4745.2,r33_release_3_0.rst
