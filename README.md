@@ -27,9 +27,9 @@ eleven functional faults of release 2.0 in the lane and the top (design
 review, section 5, findings F1 to F11; specification, section 16) and
 keeps release 2.0's floorplan and the lane's release 1.0 outline and pins.
 `make signoff` ran from a clean clone of commit `03ffb87` in 2 h 53 min.
-Its figures are in `runs/signoff.csv`, and its development record is
-`runs/r32_release_3_0_repairs.rst`. The runs table and a record of its own
-(r33) are not written yet. The run ended:
+Its figures are in `runs/signoff.csv` and `runs/r33_release_3_0.rst`, and
+its development record is `runs/r32_release_3_0_repairs.rst`. The run
+ended:
 
 ```
 SIGNOFF PASS pa_lane_3_0: 27 passed; not applicable: lock, macros, antenna, rebuilt, levels, faults, record
