@@ -17,7 +17,12 @@ $(foreach name,SDC SDC_SOURCES CLOCKS BLACKBOXES MACRO_LIBS MACRO_LEFS MACRO_LIB
 # ------------------------------------------------------------------------------
 # Floorplan
 # ------------------------------------------------------------------------------
-# Core of release 1.0's lane, 48.816 x 79.380 um with its margins
-pa_lane_3_0_FLOORPLAN = $(pa_lane_FLOORPLAN) --core-size 46.656 77.22
+# Release 1.0's die, 48.816 x 79.380 um, so the top's floorplan and the
+# lane's pins stay. The repaired lane has fewer cells, so its core is one
+# width step narrower than release 1.0's (46.224 instead of 46.656 um, the
+# side margins 1.296 instead of 1.08 um) to keep 58% utilization
+# (specification, section 10); the supply straps run across the core's full
+# height as before, so the top's straps meet them as they did.
+pa_lane_3_0_FLOORPLAN = $(pa_lane_FLOORPLAN) --core-size 46.224 77.22 --margin 1.296 1.08
 
 $(BUILD)/pa_lane_3_0/stamps/synth: $(rel30_SRC)/patched

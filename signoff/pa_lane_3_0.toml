@@ -152,10 +152,12 @@ reason = "scan flops are swapped in after the floorplan and the chains stitched 
 workload = "test=workload"
 
 # ----------------------------------------------------------------------------
-# Outline and pins of release 1.0's lane
+# Die, ports and pins of release 1.0's lane; the core is one width step
+# narrower, since the repaired lane has fewer cells (specification, section 10)
 # ----------------------------------------------------------------------------
 
 [frozen]
 start  = "build/pa_lane/early.def"
 keep   = ["ports", "pins", "pin_order", "outline"]
-reason = "the top places release 3.0's lane where release 1.0's stood, so its outline, ports and pins stay; its cells are placed anew"
+except = ["core"]
+reason = "the top places release 3.0's lane where release 1.0's stood, so its die, ports and pins stay and its cells are placed anew; its core is 46.224 um wide in place of 46.656 um, inside the same die, so that the repaired lane's fewer cells fill it to 58%"
