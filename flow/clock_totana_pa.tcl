@@ -413,6 +413,26 @@ foreach gate $gates {
   dict set branches [[[$gate findITerm GCLK] getNet] getName] $extra
 }
 
+# A delay buffer that drives a lane's clock pin alone drives the pin's wire
+# and the lane's root buffer. Where LANE_PIN_DRIVER names a cell, it takes
+# that cell, so the lane's tree sees the input slew that its timing view
+# assumes; a small delay buffer there slows the lane's whole tree, later than
+# the view's clock tree path, which flat timing reads as lost hold at the
+# lane's inputs.
+proc lane_pin_driver {buffer} {
+  if {![info exists ::env(LANE_PIN_DRIVER)]} {
+    return
+  }
+  set inst [$::block findInst [get_full_name $buffer]]
+  set net [[$inst findITerm Y] getNet]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal] && [[[$iterm getInst] getMaster] isBlock]} {
+      replace_cell $buffer $::env(LANE_PIN_DRIVER)
+      return
+    }
+  }
+}
+
 # The latest branch at the start is the aim. A buffer adds about 15 ps, so a
 # branch within 10 ps of the aim is left as it is.
 set delay_cell BUFx2_ASAP7_75t_L
@@ -447,8 +467,45 @@ for {set round 0} {$round < 12} {incr round} {
         lappend loads [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
       }
     }
-    insert_buffer -load_pins $loads -buffer_cell $delay_cell \
-      -buffer_name clock_delay_${round} -net_name clock_delayed_${round}
+    set buffer [insert_buffer -load_pins $loads -buffer_cell $delay_cell \
+      -buffer_name clock_delay_${round} -net_name clock_delayed_${round}]
+    lane_pin_driver $buffer
   }
   estimate_parasitics -placement
+}
+
+# ------------------------------------------------------------------------------
+# Lane pin alignment
+# ------------------------------------------------------------------------------
+# A lane is timed with its gated and its free-running core clock pins at one
+# time, and paths inside it cross between the two: the core reset synchronizer
+# on the free-running clock releases registers on the gated one. The balance
+# above aims each branch at its registers' mean arrival, which leaves a lane's
+# free-running pin wherever its branch of top registers puts it. Where
+# LANE_PIN_ALIGN is set, a lane whose free-running pin arrives earlier than
+# its gated pin by more than half a delay buffer at the slow corner gets delay
+# buffers ahead of that pin alone. Flat timing judges the result.
+if {[info exists ::env(LANE_PIN_ALIGN)]} {
+  set align_tolerance_ps 6.0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "pa_lane"} {
+      continue
+    }
+    set name [$inst getName]
+    for {set step 0} {$step < 8} {incr step} {
+      set gated [slow_arrival [get_pins $name/clk_core]]
+      set free  [slow_arrival [get_pins $name/clk_core_free]]
+      if {$gated eq "" || $free eq ""} {
+        error "clock: no arrival at the core clock pins of $name"
+      }
+      puts [format "clock align %d: %-8s gated %6.1f free %6.1f ps" $step $name $gated $free]
+      if {$free >= $gated - $align_tolerance_ps} {
+        break
+      }
+      set buffer [insert_buffer -load_pins [get_pins $name/clk_core_free] -buffer_cell $delay_cell \
+        -buffer_name clock_align_${name}_${step} -net_name clock_aligned_${name}_${step}]
+      lane_pin_driver $buffer
+      estimate_parasitics -placement
+    }
+  }
 }

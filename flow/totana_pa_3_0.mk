@@ -27,7 +27,10 @@ $(foreach name,MACRO_LIBS MACRO_LEFS MACRO_LIBS_FF MACRO_LIBS_ss MACRO_LIBS_ff M
 # which sign-off's extracted slew finds over its limit (the link ports' reset
 # gate, 232 um on an INVx2). The hold repair on extracted routes takes the
 # lanes' hold uncertainty too, since flat timing otherwise finds a lane's
-# scan input 5.9 ps short of hold at FF.
-totana_pa_3_0_SETTINGS = $(totana_pa_2_0_SETTINGS) LONG_NET_BUFFER=120 ROUTED_LANE_HOLD=1
+# scan input 5.9 ps short of hold at FF. Each lane's free-running core clock
+# pin is aligned with its gated one, since flat timing otherwise finds the
+# lane's reset release 3.1 ps short of removal at FF.
+totana_pa_3_0_SETTINGS = $(totana_pa_2_0_SETTINGS) LONG_NET_BUFFER=120 ROUTED_LANE_HOLD=1 LANE_PIN_ALIGN=1 \
+                         LANE_PIN_DRIVER=BUFx6f_ASAP7_75t_L
 
 $(BUILD)/totana_pa_3_0/stamps/synth: $(rel30_SRC)/patched
