@@ -52,9 +52,11 @@ def check_utilization(check, design, macros, plan):
             blocks += area
         else:
             cells += area
+    # Within 0.5 points of the target, the band of the specification's
+    # section 10
     target = plan.get("target_utilization")
     if target:
-        check.expect(abs(plan["utilization"] - target) <= 0.01,
+        check.expect(abs(plan["utilization"] - target) <= 0.005,
                      f"floorplan utilization {plan['utilization']:.3f} (target {target:.2f})")
     placed = cells / (core_area - blocks)
     limit = plan.get("max_utilization", 0.70)

@@ -91,8 +91,10 @@ $(MEASURE)/top/%.txt: $(MEASURE)/totana_pa/netlist.v scripts/measure_timing.tcl
 measure-clocks: $(MEASURE)/flat/func_SS.txt
 	$(PYTHON) scripts/measure_clocks.py --summary $< --arrivals $(MEASURE)/flat/func_SS.arrivals.tsv
 
+# FLAT_MARGINS, where a release sets it, holds the worst slacks to margins
+FLAT_MARGINS ?=
 measure-flat: $(foreach run,$(MEASURE_RUNS),$(MEASURE)/flat/$(run).txt $(MEASURE)/top/$(run).txt)
-	$(PYTHON) scripts/measure_flat.py --flat $(MEASURE)/flat --top $(MEASURE)/top
+	$(PYTHON) scripts/measure_flat.py --flat $(MEASURE)/flat --top $(MEASURE)/top $(FLAT_MARGINS)
 
 measure-gating: $(LANE_LAYOUT) $(TOP_LAYOUT)
 	$(PYTHON) scripts/measure_gating.py --lane-def $(LANE_LAYOUT) --top-def $(TOP_LAYOUT) --lef $(MEASURE_LEFS)

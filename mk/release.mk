@@ -87,7 +87,8 @@ measure-$(1): $$($(1)_SRC)/patched
 	$$(MAKE) --no-print-directory measure MEASURE=$$($(1)_MEASURE) \
 	  TOP_DB=$$($(1)_DIR)/final.def TOP_CHAINS=$$($(1)_DIR)/scan/chains.json \
 	  POWER_REPORT=$$(BUILD)/signoff/$$($(1)_CONFIG)/power/instances.tsv \
-	  RESET_RTL="$$($(1)_RESET_RTL)" $$($(1)_MEASURE_LANE)
+	  RESET_RTL="$$($(1)_RESET_RTL)" $$($(1)_MEASURE_LANE) \
+	  $$(if $$($(1)_FLAT_MARGINS),FLAT_MARGINS="$$($(1)_FLAT_MARGINS)")
 endef
 
 $(eval $(call release_handoff,eco))

@@ -117,6 +117,9 @@ rel30_LANE_HANDOFF = $(LANE30_HANDOFF)
 rel30_LANE_VIEWS   = $(LANE30_HANDOFF_VIEWS)
 rel30_LANE_RTL     = $(pa_lane_3_0_RTL)
 rel30_MEASURE_LANE = LANE_BUILD=$(LANE30_DIR) LANE_DB=$(LANE30_DIR)/final.def
+# The margins that release 2.0 set and release 3.0 keeps: worst setup at SS at
+# least +15 ps and worst hold at FF at least +4 ps, flat and on the top alone
+rel30_FLAT_MARGINS = --min-setup 15 --min-hold 4
 
 $(eval $(call release_handoff,rel30))
 

@@ -26,6 +26,10 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--flat", required=True, help="folder of the flat timing runs")
     parser.add_argument("--top", required=True, help="folder of the runs of the top alone")
+    parser.add_argument("--min-setup", type=float, default=0.0,
+                        help="least worst setup slack in ps, flat and of the top alone")
+    parser.add_argument("--min-hold", type=float, default=0.0,
+                        help="least worst hold slack in ps, flat and of the top alone")
     args = parser.parse_args()
 
     failed = []
@@ -52,10 +56,10 @@ def main():
         print(f"{mode:<6} {corner:<6} {clocks:<10} {flat['setup_wns_ps']:10.1f} {flat['setup_tns_ps']:10.1f} "
               f"{flat['hold_wns_ps']:10.1f} {flat['hold_tns_ps']:10.1f}   "
               f"{top['setup_wns_ps']:10.1f} {top['hold_wns_ps']:10.1f}")
-        if flat["setup_wns_ps"] < 0:
-            failed.append(f"{mode} {corner} setup")
-        if flat["hold_wns_ps"] < 0:
-            failed.append(f"{mode} {corner} hold")
+        if min(flat["setup_wns_ps"], top["setup_wns_ps"]) < args.min_setup:
+            failed.append(f"{mode} {corner} setup under {args.min_setup:+.1f} ps")
+        if min(flat["hold_wns_ps"], top["hold_wns_ps"]) < args.min_hold:
+            failed.append(f"{mode} {corner} hold under {args.min_hold:+.1f} ps")
 
     if failed:
         print(f"flat timing: FAIL, {', '.join(failed)}")
