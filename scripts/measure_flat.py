@@ -57,10 +57,11 @@ def main():
               f"{flat['hold_wns_ps']:10.1f} {flat['hold_tns_ps']:10.1f}   "
               f"{top['setup_wns_ps']:10.1f} {top['hold_wns_ps']:10.1f}")
         if min(flat["setup_wns_ps"], top["setup_wns_ps"]) < args.min_setup:
-            failed.append(f"{mode} {corner} setup under {args.min_setup:+.1f} ps")
+            failed.append(f"{mode} {corner} setup")
         if min(flat["hold_wns_ps"], top["hold_wns_ps"]) < args.min_hold:
-            failed.append(f"{mode} {corner} hold under {args.min_hold:+.1f} ps")
+            failed.append(f"{mode} {corner} hold")
 
+    print(f"margins: setup at least {args.min_setup:+.1f} ps, hold at least {args.min_hold:+.1f} ps")
     if failed:
         print(f"flat timing: FAIL, {', '.join(failed)}")
         sys.exit(1)

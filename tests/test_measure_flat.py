@@ -15,9 +15,10 @@ SCRIPT = ROOT / "scripts" / "measure_flat.py"
 CASES = ROOT / "tests" / "cases"
 
 
-def run(folder):
+def run(folder, *margins):
     result = subprocess.run([sys.executable, str(SCRIPT), "--flat", str(folder / "flat"),
-                             "--top", str(folder / "top")], capture_output=True, text=True)
+                             "--top", str(folder / "top"), *margins],
+                            capture_output=True, text=True)
     return result.returncode, result.stdout
 
 
@@ -66,3 +67,24 @@ def test_mended_cases_pass(tmp_path):
         code, out = run(mended(tmp_path, case, old, new))
         assert code == 0, out
         assert out.splitlines()[-1] == "flat timing: pass"
+
+
+def test_margins_fail(tmp_path):
+    # The mended case passes at zero; flat setup +12.4 ps and flat hold +2.3
+    # ps at FF miss release 3.0's margins of +15 and +4 ps
+    code, out = run(mended(tmp_path, "flat", "-12.4", "12.4"), "--min-setup", "15", "--min-hold", "4")
+    assert code == 1
+    assert out.splitlines()[-1] == "flat timing: FAIL, func SS setup, func FF hold, shift FF hold"
+
+
+def test_margin_of_top_alone_fails(tmp_path):
+    # Flat setup well above the margin; the top alone, at +5.6 ps, is not
+    code, out = run(mended(tmp_path, "flat", "-12.4", "30.0"), "--min-setup", "15")
+    assert code == 1
+    assert out.splitlines()[-1] == "flat timing: FAIL, func SS setup"
+
+
+def test_margins_met_pass(tmp_path):
+    code, out = run(mended(tmp_path, "flat", "-12.4", "12.4"), "--min-setup", "5", "--min-hold", "2")
+    assert code == 0, out
+    assert out.splitlines()[-1] == "flat timing: pass"
