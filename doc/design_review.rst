@@ -785,7 +785,9 @@ repaired fault, and then the weaknesses that stay open.
      - Open.
      - The reference model's close-burst cases.
 
-Run record r33 gives the timing of the new logic: the gates beside the
-release loop, the comma aligner, whose depth grew from about 24 to about 37
-gate levels by a rough count, and the paths from the reset synchronizers to
-the handshake ports.
+Run record r34, section 3, gives the sign-off timing of the comma aligner,
+whose depth grew from about 24 to about 37 gate levels by a rough count, and
+of the paths from the register reset synchronizer to the register port's
+handshakes. The gates beside the release loop and the link ports' handshakes
+have no figure of their own there; they meet the top's sign-off, whose worst
+setup slack is +21.1 ps.

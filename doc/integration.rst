@@ -471,9 +471,9 @@ trunk plan. The lane's abstract keeps release 1.0's outline and pins, and
 its timing views change with its logic. The top's crossings file no longer
 bounds a path from the register clock into the lanes' ``cfg_*`` pins,
 since the lanes take their intervals from each link's copy on the core
-clock (constraints, section 6.2). The figures of release 3.0, the clock
-arrivals that the port budgets count from among them, are those of run
-record r33. Release 3.0's views are built and read back as release 2.0's
+clock (constraints, section 6.2). The figures of release 3.0 are those of
+run record r34, where the link ports' budgets count from the clock arrival
+at ``u_link0.u_pacp.rx_user_data[52]``. Release 3.0's views are built and read back as release 2.0's
 are.
 
 What differs at the ports is given in the interface specification: the

@@ -936,7 +936,8 @@ lowest alignment that holds one. It moves in the word in which the comma is
 found, so the decoder sees that word at the new alignment and its K28.5
 code groups count towards lock. The aligned word is an AND-OR of the ten
 window slices under the one-hot select. The aligner is deeper than release
-2.0's, and its timing at the lane's sign-off is in run record r33.
+2.0's, and its timing at the lane's sign-off is in run record r34,
+section 3.
 
 16.4 Transmit burst end on a core reset
 ---------------------------------------
@@ -984,7 +985,7 @@ synchronized reset asserts asynchronously, so each output falls with the
 reset port and no transfer completes at the first edge of a reset.
 ``reg_irq`` is not a handshake and keeps its register. The path from each
 reset synchronizer to these ports is timed against their output budgets
-(445 ps and 960 ps), and its figures are in run record r33.
+(445 ps and 960 ps); run record r34, section 3, gives the register port's.
 
 16.8 Lane configuration crossing
 --------------------------------
@@ -1008,10 +1009,21 @@ the settle count.
 16.9 Layout
 -----------
 
-Release 3.0's lane is hardened again from the repaired RTL with release
-1.0's core of 46.656 x 77.22 um, so its outline and pins are those of
-release 1.0. Its utilization at the floorplan against the band of section
-10 is given in run record r33. Release 3.0's top is laid out anew around it
-with release 2.0's flow and settings (section 15.2) and with release 2.0's
-spare cells (section 15.4). The sizes and figures of both levels are those
-of run record r33.
+Release 3.0's lane is hardened again from the repaired RTL in release 1.0's
+die of 48.816 x 79.380 um, so its outline and pins are those of release 1.0.
+The repaired lane synthesizes to fewer cells than release 1.0's (12,404
+against 12,627), so its core is one width step narrower, 46.224 x 77.220 um
+with side margins of 1.296 um, which keeps its utilization at the floorplan
+within the band of section 10 (57.9%). Release 3.0's top is laid out anew
+around it with release 2.0's flow and settings (section 15.2) and with
+release 2.0's spare cells (section 15.4).
+
+A lane is timed with its ``clk_core`` and ``clk_core_free`` pins at one
+time, and paths inside it cross between the two: the core reset
+synchronizer on ``clk_core_free`` releases registers on ``clk_core``. The
+top's tree therefore brings each lane's free-running pin to within 6 ps of
+its gated pin at the slow corner, with delay buffers ahead of the
+free-running pin where it is early. A delay buffer that drives a lane's
+clock pin is a BUFx6f, so that the lane's tree sees the input slew that its
+timing view assumes. Flat timing (section 11) judges both. The sizes and
+figures of both levels are those of run record r34.

@@ -49,3 +49,9 @@ r32_release_3_0_repairs,totana_pa_3_0,signoff,15.2,0.0,7.9,,0,,r32_release_3_0_r
 r32_release_3_0_repairs,totana_pa_3_0,flat timing,49.2,0.0,-5.9,,,,r32_release_3_0_repairs.rst
 r33_release_3_0,pa_lane_3_0,signoff,204.2,0.0,8.6,,0,2137.7,r33_release_3_0.rst
 r33_release_3_0,totana_pa_3_0,signoff,53.9,0.0,5.9,,0,4745.2,r33_release_3_0.rst
+r34_release_3_0,pa_lane_3_0,route,185.9,0.0,8.2,,0,2155.5,r34_release_3_0.rst
+r34_release_3_0,totana_pa_3_0,flat timing,18.4,0.0,-3.1,,,,r34_release_3_0.rst
+r34_release_3_0,totana_pa_3_0,flat timing,37.5,0.0,2.8,,,,r34_release_3_0.rst
+r34_release_3_0,pa_lane_3_0,signoff,203.3,0.0,8.6,,0,2134.6,r34_release_3_0.rst
+r34_release_3_0,totana_pa_3_0,signoff,21.1,0.0,8.8,,0,4751.9,r34_release_3_0.rst
+r34_release_3_0,totana_pa_3_0,flat timing,19.6,0.0,8.4,,,,r34_release_3_0.rst

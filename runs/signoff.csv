@@ -14,19 +14,19 @@ pa_lane,synth_cells,12627
 pa_lane,timed_endpoints,12876
 pa_lane,wire_length_um,57994.6
 pa_lane_3_0,bench_cycles_per_word,1.9297
-pa_lane_3_0,cell_area_um2,2137.68
-pa_lane_3_0,core_area_um2,3602.78
+pa_lane_3_0,cell_area_um2,2134.6
+pa_lane_3_0,core_area_um2,3569.42
 pa_lane_3_0,die_area_um2,3875.01
 pa_lane_3_0,excepted_endpoints,710
 pa_lane_3_0,exceptions,22
-pa_lane_3_0,hold_slack_ns,0.008573
+pa_lane_3_0,hold_slack_ns,0.008615
 pa_lane_3_0,max_delays_ns,2.60404
 pa_lane_3_0,period_ns,0.88889
-pa_lane_3_0,power_mw,5.25278
-pa_lane_3_0,setup_slack_ns,0.204154
+pa_lane_3_0,power_mw,5.28254
+pa_lane_3_0,setup_slack_ns,0.20328
 pa_lane_3_0,synth_cells,12404
 pa_lane_3_0,timed_endpoints,12888
-pa_lane_3_0,wire_length_um,58635.8
+pa_lane_3_0,wire_length_um,59431.8
 totana_pa,bench_cycles_per_word,1.9297
 totana_pa,cell_area_um2,4509.2
 totana_pa,core_area_um2,56797.6
@@ -71,19 +71,19 @@ totana_pa_2_0,synth_cells,21824
 totana_pa_2_0,timed_endpoints,23919
 totana_pa_2_0,wire_length_um,237943
 totana_pa_3_0,bench_cycles_per_word,1.9297
-totana_pa_3_0,cell_area_um2,4745.24
+totana_pa_3_0,cell_area_um2,4751.87
 totana_pa_3_0,core_area_um2,56797.6
 totana_pa_3_0,die_area_um2,58153.9
 totana_pa_3_0,excepted_endpoints,856
 totana_pa_3_0,exceptions,10
-totana_pa_3_0,hold_slack_ns,0.005944
+totana_pa_3_0,hold_slack_ns,0.008792
 totana_pa_3_0,max_delays_ns,2.60404
 totana_pa_3_0,period_ns,0.88889
-totana_pa_3_0,power_mw,97.7608
-totana_pa_3_0,setup_slack_ns,0.053896
-totana_pa_3_0,synth_cells,26252
+totana_pa_3_0,power_mw,98.2154
+totana_pa_3_0,setup_slack_ns,0.021145
+totana_pa_3_0,synth_cells,25902
 totana_pa_3_0,timed_endpoints,27423
-totana_pa_3_0,wire_length_um,264227
+totana_pa_3_0,wire_length_um,262000
 totana_pa_eco,bench_cycles_per_word,1.9297
 totana_pa_eco,cell_area_um2,4599.87
 totana_pa_eco,core_area_um2,56797.6

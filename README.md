@@ -10,7 +10,7 @@ and placed eight times along the PHY edge.
 
 ![Routed top level, release 3.0](runs/figures/totana_pa_3_0.png)
 
-The picture shows the routed top of release 3.0 from run r33 (release 2.0's,
+The picture shows the routed top of release 3.0 from run r34 (release 2.0's,
 from run r30, is `runs/figures/totana_pa_2_0.png`): eight lanes in
 PHY lane order along the south edge, the PLL keep-out between lanes 1 and 2,
 each link's SRAM pair above the channel between its lanes, and the top's
@@ -18,50 +18,88 @@ logic in the north strip, with the 13 spare cell groups boxed in magenta.
 Release 1.2 (`runs/figures/totana_pa_1_2.png`) has the same outline, lanes
 and SRAMs; releases 1.0 and 1.1 (`runs/figures/totana_pa.png`,
 `runs/figures/totana_pa_eco.png`) have release 1.2's cells in the same
-places. The routed lane is in `runs/figures/pa_lane.png`.
+places. The routed lane of release 3.0 is in `runs/figures/pa_lane_3_0.png`,
+release 1.0's in `runs/figures/pa_lane.png`.
 
 ## Status
 
-**Release 3.0 (commit `03ffb87`, run r33) is not signed off.** It repairs
-eleven functional faults of release 2.0 in the lane and the top (design
-review, section 5, findings F1 to F11; specification, section 16) and
-keeps release 2.0's floorplan and the lane's release 1.0 outline and pins.
-`make signoff` ran from a clean clone of commit `03ffb87` in 2 h 53 min.
-Its figures are in `runs/signoff.csv` and `runs/r33_release_3_0.rst`, and
-its development record is `runs/r32_release_3_0_repairs.rst`. The run
-ended:
+**Release 3.0 is commit `233ed97`, run r34, signed off at both levels.** It
+repairs eleven functional faults of release 2.0 in the lane and the top
+(design review, section 5, findings F1 to F11; specification, section 16)
+and keeps release 2.0's floorplan and the lane's release 1.0 die and pins;
+the lane's core inside that die is one width step narrower, since the
+repaired lane has fewer cells (specification, section 16.9). One `make
+signoff` from a clean clone of commit `233ed97` rebuilt both levels to GDS
+with the hand-off views and ran in 3 h 23 min:
 
 ```
 SIGNOFF PASS pa_lane_3_0: 27 passed; not applicable: lock, macros, antenna, rebuilt, levels, faults, record
-SIGNOFF FAIL totana_pa_3_0 (not signed off): 29 passed; failed: faults; not applicable: lock, antenna, rebuilt, record
-  error burst_end_disabled_3_0: tests/faults/burst_end_disabled_3_0.patch must say in its first lines that it is a deliberate test bug
-measure: FAIL in measure-floorplan
+SIGNOFF PASS totana_pa_3_0: 30 passed; not applicable: lock, antenna, rebuilt, record
+places: PASS, 8 lanes in place, 0 of 8 SRAMs moved, die equal
+spare cells: PASS, 13 groups, every input tied and every output open
+measure: pass
 ```
 
-The planted fault's header was added after the run. The top's sign-off has
-not run again, so both misses stand in `signoff/pending`. Lane utilization
-at the floorplan is 57.4%, against the band of 57.5% to 58.5%
-(specification, section 10). The lane keeps release 1.0's core, so that the
-chip's floorplan stays as it is. Every other check and measurement passed:
+`make lane30-handoff-check rel30-handoff-check`, run afterwards on the
+development build folder, whose GDS of both levels equals the release
+run's, read the lane's and the top's views back cleanly. The top's
+`faults` check caught all seven planted faults, and its frozen
+table (ports, pins, pin order and outline against release 2.0) held; the
+lane's frozen table held its die, ports, pins and pin order against release
+1.0, with the core as its one listed exception. `signoff/pending` is empty.
+Records: `runs/r32_release_3_0_repairs.rst` (causes, tests and development
+runs), `runs/r33_release_3_0.rst` (the first release run, which failed on
+the fault patch's header and the lane's utilization) and
+`runs/r34_release_3_0.rst` (the lane's core, two clock tree changes, the
+checks that hold the margins, and this run). The commits after `233ed97`
+change the flat timing check's wording and its tests (`f4d6073`, same
+verdicts), the records, the documents and the pictures, none of which
+changes a build.
 
-| Figure (run r33) | Target | Release 3.0 |
-|---|---|---|
-| Setup at SS | lane at least 0, top at least +15 ps | lane +204.2 ps, top +53.9 ps |
-| Hold at FF | lane at least 0, top at least +4 ps | lane +8.6 ps, top +5.9 ps |
-| Flat timing | setup at least +15 ps, hold at least +4 ps | +49.2 ps, +5.9 ps |
-| Coverage | lines and branches at least 90% | top 99.3% and 98.1%, lane 100% and 100% |
-| Mutants | 85% of all, 70% of control | top 90% and 90%, lane 96.7% and 80% |
-| IR drop | lane 1%, top 2% | lane 0.22%, top 1.27% |
-| Core insertion delay, skew, gate spread | 600, 100, 30 ps | 468.3, 74.7, 7.6 ps |
-| Gated core flops, SLVT share | at least 90%, at most 25% | 92.9%; lane 0.3%, top 4.1% |
-| SRAM power, scan, reset | 1.5 mW each; intact; none unknown | 4.73 to 4.75 mW; 31 chains intact; 0 of 512 |
+| Target (run r34) | Limit | Release 3.0 | Source |
+|---|---|---|---|
+| Cycles per link word, workload | at most 1.93 | 1.9297 | bench, lane and top |
+| Setup slack, both modes, SS | not negative; top at least +15 ps | lane +203.3 ps, top +21.1 ps | sign-off `slack` |
+| Hold slack, both modes, FF | not negative; top at least +4 ps | lane +8.6 ps, top +8.8 ps | sign-off `slack` |
+| Flat timing across both levels | setup at least +15 ps, hold at least +4 ps | setup +19.6 ps (func SS), hold +8.4 ps (FF) | `make measure-rel30` |
+| Core insertion delay | at most 600 ps | 449.6 ps | `make measure-rel30` |
+| Regional and divider gate input spread | within 30 ps | 8.9 ps | `make measure-rel30` |
+| Core skew, top and lanes together | at most 100 ps | 62.6 ps | `make measure-rel30` |
+| Each lane clock's skew | at most 80 ps | clk_tx 47.2 ps, each clk_rx 7.1 ps | `make measure-rel30` |
+| Core-clock flops behind a regional gate | at least 90% | 92.9% of 17,023 (130 spare flops apart) | `make measure-rel30` |
+| SLVT share | at most 25% | lane 0.4%, top 3.4% | `make measure-rel30` |
+| Lane utilization | 58%, within 0.5 points at the floorplan | 57.9% at the floorplan (60.4% routed) | `make measure-rel30` |
+| Channels between partitions | at most 10 um | 7.99 to 8.13 um | `make measure-rel30` |
+| Static IR drop, each rail | 3% (lane 1.0%, top 2.0%) | lane 0.22%, top 1.28% | sign-off `ir` |
+| SRAM power in the IR run | at least 1.5 mW each | 4.73 to 4.76 mW (estimates) | `make measure-rel30` |
+| Scan chains | 31, shift intact | 31 chains, 29,610 cells, all intact | `make measure-rel30` |
+| Control outputs after reset, four-state | none unknown | 0 of 512 checks | `make measure-rel30` |
+| Coverage, lines and branches | at least 90% | top 99.3% / 98.1%, lane 100% / 100% | sign-off `coverage` |
+| Mutants caught | 85% of 30, 70% of 20 | top 90% / 90%, lane 96.7% / 80% | sign-off `mutants` |
+| Die area (outline at RTL freeze) | lane 3,876 um2, top 58,160 um2 | 3,875.0 and 58,153.9 um2 | sign-off `goals` |
+| Placed cells | about 178,000 (lane 20,000, top 18,000) | 136,371: lane 13,191 x 8, top 30,843 with 585 spare cells | sign-off `placement` |
+| Lanes' places, outline, pins | release 2.0's top, release 1.0's lane die and pins | equal; no SRAM moved | sign-off `frozen`, `make rel30` |
+| Spare cells | a 16-bit counter with compare and control on any link | 13 groups, 585 cells | `make rel30-spares` |
 
-Open in release 3.0: the top's sign-off run again with the fault header;
-the lane utilization; surviving mutants (lane 15, 94, 99, 102, 108; the
-top's are listed in its report) with no new tests yet; findings F12 to F18;
-erratum E2 (E3 is fixed in 3.0); crosstalk, not checked. CI took 59.9
-minutes on commit `03ffb87`, against its aim of 20. The simulator's
-conversion of the bench takes most of that time (run record r32, section 3).
+Open in release 3.0, none of which a check fails on:
+- Surviving mutants with no new test yet: lane 15, 94, 99, 102 and 108;
+  top 13, 15 and 29 of 30 and 92 and 94 of 20 control mutants.
+- Design review findings F12 to F18, minor, with no test.
+- Erratum E2 (power-mode exchange with no timeout); E3 is fixed in 3.0.
+- Crosstalk: no check judges it.
+- The top's setup margin is +21.1 ps against +15 ps, on paths from the
+  link ports' `rx_ready` through an input hold buffer into the destripe,
+  which moved by about 20 ps with the placement between development builds
+  (run record r34, section 1).
+- CI took 59.9 minutes on commit `03ffb87` against its aim of 20; the
+  simulator's conversion of the bench takes most of it (run record r32,
+  section 3).
+
+Not checked: the lanes are timed at the top by their Liberty views, so
+flat timing is the project's own measurement; IR drop is static, and the
+SRAM figures rest on a typical-only model, so SRAM power, IR drop and SRAM
+timing are estimates.
+
 `make signoff` and CI at this commit build release 3.0 alone, and commit
 `09d407d` rebuilds releases 1.0 to 2.0.
 
