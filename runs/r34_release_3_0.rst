@@ -185,5 +185,7 @@ paths that the sign-off reports list, and their own slack was not taken out.
 
 The lane's surviving mutants are 15, 94, 99, 102 and 108. The top's are 13,
 15 and 29 of its 30 mutants and 92 and 94 of its 20 control mutants. None
-has a new test yet. Findings F12 to F18 of the design review stay open. No check
+has a new test yet. CI (``.ci/run`` on a clean clone, with an empty HOME)
+passed on commit ``f4d6073`` in 57.6 minutes beside the release run, against
+its aim of 20. Findings F12 to F18 of the design review stay open. No check
 judges crosstalk.

@@ -91,7 +91,8 @@ Open in release 3.0, none of which a check fails on:
   link ports' `rx_ready` through an input hold buffer into the destripe,
   which moved by about 20 ps with the placement between development builds
   (run record r34, section 1).
-- CI took 59.9 minutes on commit `03ffb87` against its aim of 20; the
+- CI passed on commit `f4d6073` in 57.6 minutes, with the release run
+  beside it (59.9 minutes on `03ffb87`), against its aim of 20; the
   simulator's conversion of the bench takes most of it (run record r32,
   section 3).
 
