@@ -91,6 +91,11 @@ Open in release 3.0, none of which a check fails on:
   link ports' `rx_ready` through an input hold buffer into the destripe,
   which moved by about 20 ps with the placement between development builds
   (run record r34, section 1).
+- The top's clock script tells a lane's clock pin by its master being a
+  block, which also matches the SRAMs (no SRAM clock pin is driven by a delay
+  buffer in r34), and its lane pin alignment stops after eight buffers
+  without an error, leaving the miss to flat timing (run r34 needed at most
+  one per lane). Both want a mend, a rebuild and a sign-off.
 - CI passed on commit `f4d6073` in 57.6 minutes, with the release run
   beside it (59.9 minutes on `03ffb87`), against its aim of 20; the
   simulator's conversion of the bench takes most of it (run record r32,
