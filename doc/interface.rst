@@ -268,13 +268,19 @@ alignment does not change while the lane is locked.
 
 ``phy_rxN_burst`` is taken with each PHY word. It must be high with every
 word that holds only bits of the burst and low with every word that holds
-none, and it may have either value with a word that holds both. A lane keeps
-lock through the last word whose first code group lies in a PHY word received
-with ``phy_rxN_burst`` high, and then loses it. A code error in that last
-word raises no event and does not count towards a loss of lock, and a last
-word whose first code group holds one, as the idle line after a burst gives,
-is dropped. Every lane word whose bits all arrived with ``phy_rxN_burst``
-high is therefore received, at any bit offset of the PHY word. A lane also
+none, and it may have either value with a word that holds both. Nothing is
+required of ``phy_rxN_data`` outside a burst. A lane keeps lock through the
+last word whose first code group lies in a PHY word received with
+``phy_rxN_burst`` high, and then loses it. A burst ends after a whole lane
+word, and the lane pairs code groups into lane words as the line does, so
+it knows which code groups of that last word complete a lane word of the
+burst. Of the last word it takes only the lane words whose bits all arrived
+with ``phy_rxN_burst`` high; the code groups of a lane word that reaches
+into a PHY word received with ``phy_rxN_burst`` low are dropped, whatever
+the line holds there, and raise no event. A code error in the last word
+does not count towards a loss of lock. Every lane word whose bits all
+arrived with ``phy_rxN_burst`` high is therefore received, at any bit offset
+of the PHY word, and no word made of bits after the burst. A lane also
 loses lock after four consecutive words that each hold a code error, and
 only this case raises ``lock_lost``. Code groups received without code-group
 lock set no event.
@@ -324,21 +330,40 @@ as after the sync pattern, is the first word of a burst. A word after a
 break of at most two word periods, as after an alignment sequence or a skip
 word, never is, and a word after a break in between may be either.
 
-The link delivers every pair of the ended burst already buffered, and never
-pairs a first word with a word of the other lane's ended burst. It ends its
-alignment without an event once one lane's next word is the first word of a
-burst while the other lane has lost lock since its own last first word, or
-once no pair is left and either 16 cycles pass without a pop or a lane locks
-on a new burst. A lane that has lost lock reads past its words up to its
+The link delivers every pair of the ended burst already buffered or already
+read from the buffers, and never pairs a first word with a word of the
+other lane's ended burst. It ends its alignment without an event once one
+lane's next word is the first word of a burst while the other lane has lost
+lock since its own last first word, or once no pair is left, none is on its
+way to the user, and either 16 cycles pass without a pop or a lane locks on
+a new burst. A lane that has lost lock reads past its words up to its
 next first word, markers included, so the link aligns on the new burst's own
 marker words, however close the bursts and whatever the skew within the
 window. A first word that a lane holds as its marker stays held when the
 lane's lock falls, for at most 124 cycles of waiting, so a burst shorter than
 the lane skew still aligns on its own markers or is dropped, and its words
-never pair with those of another burst. The exception is a short burst that
-one lane misses entirely, to a cut or to errors in its sync pattern: the
-other lane's held first word then pairs with the next burst's first word if
-that comes within the hold time. The far end ends the bursts of both lanes
+never pair with those of another burst. A lane that reads past its words
+stops at a first word that it received since its lock returned, and holds
+it as its marker.
+
+The link keeps the skew of its last alignment on both lanes' first words:
+which lane's first word came first, and by how many cycles. A short burst
+that one lane misses entirely, to a cut or to errors in its sync pattern,
+leaves the other lane holding that burst's first word with the next burst's
+first word behind it. When the missing lane's first word then comes as far
+after that newer first word as the kept skew gives, within 8 cycles, the
+two belong to the same burst: the held first word and the short burst's
+words are read past, and the link aligns on the next burst's own markers.
+The short burst is dropped and no pair of words from two bursts is
+delivered. A burst and the gap and sync pattern after it take at least 11
+words, so a held first word's own partner never meets this test. This
+holds while the skew stays as it was at the last alignment on first words;
+if the skew changes between bursts and one lane misses a short burst
+before the link aligns on a first word at the new skew, the link can still
+pair the held first word with the next burst's first word. So can a short
+burst that the early lane misses while the late lane's first word of it
+is held, since the late lane holds no newer first word when the early
+lane's next first word comes. The far end ends the bursts of both lanes
 together and every word of them is received (section 3.5), so nothing is
 lost.
 
@@ -378,10 +403,11 @@ a row raises ``lock_lost`` instead and is then a loss of lock of section
 delivers every link word whose word on the cut lane reached its receive
 buffer before the cut, in order, and ends its alignment once no such word
 is left and 16 cycles pass without a pop. A link word whose bits did not
-all arrive on the cut lane before the cut can be dropped, or delivered with
-ERR in place of the cut lane's symbol, and ``code_error`` or
-``disparity_error`` can then be set. ``LINK_STATUS.aligned`` then
-falls. The running lane is not popped in that time, so its receive buffer
+all arrive on the cut lane before the cut is dropped, as section 3.5 gives
+for a lane's last word, where the cut falls between lane words. Where it
+falls inside a lane word, that word can also be delivered with ERR in place
+of the cut lane's symbol, and ``code_error`` or ``disparity_error`` can then
+be set. ``LINK_STATUS.aligned`` then falls. The running lane is not popped in that time, so its receive buffer
 can fill first when it is the early lane by more than about 44 words, or
 while ``linkK_rx_ready`` is low. Both lanes then drop their data as in
 section 2.5, and ``rx_overflow`` and ``realign`` are set. If the cut lane
@@ -399,7 +425,11 @@ marker's age instead. While the other lane is quiet, that is while it
 has no lock or has sent no word since it locked, a lane keeps at most 60
 words behind its read word, counting its deskew buffer, the words in flight
 and its receive buffer. Once more than 60 stand there, it reads past its
-read word, a held marker included, until no more than 60 remain. The limit
+read word, a held marker included, until no more than 60 remain. A lane
+whose own burst has ended counts them only once its read word is its next
+first word or a later word: the words of its ended burst still pair with
+the other lane's words of the same burst, so a burst end on both lanes
+within the skew window sets no event however close the next burst. The limit
 is the 56-word skew window and four words of crossing latency. A marker held
 across the other lane's absence is thus at most about 62 words old when the
 other lane's first word, its marker, arrives, while a marker of the
@@ -413,7 +443,7 @@ time. A lane that locks again after a break too short to mark a first word
 reads past its markers for about 16 words after it locks. No word that
 was never sent and no pair of symbols from two different link words is
 delivered, except as section 3.6 gives for a short burst that one lane
-misses. The running lane's receive buffer does not fill however long the
+misses after a change of skew or while it is the early lane. The running lane's receive buffer does not fill however long the
 cut lasts, except as the words before the cut give.
 
 *Events.* ``realign`` is set each time a lane starts to read past old words

@@ -132,6 +132,8 @@ class LaneReceiver:
         self.scrambler = Scrambler()
         self.hold = None
         self.skip_seen = False
+        self.open = False
+        self.open_marker = False
 
     def _code(self, start):
         return sum(self.bits[start + i] << i for i in range(10))
@@ -178,6 +180,8 @@ class LaneReceiver:
                     self.scrambler = Scrambler()
                     self.hold = None
                     self.skip_seen = False
+                    self.open = False
+                    self.open_marker = False
                     self.error_words = 0
                     self.events.append("lock")
                     return
@@ -215,6 +219,20 @@ class LaneReceiver:
         self.hold = None
         self.skip_seen = False
 
+    def _pair(self, value):
+        """Line pairing of code groups into words, SKP included.
+
+        A COM ends a word, a MRK starts one unless it follows a MRK that
+        started one, and every other code group starts or ends one in turn.
+        """
+        if value == COM:
+            self.open = False
+        elif not self.open or (value == MRK and not self.open_marker):
+            self.open = True
+            self.open_marker = value == MRK
+        else:
+            self.open = False
+
     def receive(self, word, burst=True):
         """Take one 20-bit PHY word. Returns the lane words it completes."""
         out = []
@@ -231,12 +249,18 @@ class LaneReceiver:
                 self._trim()
                 return out
 
+        # A code group that starts a line word is taken only with the
+        # second, once the whole word has arrived with the burst flag high.
+        # A burst ends after a whole lane word, so the code groups of a word
+        # that reaches into a PHY word without the flag are never taken,
+        # whatever the line holds there, and raise no event.
         word_error = False
-        while self.pointer + 10 <= len(self.bits):
+        while self.pointer + (10 if self.open else 20) <= len(self.bits):
             value, code_error, disparity_error, self.disparity = decode(
                 self._code(self.pointer), self.disparity)
             self.pointer += 10
             word_error |= code_error
+            self._pair(value)
             self._take(value, code_error, disparity_error, out)
 
         # four words in a row with a code error drop the lock

@@ -15,6 +15,7 @@ RELEASE_1_0  = "1.0"
 RELEASE_1_1  = "1.1"
 RELEASE_1_2  = "1.2"
 RELEASE_3_0  = "3.0"
+RELEASE_3_1  = "3.1"
 
 # A lane waits at its marker for at most this many words of the other lane,
 # the skew window of the interface specification, section 3.6.
@@ -42,6 +43,17 @@ RELOCK_WORDS = 16
 # this many words. Its partner comes within the skew window, and the next
 # alignment sequence's marker at least M + 1 words later.
 FIRST_HOLD   = 64
+
+# In release 3.1 a first word held across its own lane's loss of lock gives
+# way to a newer first word of its lane when the other lane's first word
+# comes as far after the newer one as the skew of the last alignment on
+# first words, within this many words. A burst and the gap and sync pattern
+# after it take at least 11 words.
+SKEW_SPREAD  = 2
+
+# The other lane's first word counts for this only while it is this many
+# words old or younger
+FIRST_RECENT = 64
 
 FILLER_SYMBOL = (1 << 16) | (0x9C << 8)
 
@@ -149,11 +161,18 @@ class Deskew:
     without a word since it locked, so the count stops then.
     """
 
-    def __init__(self, release=RELEASE_3_0):
+    def __init__(self, release=RELEASE_3_1):
         self.release = release
-        self.aged_flags = release in (RELEASE_1_2, RELEASE_3_0)
-        self.lock_gate = release in (RELEASE_1_2, RELEASE_3_0)
-        self.burst_marks = release == RELEASE_3_0
+        self.aged_flags = release in (RELEASE_1_2, RELEASE_3_0, RELEASE_3_1)
+        self.lock_gate = release in (RELEASE_1_2, RELEASE_3_0, RELEASE_3_1)
+        self.burst_marks = release in (RELEASE_3_0, RELEASE_3_1)
+        # Release 3.1: the age limit waits for a lane's own ended burst, and
+        # a held first word gives way to a newer one of the missed burst
+        self.age_behind = release == RELEASE_3_1
+        self.first_skew = release == RELEASE_3_1
+        self.now = 0
+        self.first_step = [None, None]
+        self.skew = None
         self.events = []
         self.aligned = False
         self.queues = (deque(), deque())
@@ -212,6 +231,8 @@ class Deskew:
             queue = self.queues[lane]
             if not self.quiet[1 - lane] or len(queue) - 1 <= AGE_WAIT:
                 continue
+            if self.age_behind and self.behind[lane]:
+                continue
             aged = True
             while len(queue) - 1 > AGE_WAIT:
                 queue.popleft()
@@ -239,14 +260,69 @@ class Deskew:
             gate = not self.locked[lane]
             if self.burst_marks:
                 gate = self.behind[lane]
+                if gate and self._newer_pairs(lane):
+                    continue
                 if queue and queue[0].burst_start and self.hold_age[lane] <= FIRST_HOLD:
                     continue
+            if gate and self.first_skew and self._to_newer(lane):
+                continue
             if gate:
                 self.queues[lane].clear()
                 self.held[lane] = False
                 self.waits[lane] = 0
 
+    def _to_newer(self, lane):
+        """Release 3.1: a lane that reads past its words stops at a first word
+        credited since its lock returned, which it then holds."""
+        queue = self.queues[lane]
+        if not self.first_seen[lane]:
+            return False
+        newer = next((n for n in range(1, len(queue)) if queue[n].burst_start), None)
+        if newer is None:
+            return False
+        for _ in range(newer):
+            queue.popleft()
+        self.held[lane] = queue[0].marker
+        self.waits[lane] = 0
+        self.hold_age[lane] = 0
+        if self.locked[lane]:
+            self.behind[lane] = False
+        return True
+
+    def _newer_pairs(self, lane):
+        """Release 3.1: a held first word of a burst that the other lane missed.
+
+        The lane holds a first word from before its loss of lock and a newer
+        first word behind it. When the other lane's latest first word came
+        as far after the newer one as the skew of the last alignment on
+        first words gives, the two belong to the same burst: the held first
+        word and the words after it up to the newer one are read past.
+        """
+        queue = self.queues[lane]
+        if not (self.first_skew and self.skew is not None and queue and queue[0].burst_start
+                and self.first_seen[lane]):
+            return False
+        newer = next((n for n in range(1, len(queue)) if queue[n].burst_start), None)
+        other = self.first_step[1 - lane]
+        if newer is None or other is None or self.now - other > FIRST_RECENT:
+            return False
+        expected = self.skew if lane == 0 else -self.skew
+        if abs(other - self.first_step[lane] - expected) > SKEW_SPREAD:
+            return False
+        for _ in range(newer):
+            queue.popleft()
+        self.waits[lane] = 0
+        if self.locked[lane]:
+            self.behind[lane] = False
+        return True
+
     def _release(self):
+        if self.held[0] and self.held[1] and self.first_skew:
+            # the skew of an alignment on each lane's latest first word
+            latest = [self.queues[lane][0].burst_start and
+                      not any(w.burst_start for w in list(self.queues[lane])[1:]) for lane in (0, 1)]
+            if all(latest) and None not in self.first_step:
+                self.skew = self.first_step[1] - self.first_step[0]
         if self.held[0] and self.held[1]:
             self.queues[0].popleft()
             self.queues[1].popleft()
@@ -344,6 +420,8 @@ class Deskew:
             first = self.silent[lane] >= FIRST_GAP
             self.silent[lane] = 0
             self.first_seen[lane] |= first
+            if first:
+                self.first_step[lane] = self.now
             marked.append(LinkWord(word.first, word.second, word.marker, word.code_error,
                                    word.disparity_error, word.skip, first))
         return marked
@@ -377,6 +455,10 @@ class Deskew:
             else:
                 self._search(lane, word)
         if not self.aligned:
+            if self.first_skew:
+                for lane in (0, 1):
+                    if self.behind[lane]:
+                        self._newer_pairs(lane)
             self._aged()
             self._release()
         pairs = self._pairs()
@@ -389,6 +471,7 @@ class Deskew:
                 self.quiet[lane] = False
             waiting = self.held[lane] and not self.held[1 - lane]
             self.hold_age[lane] = self.hold_age[lane] + 1 if waiting else 0
+        self.now += 1
         return pairs
 
     def end_burst(self):
@@ -419,7 +502,7 @@ class Deskew:
 
 class LinkReceiver:
 
-    def __init__(self, release=RELEASE_3_0):
+    def __init__(self, release=RELEASE_3_1):
         self.deskew = Deskew(release)
         self.events = []
         self.frames = []

@@ -6,7 +6,7 @@ import pytest
 
 from model.lane import LaneReceiver, RxWord
 from model.lane_order import ReceivePath, cross, send
-from model.link import RELEASE_1_1, RELEASE_1_2, RELEASE_3_0, Deskew
+from model.link import RELEASE_1_1, RELEASE_1_2, RELEASE_3_0, RELEASE_3_1, Deskew
 
 # The smallest marker interval of the interface specification, section 3.3
 INTERVAL = 120
@@ -434,3 +434,61 @@ def test_release_1_2_pairs_short_burst_with_next():
     path = short_burst(46, 20, 4, RELEASE_1_2)
     assert len(never_sent(path.delivered)) == 20
     assert path.link.events == ["realign", "marker_error"]
+
+
+# ---------------------------------------------------------------------------
+# Release 3.1: a short burst that one lane misses, and burst ends at a large
+# skew
+# ---------------------------------------------------------------------------
+
+# A long burst, a short burst of `length` words after 30 idle words that
+# the late lane (lane 1, `skew` words late) misses entirely, its burst flag
+# low from before its sync pattern to its end, and the next burst after
+# `gap` idle words, with M = 0
+def missed_burst(skew, length, gap, release):
+    bursts = [send(traffic(300), 0),
+              send(traffic(length, 300), 0),
+              send(traffic(300, 300 + length), 0)]
+    lanes = [a + [None] * 30 + b + [None] * gap + c for a, b, c in zip(*bursts)]
+    first = len(bursts[0][1]) + 30 + skew
+    cut = (1, first, first + len(bursts[1][1]))
+    return run(lanes, (0, skew), [cut], release=release)
+
+
+# Release 3.1 drops the short burst and aligns the next burst on its own
+# markers, without an event
+@pytest.mark.parametrize("skew", [0, 9, 22, 40])
+@pytest.mark.parametrize("length", [8, 11, 20, 40])
+@pytest.mark.parametrize("gap", [2, 7, 12])
+def test_missed_short_burst_aligns_next_burst(skew, length, gap):
+    path = missed_burst(skew, length, gap, RELEASE_3_1)
+    assert never_sent(path.delivered) == []
+    assert path.delivered == traffic(300) + traffic(300, 300 + length)
+    assert path.link.events == []
+
+
+# Release 3.0 pairs the early lane's held first word of the short burst
+# with the late lane's first word of the next burst
+def test_release_3_0_pairs_missed_burst_with_next():
+    path = missed_burst(22, 11, 7, RELEASE_3_0)
+    assert len(never_sent(path.delivered)) > 0
+
+
+# Bursts of 20 to 800 words with lane 1 early by 47 words and M = 280, every
+# other one followed by a gap of 2 to 8 idle words: each burst end within
+# the skew window follows section 3.6, with every word delivered and no
+# event
+@pytest.mark.parametrize("gap", [2, 4, 8])
+@pytest.mark.parametrize("length", [20, 133, 582, 800])
+def test_burst_end_at_large_skew_sets_no_event(gap, length):
+    lengths = [length, 300, length, 450]
+    lanes = [[], []]
+    first = 0
+    for n, count in enumerate(lengths):
+        burst = send(traffic(count, first), 0, marker_interval=280)
+        first += count
+        for lane in (0, 1):
+            lanes[lane] += burst[lane] + [None] * (gap if n % 2 == 0 else 40)
+    path = run(lanes, (47, 0), release=RELEASE_3_1)
+    assert path.delivered == traffic(first)
+    assert path.link.events == []

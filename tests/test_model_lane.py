@@ -172,3 +172,40 @@ def test_burst_end_drops_lock_quietly():
     receiver.receive(0, burst=False)
     assert not receiver.locked
     assert receiver.events == ["lock"]
+
+
+# ---------------------------------------------------------------------------
+# Burst end on a line that is not idle
+# ---------------------------------------------------------------------------
+
+def burst_with_noise(words, offset, rng, noise_words=3):
+    """A burst at the given bit offset of the PHY words, random bits around it.
+
+    Returns (PHY word, burst flag) pairs: the flag is high with every PHY
+    word that holds any bit of the burst.
+    """
+    phy = LaneTransmitter(skip_interval=7).burst(words)
+    bits = [rng.randrange(2) for _ in range(offset)]
+    inside = [False] * offset
+    for word in phy:
+        bits.extend((word >> i) & 1 for i in range(20))
+        inside.extend([True] * 20)
+    tail = (-len(bits)) % 20 + 20 * noise_words
+    bits.extend(rng.randrange(2) for _ in range(tail))
+    inside.extend([False] * tail)
+    return [(sum(bits[n + i] << i for i in range(20)), any(inside[n:n + 20]))
+            for n in range(0, len(bits), 20)]
+
+
+@pytest.mark.parametrize("offset", range(20))
+def test_burst_end_with_random_line_takes_burst_words_only(offset):
+    rng = random.Random(100 + offset)
+    for trial in range(8):
+        words = random_words(rng, rng.randrange(3, 30))
+        receiver = LaneReceiver()
+        out = []
+        for word, flag in burst_with_noise(words, offset, rng):
+            out += receiver.receive(word, burst=flag)
+        assert receiver.events == ["lock"], (trial, receiver.events)
+        assert [(w.first, w.second) for w in out if not w.marker] == words, trial
+        assert not any(w.code_error or w.disparity_error for w in out), trial
