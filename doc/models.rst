@@ -9,13 +9,15 @@ written from the interface specification and the lane partition boundary
 document. Where those documents were silent or in conflict, the rule used is
 listed in section 5.
 
-The models and this document describe releases 1.0 to 3.0. Release 1.1
+The models and this document describe releases 1.0 to 3.1. Release 1.1
 adds the lane order, release 1.2 the handling of a burst that ends on one
-lane alone (interface specification, section 3.6.1), and release 3.0 the
-first-word marks that keep the words of two bursts apart (section 3.6).
-Releases 1.0 and 1.1 share the marker wait, to which release 1.2 adds an age
-limit and a lock gate and release 3.0 the first-word marks, and constants or
-an argument select the rule of each release.
+lane alone (interface specification, section 3.6.1), release 3.0 the
+first-word marks that keep the words of two bursts apart (section 3.6), and
+release 3.1 repairs at burst boundaries. Releases 1.0 and 1.1 share the
+marker wait, to which release 1.2 adds an age limit and a lock gate,
+release 3.0 the first-word marks and release 3.1 the skew of the last
+alignment on first words, and constants or an argument select the rule of
+each release.
 
 1. Reference model
 ==================
@@ -159,7 +161,7 @@ because a marker on one lane alone counts as that lane's next marker
 1.2 Burst boundaries
 --------------------
 
-Release 3.0 is the default of ``Deskew`` and ``LinkReceiver``. A lane word
+Release 3.1 is the default of ``Deskew`` and ``LinkReceiver``. A lane word
 that follows six or more steps without a word of its lane is the first word
 of a burst. Inside a burst a lane leaves out at most the two COM words of an
 alignment sequence, and a burst starts with eight sync words, so the figure
@@ -174,6 +176,17 @@ lane holds as its marker stays held across its own loss of lock for 64
 words. Its partner on the other lane comes within the skew window, and the
 next alignment sequence's marker at least M + 1 words later.
 
+Release 3.1 adds three rules. A lane that reads past its words stops at a
+first word that came since its lock returned, and holds it. The model keeps
+the skew of the last alignment on each lane's latest first words, in steps,
+and a held first word gives way to its lane's newer first word when the
+other lane's latest first word came that skew after the newer one, within
+2 steps and at most 64 steps ago. The age limit counts a lane's words only
+while the lane is not behind. The lane model takes a code group that starts
+a line word only together with the second, once both have arrived with the
+burst flag high, so no code group of a word that reaches past the burst is
+taken.
+
 The tests in ``test_model_burst_end.py`` cover the following cases.
 
 * Two bursts at skews of 0 to 56 words, the second starting 2 to 20 idle
@@ -187,6 +200,22 @@ The tests in ``test_model_burst_end.py`` cover the following cases.
   20 such pairs.
 * Both lanes cut while one lane holds a first word as its marker (24
   cases), the case that bounds the hold time.
+* A burst of 8 to 40 words that the late lane, 0 to 40 words late, misses
+  entirely, with the next burst 2 to 12 idle words later (48 cases).
+  Release 3.1 drops the short burst and delivers the bursts around it
+  whole, without an event. Release 3.0 pairs the early lane's held first
+  word with the late lane's first word of the next burst.
+* Four bursts of 20 to 800 words with lane 1 early by 47 words, M = 280 and
+  gaps of 2 to 8 idle words (12 cases), which release 3.1 delivers whole
+  without an event.
+
+``test_model_lane.py`` sends bursts at each of the 20 bit offsets with
+random bits before and after them, the PHY's burst flag high with every
+word that holds a bit of the burst (160 cases), and the lane must deliver
+the burst's words and nothing else. The release 3.0 lane model passes these
+too, since it decodes code groups in whole PHY words and never completes a
+word from bits after the burst; the design's release 3.0 lane did, because
+its aligned word takes bits of the next PHY word.
 
 Two planted faults were run on the 274 tests of the model. With the
 first-word marks off, 36 failed (21 of the close bursts and 15 of the short
@@ -266,23 +295,25 @@ reopens the gates.
 ---------
 
 ``model/murphi/deskew_release.m`` models the receive path of one link cycle
-by cycle, from the two receive elastic buffers to the read data register of
-the deskew buffers. Each lane has an elastic buffer of three words. Pops are
-decided from credits, and each popped word passes through the lane output
-register and the link engine input register. The deskew buffer has five
-rows of two words with half-row writes and row reads. The write-through
-register holds the last word written. The read data carries the marker flag.
-A held lane re-reads its marker address, and the release decision goes from
-both lanes' read data to both read enables in one cycle. The words that the
-other lane discards meanwhile count in the marker wait, which ends with a
-realign after more than ``WAIT_LIMIT`` of them. A held lane stops popping one
-word short of a full deskew buffer, counting the two input registers, and
-its elastic buffer then fills. After the release the early lane is not
-popped until both lanes hold the same number of words in the link engine.
-After that, both lanes are popped in the same cycle only when both hold a
-word. A realign drops all data. Words carry sequence numbers (modulo 26)
-and every 13th word is a marker. The two lanes run at one frequency with a
-fixed skew of up to two words and one word of phase jitter. A word that
+by cycle, from the two receive elastic buffers to the destripe register.
+Each lane has an elastic buffer of three words. Pops are decided from
+credits, and each popped word passes through the lane output register and
+the link engine input register. The deskew buffer has five rows of two words
+with half-row writes and row reads. The write-through register holds the
+last word written. The read data carries the marker flag. A held lane
+re-reads its marker address, and the release decision goes from both lanes'
+read data to both read enables in one cycle. The words that the other lane
+discards meanwhile count in the marker wait, which ends with a realign after
+more than ``WAIT_LIMIT`` of them. A held lane stops popping one word short
+of a full deskew buffer, counting the two input registers, and its elastic
+buffer then fills. After the release the early lane is not popped until both
+lanes hold the same number of words in the link engine. After that, both
+lanes are popped in the same cycle only when both hold a word. A pair that
+both lanes read goes into the pair register (``pair_word`` in the design)
+and enters the destripe register in the next cycle, where it counts as
+delivered. A realign drops all data. Words carry sequence numbers (modulo
+26) and every 13th word is a marker. The two lanes run at one frequency with
+a fixed skew of up to two words and one word of phase jitter. A word that
 arrives at a full elastic buffer is lost and starts a realign.
 
 The wire of either lane, or of both, can be cut on any word that it
@@ -291,7 +322,7 @@ word from before the cut, it can lock again on a later marker, which is
 then its first word. The lock rises with that word, so a lane is quiet
 exactly while it has no lock. While the link is aligned, a lane without
 lock whose words have all been read ends the alignment. The deskew buffers
-are dropped, and the words behind them are searched.
+and the pair register are dropped, and the words behind them are searched.
 
 Two constants select the rule of release 1.2. With ``AGED_FLAGS``, each
 lane has an aged flag, registered from the counts at the start of the
@@ -302,6 +333,17 @@ does not see its marker flag. A lane whose aged flag is set does not see
 it either, so while the link searches it reads past its read word, a held
 marker included, and searches on. With both false the model has the wait
 of releases 1.0 and 1.1.
+
+``PAIR_WAIT`` selects the end of alignment of release 3.1, which waits
+while the pair register holds a pair. With ``PAIR_WAIT`` false, the rule of
+release 3.0, the alignment ends as soon as the lane without lock has no
+word in its buffers or in flight, and the flush then stops a pair that
+moved into the pair register in the same cycle. The model has no burst
+marks, first words or skew memory. Release 3.1's other two deskew rules,
+the age limit that waits until a lane's read has left its own ended burst
+and the held first word that gives way to its lane's newer first word at
+the kept skew, are therefore covered by the reference model and the
+testbench (run ``boundaries``), not by this model.
 
 A state whose buffer rows are rotated, or whose sequence numbers are all
 shifted by one marker interval, behaves as the original does. Each state is
@@ -367,6 +409,8 @@ The model checks the following properties:
 * the two words read in one cycle belong to the same link word, and the
   marker words of both lanes are read in the same cycle.
 * no word is lost or duplicated between two realigns or ends of the
+  alignment, counted as the pairs enter the destripe register.
+* no pair that has left the read data is dropped by an end of the
   alignment.
 * no read of a row on the edge that writes it uses the SRAM output.
 * every word popped by a joint pop reaches the read data register exactly
@@ -381,19 +425,24 @@ The model checks the following properties:
 
 The model leaves out receive backpressure and the skid buffer, credit
 synchronizer delays, code errors and broken markers, lock loss through code
-errors, the half select and destriping stages, the ``realign`` event, and
-the real depths (64-word elastic and deskew buffers). Of the burst end on
-one lane it leaves out the 16 idle cycles before the alignment ends, the
-cycles between a lane's lock and its first word, the register between the
-word counts and the aged flags, and the four words that each lane skips
-after a wait ends beyond its credits and words in flight. A cut lane locks
-again only once it holds no word from before the cut. In the design an
-earlier return meets a data word of the other lane with its marker, which
-sets ``marker_error`` and realigns, or, after a cut of each lane, drops the
-same words on both lanes without an event. The age limit of the model is
-far below its hold limit, so with the release 1.2 rule a held lane never
-reaches the hold limit, and a settled run with the hold limit at the full
-buffer also passes. In the design the two limits are 60 and 62 words.
+errors, the half select and the destriping stages after the destripe
+register's input, the ``realign`` event, and the real depths (64-word
+elastic and deskew buffers). Of the burst end on one lane it leaves out the
+16 idle cycles before the alignment ends, the cycles between a lane's lock
+and its first word, the register between the word counts and the aged flags,
+and the four words that each lane skips after a wait ends beyond its credits
+and words in flight. A cut lane locks again only once it holds no word from
+before the cut. In the design an earlier return meets a data word of the
+other lane with its marker, which sets ``marker_error`` and realigns, or,
+after a cut of each lane, drops the same words on both lanes without an
+event. A pair in the pair register counts as a word from before the cut,
+because the model ends the alignment only on a lane without lock. In the
+design a lock that returns while that pair waits is kept in the ``relock``
+register and still ends the alignment once the pair has left. The age limit
+of the model is far below its hold limit, so with the release 1.2 rule a
+held lane never reaches the hold limit, and a settled run with the hold
+limit at the full buffer also passes. In the design the two limits are 60
+and 62 words.
 
 3.2 Counterexamples
 -------------------
@@ -472,39 +521,61 @@ lane reach its read data before the cut lane's first word arrives, besides
 ageing it past the limit. Variant ``short_interval``. The reference model
 has no pipeline, so it has no test of this case.
 
+**Last pair stopped by the end of alignment.** With the end of alignment of
+release 3.0, both lanes receive marker 0 at a skew of zero and then no word
+for four cycles. The link releases on the marker pair, and in the same cycle
+lane 0 is cut on its next word. Lane 0 then has no lock and no word left, so
+the alignment ends while the marker pair is in the pair register, and the
+flush stops it before the destripe register. The model ends the alignment at
+once. In the design the 16 idle cycles let the pair leave first, unless a
+lane has locked on the next burst by then, and the burst's last link word is
+then lost. This is design review finding F19. Variant ``pair_wait``,
+testbench test ``burst_next_word`` (run ``boundaries``). The reference model
+has no pipeline, so it has no test of this case.
+
 4. Results
 ==========
 
-The following table gives the runs of ``make model``. The target needs the
-model checker (Debian package ``rumur``) and a C compiler, and it is not run
-in CI. The verifiers use four threads, and each run is stopped at 300 s. A
-variant passes when it fails with the message given.
+The following table gives the runs of ``make model``, which were made as
+its two targets ``model-pacp`` and ``model-deskew`` with the deskew model
+of release 3.1. The target needs the model checker (Debian package
+``rumur``) and a C compiler, and it is not run in CI. The verifiers use
+four threads, and each run is stopped at 300 s. A variant passes when it
+fails with the message given.
 
 ================ ================ ========= ======= ========================================
 Model            Variant          States    Time    Result
 ================ ================ ========= ======= ========================================
 pacp_power       settled          17,320    < 1 s   pass
-pacp_power       drain_rule       1,487     < 1 s   gates closed with a word in flight
-pacp_power       resume_rule      3,986     < 1 s   PWR_REQ not expected in this state
-deskew_release   settled          1,882,812 187 s   pass
-deskew_release   hold_limit       115,667   1 s     row read on the edge that writes it
-deskew_release   keep_credits     479,968   7 s     lanes delivered words of different link words
-deskew_release   skew_past_buffer 161,581   12 s    aligned words keep leaving (liveness)
-deskew_release   wait_rule        182,628   2 s     lanes released on different markers
-deskew_release   aged_flag        264,465   3 s     lanes released on different markers
-deskew_release   lock_gate        184,938   2 s     lanes released on different markers
-deskew_release   short_interval   883,296   14 s    lanes released on different markers
+pacp_power       drain_rule       779       < 1 s   gates closed with a word in flight
+pacp_power       resume_rule      3,874     < 1 s   PWR_REQ not expected in this state
+deskew_release   settled          2,188,996 216 s   pass
+deskew_release   hold_limit       153,891   1 s     row read on the edge that writes it
+deskew_release   keep_credits     590,403   11 s    lanes delivered words of different link words
+deskew_release   skew_past_buffer 196,197   18 s    aligned words keep leaving (liveness)
+deskew_release   wait_rule        248,859   3 s     lanes released on different markers
+deskew_release   aged_flag        337,944   5 s     lanes released on different markers
+deskew_release   lock_gate        225,496   3 s     lanes released on different markers
+deskew_release   short_interval   1,067,211 21 s    lanes released on different markers
+deskew_release   pair_wait        6,192     < 1 s   pair dropped at the end of alignment
 ================ ================ ========= ======= ========================================
 
 The state counts of the failing variants change from run to run, because the
-four threads reach the error in different orders. The whole target took
-4 min 59 s, including the C compiles. The deskew model's settled run
-includes cuts of either lane and of both, and ``skew_past_buffer`` runs
-without them. Variants ``hold_limit`` and ``wait_rule`` run with the wait
-of release 1.1, ``aged_flag`` and ``lock_gate`` each take one part of the
-release 1.2 rule away, and ``short_interval`` has 8 words from marker to
-marker. Most of the settled run's time goes to the liveness check after
-the 1,882,812 states are found.
+four threads reach the error in different orders. ``model-deskew`` took
+6 min 53 s and ``model-pacp`` 11 s, including the C compiles. The deskew
+model's settled run includes cuts of either lane and of both, and
+``skew_past_buffer`` runs without them. Variants ``hold_limit`` and
+``wait_rule`` run with the wait of release 1.1, ``aged_flag`` and
+``lock_gate`` each take one part of the release 1.2 rule away,
+``short_interval`` has 8 words from marker to marker, and ``pair_wait``
+ends the alignment by the rule of release 3.0. Most of the settled run's
+time goes to the liveness check after the 2,188,996 states are found.
+
+The pair register raised the settled run from 1,882,812 states to 2,188,996.
+The run is the longest of the target, and it took 216 s in the run of the
+table and 219 s and 249 s in two earlier runs of the same model while other
+jobs loaded the machine. It therefore stays within the 300 s limit by a
+small margin only.
 
 5. Rules settled for the specification
 ======================================
@@ -558,7 +629,8 @@ the 1,882,812 states are found.
    model checks both with 13 words from marker to marker against a skew of
    3 and an age limit of 3. It passes with 10 and fails with 9 and 8 (the
    marker behind a backlog) and 7 (the age).
-7. A lane without lock whose words have all been read ends the alignment.
+7. A lane without lock whose words have all been read ends the alignment,
+   once the last pair has left the read data register (release 3.1).
    The deskew buffers are dropped, and the words that the other lane holds
    beyond the last pair are searched, not skipped, since none was lost
    ahead of them. The model ends the alignment at once, and the design after

@@ -60,3 +60,4 @@ model-deskew:
 	$(call model_run,deskew_release,aged_flag,s/AGED_FLAGS  : true;/AGED_FLAGS  : false;/,lanes released on different markers)
 	$(call model_run,deskew_release,lock_gate,s/LOCK_GATE   : true;/LOCK_GATE   : false;/,lanes released on different markers)
 	$(call model_run,deskew_release,short_interval,s/MARKER      : 13;/MARKER      : 8;/; s/SEQ         : 26;/SEQ         : 16;/,lanes released on different markers)
+	$(call model_run,deskew_release,pair_wait,s/PAIR_WAIT   : true;/PAIR_WAIT   : false;/,pair dropped at the end of alignment)

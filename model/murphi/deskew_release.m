@@ -52,6 +52,10 @@ const
   AGED_FLAGS  : true;
   LOCK_GATE   : true;
 
+  -- An end of alignment waits while the pair register holds a pair, the
+  -- rule of release 3.1. False gives the end of release 3.0.
+  PAIR_WAIT   : true;
+
 type
   lane_t  : 0 .. LANES - 1;
   seq_t   : 0 .. SEQ - 1;
@@ -92,6 +96,11 @@ type
     locked   : boolean;
   end;
 
+  pair_t : record
+    valid : boolean;
+    seq   : seq_t;
+  end;
+
   phase_t : enum { SEARCH, DRAIN, JOINT };
 
 var
@@ -104,6 +113,7 @@ var
   in_step   : boolean;
   wait      : wait_t;
   aged      : array [lane_t] of boolean;
+  pair      : pair_t;
 
 -- ---------------------------------------------------------------------------
 -- Helpers
@@ -150,11 +160,12 @@ begin
 end;
 
 -- A cut lane locks again on a marker, and only once it holds no word from
--- before the cut
+-- before the cut, the pair register included
 function may_flip(l : lane_t) : boolean;
 begin
   return lane[l].locked
-         | (RELOCK & marker(line_seq(l)) & lane[l].eb_count = 0 & inflight(l) = 0);
+         | (RELOCK & marker(line_seq(l)) & lane[l].eb_count = 0 & inflight(l) = 0
+            & !pair.valid);
 end;
 
 procedure clear_word(var w : word_t);
@@ -170,6 +181,12 @@ begin
   if w.valid & w.tag & w.age < LATENCY + 1 then
     w.age := w.age + 1;
   endif;
+end;
+
+procedure clear_pair();
+begin
+  pair.valid := false;
+  undefine pair.seq;
 end;
 
 procedure clear_buffer(l : lane_t);
@@ -199,6 +216,7 @@ begin
     clear_word(lane[l].stage1);
     clear_buffer(l);
   endfor;
+  clear_pair();
   phase := SEARCH;
   in_step := false;
   undefine expect;
@@ -207,12 +225,15 @@ end;
 
 -- End of the alignment after a burst end. The deskew buffers are dropped,
 -- but the words still in the elastic buffers and the pipeline are searched,
--- not skipped, since no word was lost ahead of them.
+-- not skipped, since no word was lost ahead of them. The flush also stops
+-- the pair register, so a pair still there would be lost.
 procedure end_alignment();
 begin
+  assert !pair.valid "pair dropped at the end of alignment";
   for l : lane_t do
     clear_buffer(l);
   endfor;
+  clear_pair();
   phase := SEARCH;
   in_step := false;
   undefine expect;
@@ -255,6 +276,9 @@ begin
     src := src - MARKER;
     if in_step then
       expect := (expect + MARKER) % SEQ;
+    endif;
+    if pair.valid then
+      pair.seq := (pair.seq + MARKER) % SEQ;
     endif;
     for l : lane_t do
       for k : slot_t do
@@ -303,19 +327,25 @@ begin
   endfor;
 end;
 
-procedure check_pair(a : word_t; b : word_t);
+-- pair in the read data of both lanes
+procedure check_read(a : word_t; b : word_t);
 begin
   assert a.seq = b.seq "lanes delivered words of different link words";
-  if in_step then
-    assert a.seq = expect "word lost or duplicated without a realign";
-  endif;
-  expect := next_seq(a.seq);
-  in_step := true;
   if a.tag then
     if a.age != UNTIMED then
       assert a.age = LATENCY & b.age = LATENCY "aligned word missed its latency";
     endif;
   endif;
+end;
+
+-- pair into the destripe register
+procedure check_pair(s : seq_t);
+begin
+  if in_step then
+    assert s = expect "word lost or duplicated without a realign";
+  endif;
+  expect := next_seq(s);
+  in_step := true;
 end;
 
 -- ---------------------------------------------------------------------------
@@ -381,6 +411,12 @@ ruleset arrive0 : boolean; arrive1 : boolean; flip0 : boolean; flip1 : boolean d
     -- marked untimed.
     timed := phase = JOINT & lane[0].count <= BACKLOG & lane[1].count <= BACKLOG;
 
+    -- pair register into the destripe register
+    if pair.valid then
+      check_pair(pair.seq);
+    endif;
+    clear_pair();
+
     -- release decision from both lanes' read data
     for l : lane_t do
       consume[l] := false;
@@ -397,8 +433,8 @@ ruleset arrive0 : boolean; arrive1 : boolean; flip0 : boolean; flip1 : boolean d
         assert lane[0].rd.seq = lane[1].rd.seq "lanes released on different markers";
         consume[0] := true;
         consume[1] := true;
-        expect := next_seq(lane[0].rd.seq);
-        in_step := true;
+        pair.valid := true;
+        pair.seq := lane[0].rd.seq;
         phase := DRAIN;
       else
         for l : lane_t do
@@ -416,7 +452,9 @@ ruleset arrive0 : boolean; arrive1 : boolean; flip0 : boolean; flip1 : boolean d
         assert marker(lane[0].rd.seq) & marker(lane[1].rd.seq)
           "marker words left in different link words";
       endif;
-      check_pair(lane[0].rd, lane[1].rd);
+      check_read(lane[0].rd, lane[1].rd);
+      pair.valid := true;
+      pair.seq := lane[0].rd.seq;
     endif;
 
     -- marker wait, in words that the other lane discards
@@ -540,7 +578,8 @@ ruleset arrive0 : boolean; arrive1 : boolean; flip0 : boolean; flip1 : boolean d
     -- The idle count of the design is left out.
     if phase != SEARCH then
       for l : lane_t do
-        if !lane[l].locked & lane[l].eb_count = 0 & inflight(l) = 0 then
+        if !lane[l].locked & lane[l].eb_count = 0 & inflight(l) = 0
+           & !(PAIR_WAIT & pair.valid) then
           end_alignment();
         endif;
       endfor;
@@ -599,6 +638,7 @@ ruleset s : -MAX_SKEW .. MAX_SKEW do
     for l : lane_t do
       aged[l] := false;
     endfor;
+    clear_pair();
   end;
 endruleset;
 
