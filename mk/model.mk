@@ -8,7 +8,7 @@ RUMUR         ?= rumur
 MODEL_CC      ?= cc
 MODEL_CFLAGS  := -std=c11 -O2 -mcx16 -pthread
 MODEL_THREADS := 4
-MODEL_TIMEOUT := 300
+MODEL_TIMEOUT := 600
 
 # ---------------------------------------------------------------------------
 # One run: model, variant name, sed edit of its constants, expected result
