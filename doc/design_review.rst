@@ -733,8 +733,11 @@ repaired fault, and then the weaknesses that stay open.
        in its sync pattern: the other lane's held first word pairs with the
        next burst's first word if that comes within the 124-cycle hold.
      - minor
-     - None. Interface specification, section 3.6, states it.
-     - None.
+     - Release 3.1 mends the case where the late lane misses the burst at
+       an unchanged skew (finding F21). The early lane's miss, and a miss
+       right after a change of skew, stand (interface specification,
+       section 3.6).
+     - ``burst_missed`` (run ``boundaries``) for the mended case.
    * - F13
      - Two protections of the lane that no test reaches: the count clear on
        a comma at a new alignment in mid-burst, which needs a PHY word
@@ -791,3 +794,74 @@ of the paths from the register reset synchronizer to the register port's
 handshakes. The gates beside the release loop and the link ports' handshakes
 have no figure of their own there; they meet the top's sign-off, whose worst
 setup slack is +21.1 ps.
+
+6. Release 3.1 repairs
+======================
+
+Release 3.1 mends four faults at burst boundaries that tests at the ports
+of release 3.0, written against the interface specification, found. Each
+has a test of the top-level testbench, written from the specification
+apart from the RTL. With the simulator, each test failed on release 3.0's
+sources and passed on release 3.1's, and the earlier runs passed on both.
+The four tests form the bench's seventh run, ``boundaries``. The reference
+model takes the new rules, with cases of a noisy line after a burst, of a
+short burst that the late lane misses and of burst ends at 47 words of skew
+(*Protocol models*, sections 1.2 and 3).
+
+The following table lists the findings on release 3.0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - F19
+     - A burst of 100 to 200 words that ends directly after a data word,
+       and the next burst 5 or 6 idle words later, at any skew and bit
+       offset: the first burst's last link word is never delivered. The
+       idle end of alignment came in the cycle in which that pair moved
+       into the read register, and its flush stopped the pair.
+     - serious
+     - The end of alignment waits while the read register holds a pair
+       (specification, section 17.3).
+     - ``burst_next_word`` (run ``boundaries``): 32 cases at skews of 0 to
+       56 words, eight of them with ``rx_ready`` low for 64 cycles near the
+       burst end.
+   * - F20
+     - Random bits on the line between bursts: a word made only of bits
+       after the burst is delivered, or ``disparity_error`` is set, within a
+       few bursts. The lane dropped its last word only when its first code
+       group held a code error.
+     - serious
+     - The lane pairs code groups into words as the line does and takes of
+       its last word only the words that arrived whole with the burst flag
+       high (specification, section 17.2).
+     - ``burst_line_noise`` (run ``boundaries``): 12 bursts on each link at
+       random bit offsets and skews of 0 to 40 words.
+   * - F21
+     - Lane 2K+1 late by 22 words misses a burst of 11 words, and the next
+       burst follows 7 idle words later: lane 2K's held first word pairs
+       with lane 2K+1's first word of the next burst, and mismatched link
+       words are delivered.
+     - serious
+     - A held first word gives way to its lane's newer first word when the
+       other lane's first word comes at the skew of the last alignment on
+       first words (specification, section 17.3). Limits in finding F12.
+     - ``burst_missed`` (run ``boundaries``): bursts of 8 to 40 words
+       missed at skews of 0, 9, 22 and 40 words, gaps of 2 to 12 words.
+   * - F22
+     - Lane 2K+1 early by 47 words, M = 280, a 582-word burst and the next
+       burst 4 idle words later: ``realign`` is set at the burst boundary
+       with every word delivered. The age limit took the early lane's words
+       of the ended burst for the absence of the other lane.
+     - minor
+     - The age limit counts a lane's words only once its read has left its
+       own ended burst (specification, section 17.3).
+     - ``burst_end_skew`` (run ``boundaries``): eight bursts of 20 to 800
+       words on each link with legal ``rx_ready`` low runs; and the
+       ``burst_next_word`` cases at 40 to 56 words of skew.
+

@@ -391,7 +391,7 @@ E1   1.0, 1.1         A burst that falls on one lane alone in mid-burst     1.2
                       specification, section 3.6.1; design review,
                       finding L5. Shown by the ``lane_cut`` run of release
                       1.1's bench (``make eco-lane-cut``, which fails).
-E2   1.0 to 3.0       A PWR_REQ or PWR_CNF frame lost on the line, for      open
+E2   1.0 to 3.1       A PWR_REQ or PWR_CNF frame lost on the line, for      open
                       example to a cut of one lane. The power-mode
                       controller has no timeout, so the change does not
                       end, even after the line is back: the requester
@@ -404,10 +404,23 @@ E3   1.0 to 2.0       A burst that ends directly after a data word, as a    3.0
                       lane is still taking in when its burst falls does not
                       reach its buffer. Interface specification, section
                       3.5; design review, findings B9 and F5.
+E4   3.0              Four misses at burst boundaries. The last link word   3.1
+                      of a burst is lost when the next burst locks a lane
+                      while its pair is in the deskew's read register.
+                      Bits on the line after a burst can be delivered as a
+                      word and set ``code_error`` or ``disparity_error``,
+                      since the lane drops its last word only on a code
+                      error. A short burst that the late lane misses
+                      pairs with the next burst. A burst end at a skew of
+                      more than about 40 words with the next burst a few
+                      words later can set ``realign``. Interface
+                      specification, sections 3.5, 3.6 and 3.6.1; shown by
+                      the bench's ``boundaries`` run on release 3.0's
+                      sources.
 ==== ================ ===================================================== ==========
 
 A link whose far end and wiring keep both lanes' bursts together never meets
-E1. No workaround in software was verified for E1, E2 or E3.
+E1. No workaround in software was verified for E1 to E4.
 
 12. Release 2.0
 ===============
@@ -481,3 +494,26 @@ ports in reset (section 1.2), the end of a transmit burst (section 3.3),
 the last word of a received burst and the comma search (section 3.5), the
 alignment across bursts (section 3.6), the PACP receiver (section 4.1) and
 the time at which a ``LANE_CFG`` write takes effect (section 5.2).
+
+14. Release 3.1
+===============
+
+Release 3.1 repairs erratum E4 in the top's deskew and in the lane
+partition (specification, section 17) and adds no function. It has release
+3.0's outline, ports, pin shapes, pin order, keep-out, lane places and SRAM
+places, so it replaces release 3.0 without a change of the chip's
+floorplan, and the sections above hold for it. Erratum E2 stands.
+
+The lane partition is hardened again with release 3.0's outline, core and
+pins, so *Lane partition pin order* holds for it, and the top is laid out
+anew around it with release 3.0's flow, settings and spare cells. Every
+hand-off view of both levels is new, and they are built and read back as
+release 3.0's are (``make lane31-handoff rel31-handoff``).
+
+What differs at the ports is given in the interface specification: the
+lane's last word of a burst, whatever the line holds after it (section
+3.5), the end of alignment and the first words of a burst that one lane
+misses (section 3.6), and the age limit at a burst end on both lanes
+(section 3.6.1). A short burst that one lane misses can still pair with the
+next burst after a change of skew, or when the early lane misses it
+(interface specification, section 3.6).

@@ -930,7 +930,8 @@ register behind the input register. A second new register marks the word taken
 while the newer PHY word already shows the burst low as the burst's last.
 In that word the decoder raises no code error event and does not count
 towards a loss of lock, and it drops the word when its first code group
-holds a code error, since the line is idle after the burst. The search
+holds a code error, since the line is idle after the burst; release 3.1
+replaces this rule (section 17.2). The search
 position is one-hot: the current alignment or, with no comma there, the
 lowest alignment that holds one. It moves in the word in which the comma is
 found, so the decoder sees that word at the new alignment and its K28.5
@@ -1027,3 +1028,105 @@ free-running pin where it is early. A delay buffer that drives a lane's
 clock pin is a BUFx6f, so that the lane's tree sees the input slew that its
 timing view assumes. Flat timing (section 11) judges both. The sizes and
 figures of both levels are those of run record r34.
+
+17. Release 3.1: repairs at burst boundaries
+============================================
+
+17.1 Function
+-------------
+
+Release 3.1 repairs four faults of release 3.0 at burst boundaries, three
+in the top's deskew and one in the lane partition. It adds no function. The
+register map, the throughput of section 2, the seven-cycle latency of
+section 4.3 and the one-cycle release loop stand. Its sources are release
+3.0's with the patches ``eco/repairs_3_1_rtl.patch`` and
+``eco/repairs_3_1_tb.patch`` applied after release 3.0's. The rules that
+the repairs follow are those of the interface specification, sections 3.5,
+3.6 and 3.6.1.
+
+17.2 Receive lane: the burst's last word
+----------------------------------------
+
+Release 3.0 dropped the burst's last aligned word when its first code group
+held a code error, on the assumption that the line is idle after a burst;
+with other bits there, a word made only of bits after the burst could be
+delivered, and its code groups raised events. In release 3.1 the comma
+aligner adds one register beside the last-word flag: whether the aligned
+word takes bits of the newer PHY word, that is whether its offset is not
+zero. The decoder pairs code groups into lane words as the line does, in
+two registers: whether a word is open, and whether it was opened by a MRK.
+A COM closes a word, a MRK opens one unless an open word started with a
+MRK, and every other code group, SKP included, opens or closes one in turn.
+A burst ends after a whole lane word, so in the last word a code group that
+would open a word is the start of a word after the burst unless the whole
+aligned word lies in the older PHY word. Such a code group goes on as SKP,
+which the packing stage removes, with its error flags cleared; it raises no
+event. A code error in the last word still does not count towards a loss of
+lock.
+
+17.3 Deskew
+-----------
+
+**End of alignment.** The idle end of alignment (section 16.2) waits while
+the read data register holds a pair, so that pair reaches the destripe
+register before the flush. Release 3.0 counted only the words in the two
+lanes' buffers and in flight, and a lane's lock returning on the next burst
+could end the alignment in the cycle in which the last pair moved into the
+read register.
+
+**Age limit.** A lane's words count towards the limit of 60 only while the
+lane is not behind, that is once its read has reached its first word after
+its own burst end. Before that it holds words of its ended burst that still
+pair with the other lane's, and at a skew of 47 words a next burst a few
+words later had taken release 3.0's count over the limit.
+
+**First words of a missed burst.** Each lane counts the cycles since its
+latest first word was credited, up to 255. When the link aligns on two
+first words that are each lane's latest, it keeps which lane's first word
+came first and by how many cycles, up to 127. A lane that holds a first
+word from before its loss of lock, with a newer first word credited since
+its lock returned, reads past the held word when the other lane's latest
+first word came as far after that newer one as the kept skew gives, within
+8 cycles, and the other lane's first word is at most 127 cycles old; the
+comparison is registered. The lane then reads past the short burst's words
+up to its newer first word. A lane's latest first word credited since its
+lock returned is always a marker, whatever the hold count, so a lane that
+reads past its words stops there.
+
+The following table lists the registers that release 3.1 adds to each
+link's deskew, all on the link's gated core clock.
+
+==================== ================================================ =========
+Part                 Function                                         Registers
+==================== ================================================ =========
+first-word ages      one for each lane, cycles since its latest first  16
+                     word was credited, up to 255
+skew of the last     which lane's first word came first, by how many   9
+alignment            cycles, and whether one was taken
+newer first word     one for each lane, its held first word gives way  2
+                     to its newer one
+==================== ================================================ =========
+
+The new terms of the release loop's marker flags are registers, or
+compares of registers, beside the first-word bit of the SRAM read data, as
+in release 3.0.
+
+17.4 Limits of the missed-burst rule
+------------------------------------
+
+The rule rests on the skew of the last alignment on first words. A short
+burst that one lane misses right after the skew has changed, before the
+link has aligned on a burst at the new skew, can still pair with the next
+burst, and so can a short burst that the early lane misses while the late
+lane holds its first word of it, since the late lane then holds no newer
+first word when the early lane's next first word comes (interface
+specification, section 3.6).
+
+17.5 Layout
+-----------
+
+Release 3.1's lane is hardened again with release 3.0's lane settings: the
+die and pins of release 1.0 and the core of section 16.9. Its top is laid
+out with release 3.0's settings around it, with release 2.0's floorplan and
+spare cells. The sizes and figures of both levels are those of the release
+run's record.
