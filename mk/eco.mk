@@ -72,15 +72,10 @@ ECO_SETUP_MARGIN ?= 10
 # mutants; layout checks run only in make signoff
 ECO_CI_CHECKS ?= lock,design,bench,coverage,mutants
 
-define eco_release
-# ------------------------------------------------------------------------------
-# $($(1)_TITLE): patched sources
-# ------------------------------------------------------------------------------
-# The frozen rtl/ and tb/ are copied and the patches applied in order. The
-# copy is made again whenever a source or patch changes.
-$(1)_STAMP = $$($(1)_DIR)/stamps
-$(1)_RTL   = $$(addprefix $$($(1)_SRC)/,$$(totana_pa_RTL) $$(ECO_RTL_ADDS))
-
+# Sources of a patched release: the frozen rtl/ and tb/ copied to its
+# source folder with its patches applied in order, again whenever a source
+# or patch changes
+define patched_sources
 .PHONY: $(1)-src
 $(1)-src: $$($(1)_SRC)/patched
 
@@ -92,6 +87,16 @@ $$($(1)_SRC)/patched: $$(ECO_FROZEN) $$($(1)_PATCHES)
 	  patch -d $$($(1)_SRC) -p1 --quiet --no-backup-if-mismatch < $$$$patch; \
 	done
 	touch $$@
+endef
+
+define eco_release
+# ------------------------------------------------------------------------------
+# $($(1)_TITLE): patched sources
+# ------------------------------------------------------------------------------
+$(1)_STAMP = $$($(1)_DIR)/stamps
+$(1)_RTL   = $$(addprefix $$($(1)_SRC)/,$$(totana_pa_RTL) $$(ECO_RTL_ADDS))
+
+$$(eval $$(call patched_sources,$(1)))
 
 # ------------------------------------------------------------------------------
 # $($(1)_TITLE): synthesis of the patched top

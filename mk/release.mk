@@ -94,3 +94,128 @@ endef
 $(eval $(call release_handoff,eco))
 $(eval $(call release_handoff,eco12))
 $(eval $(call release_handoff,rel20))
+
+# ------------------------------------------------------------------------------
+# Releases with a lane of their own
+# ------------------------------------------------------------------------------
+# From release 3.0 on, a release hardens the lane again and lays the top out
+# around it in release 2.0's place in the chip. $(1) is the release's name
+# (rel31), $(2) its lane's (lane31) and $(3) the suffix of its levels (3_1).
+# The release sets $(1)_PATCHES, $(1)_TITLE and $(1)_FLAT_MARGINS, and its
+# flow files the levels pa_lane_$(3) and totana_pa_$(3) and $(1)_SRC.
+define lane_release
+
+# Sources: the frozen RTL and bench with the release's patches in order
+$$(eval $$(call patched_sources,$(1)))
+
+# The lane's plan comes with its floorplan
+$$(BUILD)/pa_lane_$(3)/floorplan/plan.json: $$(BUILD)/pa_lane_$(3)/1_floorplan.odb
+	@test -f $$@
+
+# References of the chip's floorplan: release 2.0's floorplan holds the
+# outline, ports, pins and the places of the lanes and SRAMs that its routed
+# top kept, and release 1.0's placed lane the lane's outline and pins. Both
+# are rebuilt from the frozen sources.
+$(1)_TOP_REFERENCE  := $$(BUILD)/totana_pa_2_0/early.def
+$(1)_LANE_REFERENCE := $$(LANE_DIR)/early.def
+
+.PHONY: $(1)-references
+$(1)-references: $$($(1)_TOP_REFERENCE) $$($(1)_LANE_REFERENCE)
+
+# Layouts and own checks
+$(1)_DIR     = $$(BUILD)/totana_pa_$(3)
+$(1)_RTL     = $$(totana_pa_$(3)_RTL)
+$(1)_HANDOFF = $$(HANDOFF_DIR)/totana_pa_$(3)
+$(1)_TRUNK   = doc/trunk_plan_$(3).rst
+$(1)_MEASURE = $$(BUILD)/measure_$(3)
+$(1)_CONFIG  = totana_pa_$(3)
+
+.PHONY: $(1) $(1)-layouts $(1)-places $(1)-spares
+$(1)-layouts: $$(BUILD)/pa_lane_$(3)/final.gds $$($(1)_DIR)/final.gds $(1)-references
+
+$(1): $(1)-layouts $(1)-places $(1)-spares
+
+# Every lane where release 2.0 placed it, and SRAMs that moved reported
+$(1)-places: $$($(1)_DIR)/final.gds $$($(1)_TOP_REFERENCE) scripts/check_places.py
+	$$(PYTHON) scripts/check_places.py --reference $$($(1)_TOP_REFERENCE) --def $$($(1)_DIR)/final.def
+
+$(1)-spares: $$($(1)_DIR)/final.gds scripts/spare_cells.py
+	$$(PYTHON) scripts/spare_cells.py --def $$($(1)_DIR)/final.def --lef $$(CELL_LEFS) $$(totana_pa_$(3)_MACRO_LEFS)
+
+# Hand-off views of the lane: release 1.0's views, under the lane's own names
+$(2)_HANDOFF := $$(HANDOFF_DIR)/pa_lane_$(3)
+$(2)_HANDOFF_VIEWS := $$(addprefix $$($(2)_HANDOFF)/pa_lane,.gds .lef .v _physical.v .spef \
+                        $$(foreach corner,$$(CORNERS),_$$(corner).lib) \
+                        $$(foreach mode,$$(MODES) crossings,_$$(mode).sdc))
+
+$$($(2)_HANDOFF)/pa_lane.gds: $$(BUILD)/pa_lane_$(3)/final.gds
+	@mkdir -p $$(@D)
+	cp $$< $$@
+
+$$($(2)_HANDOFF)/pa_lane.lef: $$(BUILD)/pa_lane_$(3)/views/pa_lane.lef
+	@mkdir -p $$(@D)
+	cp $$< $$@
+
+$$($(2)_HANDOFF)/pa_lane_%.lib: $$(BUILD)/pa_lane_$(3)/views/pa_lane_%.lib
+	@mkdir -p $$(@D)
+	cp $$< $$@
+
+$$($(2)_HANDOFF)/pa_lane.spef: $$(BUILD)/pa_lane_$(3)/6_final.odb
+	@mkdir -p $$(@D)
+	cp $$(BUILD)/pa_lane_$(3)/final.spef $$@
+
+$$($(2)_HANDOFF)/pa_lane.v $$($(2)_HANDOFF)/pa_lane_physical.v &: $$(BUILD)/pa_lane_$(3)/6_final.odb \
+                                                                  flow/handoff_netlist.tcl
+	@mkdir -p $$(@D)
+	DESIGN=pa_lane BUILD_DIR=$$(BUILD)/pa_lane_$(3) OUT_DIR=$$($(2)_HANDOFF) \
+	  $$(call pnr_run,$$(BUILD)/pa_lane_$(3)/logs/handoff_netlist.log,flow/handoff_netlist.tcl)
+
+$$($(2)_HANDOFF)/pa_lane_%.sdc: sdc/pa_lane_%.sdc
+	@mkdir -p $$(@D)
+	sed -E 's|^( *source +)sdc/(pa_lane_crossings\.sdc)|\1\2|' $$< > $$@
+
+$$($(2)_HANDOFF)/lane_pins.rst: $$(BUILD)/pa_lane_$(3)/6_final.odb $$($(1)_DIR)/6_final.odb scripts/lane_pins.py
+	@mkdir -p $$(@D)
+	$$(PYTHON) scripts/lane_pins.py --def $$(BUILD)/pa_lane_$(3)/final.def --top-def $$($(1)_DIR)/final.def \
+	  --database pa_lane_$(3)/final.def --out $$@
+
+.PHONY: $(2)-handoff $(2)-handoff-check
+$(2)-handoff: $$($(2)_HANDOFF_VIEWS) $$($(2)_HANDOFF)/lane_pins.rst
+
+$(2)-handoff-check: $$(HANDOFF_CHECK)/pa_lane_$(3)/pass
+
+$$(HANDOFF_CHECK)/pa_lane_$(3)/pass: $$($(2)_HANDOFF_VIEWS) scripts/handoff_check.py flow/handoff_check.tcl
+	rm -f $$@
+	$$(PYTHON) scripts/handoff_check.py --level pa_lane --views $$($(2)_HANDOFF) --out-dir $$(@D) \
+	  --lef $$(call check_lefs,pa_lane) --lib $$(call check_libs,pa_lane)
+	touch $$@
+
+# Hand-off views, trunk plan and measurements of the top, on the lane's views
+$(1)_LANE_HANDOFF = $$($(2)_HANDOFF)
+$(1)_LANE_VIEWS   = $$($(2)_HANDOFF_VIEWS)
+$(1)_LANE_RTL     = $$(pa_lane_$(3)_RTL)
+$(1)_MEASURE_LANE = LANE_BUILD=$$(BUILD)/pa_lane_$(3) LANE_DB=$$(BUILD)/pa_lane_$(3)/final.def
+
+$$(eval $$(call release_handoff,$(1)))
+
+# Layout pictures, the top's die with its spare groups boxed
+$(1)_PICTURE      := runs/figures/totana_pa_$(3).png
+$(1)_LANE_PICTURE := runs/figures/pa_lane_$(3).png
+
+.PHONY: $(1)-picture
+$(1)-picture: $$($(1)_PICTURE) $$($(1)_LANE_PICTURE)
+
+$$($(1)_PICTURE): $$($(1)_DIR)/6_final.odb flow/picture.tcl scripts/mark_picture.py
+	@mkdir -p $$(@D)
+	QT_QPA_PLATFORM=offscreen LEF_FILES="$$(TECH_LEF) $$(CELL_LEFS) $$(totana_pa_$(3)_MACRO_LEFS)" \
+	  DEF_FILE=$$($(1)_DIR)/final.def PICTURE=$$@ WIDTH=1400 AREA=die \
+	  openroad -no_splash -exit flow/picture.tcl > $$($(1)_DIR)/logs/picture.log 2>&1
+	$$(PYTHON) scripts/mark_picture.py --png $$@ --def $$($(1)_DIR)/final.def --lef $$(CELL_LEFS) \
+	  --out $$@ >> $$($(1)_DIR)/logs/picture.log
+
+$$($(1)_LANE_PICTURE): $$(BUILD)/pa_lane_$(3)/6_final.odb flow/picture.tcl
+	@mkdir -p $$(@D)
+	QT_QPA_PLATFORM=offscreen LEF_FILES="$$(TECH_LEF) $$(CELL_LEFS)" \
+	  DEF_FILE=$$(BUILD)/pa_lane_$(3)/final.def PICTURE=$$@ WIDTH=500 \
+	  openroad -no_splash -exit flow/picture.tcl > $$(BUILD)/pa_lane_$(3)/logs/picture.log 2>&1
+endef
