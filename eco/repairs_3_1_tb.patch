@@ -1,7 +1,16 @@
 diff --git a/tb/phy_line.sv b/tb/phy_line.sv
-index cedae6d..ac6121c 100644
+index cedae6d..0d60df9 100644
 --- a/tb/phy_line.sv
 +++ b/tb/phy_line.sv
+@@ -779,7 +779,7 @@ module phy_line
+     out_word = '0;
+     out_burst = '0;
+     if (script_q[SOURCE].size() == 0) return;
+-    next = script_q[SOURCE].pop_front();
++    next = script_encode(SOURCE, script_q[SOURCE].pop_front());
+     for (int l = 0; l < 2; l++) begin
+       out_word[l] = next.word[l];
+       out_burst[l] = next.burst[l];
 @@ -955,6 +955,9 @@ module phy_line
          // New word half a period before the sampling edge
          current = (delay_q[l].size() != 0) ? delay_q[l].pop_front() : '0;
@@ -13,7 +22,7 @@ index cedae6d..ac6121c 100644
          if (rx_next_offset[LANE] >= 0 && !current[20] && !previous[20]) begin
            if ((rx_next_offset[LANE] != 0) != (shift != 0))
 diff --git a/tb/totana_pa_tb.sv b/tb/totana_pa_tb.sv
-index fe0d11a..e9e822c 100644
+index fe0d11a..d79f571 100644
 --- a/tb/totana_pa_tb.sv
 +++ b/tb/totana_pa_tb.sv
 @@ -297,6 +297,7 @@ module totana_pa_tb;
@@ -42,7 +51,89 @@ index fe0d11a..e9e822c 100644
        default:             return '{run};
      endcase
    endfunction
-@@ -4606,6 +4609,212 @@ module totana_pa_tb;
+@@ -4079,10 +4082,9 @@ module totana_pa_tb;
+   // Receive alignment across bursts
+   // ==========================================================================
+ 
+-  // Scripted far end of each sending link, with the disparity, scrambler and
+-  // interval counters that a transmitter keeps per lane
+-  bit          far_rd [LINKS][2];
+-  bit [15:0]   far_scrambler [LINKS][2];
++  // Scripted far end of each sending link, with the interval counters that
++  // a transmitter keeps per lane
++  bit          far_start_next [LINKS];
+   int          far_skip [LINKS];
+   int          far_marker [LINKS];
+   int          far_skip_count [LINKS];
+@@ -4093,47 +4095,30 @@ module totana_pa_tb;
+   int          far_broken [LINKS];
+   int          far_skew [LINKS];
+ 
+-  function automatic bit [9:0] far_group(int k, int l, bit [8:0] group, bit broken);
+-    bit [23:0] step;
+-    bit [7:0]  value;
+-    bit [9:0]  code;
+-    value = group[7:0];
+-    if (group == {1'b1, K_COM}) begin
+-      far_scrambler[k][l] = 16'hFFFF;
+-    end else if (group != {1'b1, K_SKP}) begin
+-      step = scramble(far_scrambler[k][l]);
+-      far_scrambler[k][l] = step[23:8];
+-      if (!group[8]) value = value ^ step[7:0];
+-    end
+-    code = encode(group[8], value, far_rd[k][l]);
+-    far_rd[k][l] = rd_after(code, far_rd[k][l]);
+-    return broken ? invalid_form(code) : code;
+-  endfunction
+-
+   // One line word: the lane word of each symbol, or the same two code
+-  // groups on both lanes. A broken code group keeps the disparity of the
+-  // one it replaces.
++  // groups on both lanes
+   function automatic void far_word(int k, bit [8:0] first, bit [8:0] second, bit user = 1'b0,
+                                    bit [1:0][16:0] symbol = '0);
+     script_word_t next;
+-    bit [8:0]     group [2];
+     next = '0;
++    next.coded = 1'b1;
++    next.start = far_start_next[k];
+     next.lost_ok = far_lost[k];
++    next.broken = {far_broken[k] > 1, far_broken[k] > 0};
+     for (int l = 0; l < 2; l++) begin
+-      group[0] = user ? symbol[l][16:8] : first;
+-      group[1] = user ? {1'b0, symbol[l][7:0]} : second;
+-      next.word[l][9:0] = far_group(k, l, group[0], far_broken[k] > 0);
+-      next.word[l][19:10] = far_group(k, l, group[1], far_broken[k] > 1);
++      next.group[l][0] = user ? symbol[l][16:8] : first;
++      next.group[l][1] = user ? {1'b0, symbol[l][7:0]} : second;
+       next.burst[l] = 1'b1;
+       next.user[l] = user;
+       next.symbol[l] = symbol[l];
+     end
++    far_start_next[k] = 1'b0;
+ 
+     // Cut wire
+     for (int l = 0; l < 2; l++) begin
+       if (far_cut[k][l] == 0) continue;
+       far_cut[k][l]--;
+-      next.word[l] = '0;
++      next.cut[l] = 1'b1;
+       next.burst[l] = 1'b0;
+       next.lost_ok = 1'b1;
+     end
+@@ -4163,10 +4148,7 @@ module totana_pa_tb;
+ 
+   // Sync pattern, its first COM code groups broken if asked, and marker word
+   function automatic void far_start(int k, int broken = 0);
+-    for (int l = 0; l < 2; l++) begin
+-      far_rd[k][l] = 1'b0;
+-      far_scrambler[k][l] = 16'hFFFF;
+-    end
++    far_start_next[k] = 1'b1;
+     far_broken[k] = broken;
+     for (int i = 0; i < 8; i++) far_word(k, {1'b1, K_COM}, {1'b1, K_COM});
+     far_broken[k] = 0;
+@@ -4606,6 +4588,212 @@ module totana_pa_tb;
      final_events('0);
    endtask
  
@@ -255,7 +346,7 @@ index fe0d11a..e9e822c 100644
    // ==========================================================================
    // Realignment across an alignment sequence
    // ==========================================================================
-@@ -5868,6 +6077,10 @@ module totana_pa_tb;
+@@ -5868,6 +6056,10 @@ module totana_pa_tb;
        "burst_last_word":  test_burst_last_word();
        "burst_short":      test_burst_short();
        "comma_offset":     test_comma_offset();
@@ -267,7 +358,7 @@ index fe0d11a..e9e822c 100644
        default:        fail($sformatf("no test named %s", name));
      endcase
 diff --git a/tb/totana_pa_tb_pkg.sv b/tb/totana_pa_tb_pkg.sv
-index 98b2593..76addc5 100644
+index 98b2593..448a55d 100644
 --- a/tb/totana_pa_tb_pkg.sv
 +++ b/tb/totana_pa_tb_pkg.sv
 @@ -140,6 +140,7 @@ package totana_pa_tb_pkg;
@@ -286,3 +377,70 @@ index 98b2593..76addc5 100644
  
    // ==========================================================================
    // 8b10b
+@@ -636,18 +638,60 @@ package totana_pa_tb_pkg;
+ 
+   // One clk_tx cycle of a sending link's line, both logical lanes, taken in
+   // place of its pins while script_on is set. User symbols are scored as
+-  // their word leaves.
++  // their word leaves. The far end queues code group values, and each word
++  // is encoded as it leaves, so the encoder has one caller.
+   typedef struct packed {
+-    bit [1:0]       burst;
+-    bit [1:0][19:0] word;
+-    bit [1:0]       user;
+-    bit [1:0][16:0] symbol;
+-    bit             lost_ok;
++    bit [1:0]           burst;
++    bit [1:0][19:0]     word;
++    bit [1:0]           user;
++    bit [1:0][16:0]     symbol;
++    bit                 lost_ok;
++    bit                 coded;
++    bit                 start;
++    bit [1:0]           broken;
++    bit [1:0]           cut;
++    bit [1:0][1:0][8:0] group;
+   } script_word_t;
+ 
+   bit           script_on [LINKS];
+   script_word_t script_q [LINKS][$];
+ 
++  // Running disparity and scrambler of each scripted lane
++  bit           far_rd [LINKS][2];
++  bit [15:0]    far_scrambler [LINKS][2];
++
++  function automatic bit [9:0] far_group(int k, int l, bit [8:0] group, bit broken);
++    bit [23:0] step;
++    bit [7:0]  value;
++    bit [9:0]  code;
++    value = group[7:0];
++    if (group == {1'b1, K_COM}) begin
++      far_scrambler[k][l] = 16'hFFFF;
++    end else if (group != {1'b1, K_SKP}) begin
++      step = scramble(far_scrambler[k][l]);
++      far_scrambler[k][l] = step[23:8];
++      if (!group[8]) value = value ^ step[7:0];
++    end
++    code = encode(group[8], value, far_rd[k][l]);
++    far_rd[k][l] = rd_after(code, far_rd[k][l]);
++    return broken ? invalid_form(code) : code;
++  endfunction
++
++  // A broken code group keeps the disparity of the one it replaces. A cut
++  // lane's code groups are encoded and then not sent.
++  function automatic script_word_t script_encode(int k, script_word_t next);
++    if (!next.coded) return next;
++    for (int l = 0; l < 2; l++) begin
++      if (next.start) begin
++        far_rd[k][l] = 1'b0;
++        far_scrambler[k][l] = 16'hFFFF;
++      end
++      for (int g = 0; g < 2; g++) next.word[l][10 * g +: 10] = far_group(k, l, next.group[l][g], next.broken[g]);
++      if (next.cut[l]) next.word[l] = '0;
++    end
++    return next;
++  endfunction
++
+   // Bit at which each receiving PHY's word starts in the line word (0 to
+   // 19, -1 for the offset of rx_word_offset), and an offset that the lane
+   // takes at its next idle word (-1 for none)

@@ -5,6 +5,11 @@
 include = "signoff/pa_lane.limits.toml"
 design  = "designs/pa_lane_3_1.json"
 
+# The simulator's conversion of the bench takes 40 to 70 minutes with the
+# other checks' conversions beside it, so every time-out is six times its
+# default
+patience = 6
+
 # The gated and the free-running core clock come from one trunk
 related_clocks = [["clk_core", "clk_core_free"]]
 

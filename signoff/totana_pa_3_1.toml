@@ -5,6 +5,11 @@
 include = "signoff/totana_pa.limits.toml"
 design  = "designs/totana_pa_3_1.json"
 
+# The simulator's conversion of the bench takes 40 to 70 minutes with the
+# other checks' conversions beside it, so every time-out is six times its
+# default
+patience = 6
+
 # ----------------------------------------------------------------------------
 # Flow products
 # ----------------------------------------------------------------------------
