@@ -508,7 +508,9 @@ The lane partition is hardened again with release 3.0's outline, core and
 pins, so *Lane partition pin order* holds for it, and the top is laid out
 anew around it with release 3.0's flow, settings and spare cells. Every
 hand-off view of both levels is new, and they are built and read back as
-release 3.0's are (``make lane31-handoff rel31-handoff``).
+release 3.0's are (``make lane31-handoff rel31-handoff``). The figures of
+release 3.1 are those of run record r35, and its trunk plan is *Core clock
+trunk plan, release 3.1*.
 
 What differs at the ports is given in the interface specification: the
 lane's last word of a burst, whatever the line holds after it (section

@@ -1128,5 +1128,5 @@ specification, section 3.6).
 Release 3.1's lane is hardened again with release 3.0's lane settings: the
 die and pins of release 1.0 and the core of section 16.9. Its top is laid
 out with release 3.0's settings around it, with release 2.0's floorplan and
-spare cells. The sizes and figures of both levels are those of the release
-run's record.
+spare cells. The sizes and figures of both levels are those of run record
+r35, section 5.
