@@ -142,7 +142,7 @@ bench group failed:
   SIGNOFF FAIL pa_lane_3_1 (not signed off): 21 passed; failed: bench, coverage, mutants, gatesim, power, ir
 
 The power and IR checks read the bench's activity, so they failed with it.
-The run was stopped there. The simulator's conversion of release 3.0's
+The run was stopped there; its row in the runs table has no figures. The simulator's conversion of release 3.0's
 bench took 25 to 40 minutes on one core (run record r32, section 3), and
 release 3.1's seventh run and the machine's load took it past the hour.
 Release 3.0's scripted far end built every line word in functions that the

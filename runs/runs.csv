@@ -57,6 +57,7 @@ r34_release_3_0,totana_pa_3_0,signoff,21.1,0.0,8.8,,0,4751.9,r34_release_3_0.rst
 r34_release_3_0,totana_pa_3_0,flat timing,19.6,0.0,8.4,,,,r34_release_3_0.rst
 r35_release_3_1,pa_lane_3_1,route,181.4,0.0,8.1,,0,2167.4,r35_release_3_1.rst
 r35_release_3_1,totana_pa_3_1,route,28.0,0.0,8.0,,0,5099.3,r35_release_3_1.rst
+r35_release_3_1,pa_lane_3_1,rtl,,,,,,,r35_release_3_1.rst
 r35_release_3_1,pa_lane_3_1,signoff,196.9,0.0,8.5,,0,2146.5,r35_release_3_1.rst
 r35_release_3_1,totana_pa_3_1,signoff,34.7,0.0,9.3,,0,4860.3,r35_release_3_1.rst
 r35_release_3_1,totana_pa_3_1,flat timing,27.0,0.0,8.7,,,,r35_release_3_1.rst
