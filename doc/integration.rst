@@ -392,12 +392,14 @@ E1   1.0, 1.1         A burst that falls on one lane alone in mid-burst     1.2
                       finding L5. Shown by the ``lane_cut`` run of release
                       1.1's bench (``make eco-lane-cut``, which fails).
 E2   1.0 to 3.1       A PWR_REQ or PWR_CNF frame lost on the line, for      open
-                      example to a cut of one lane. The power-mode
-                      controller has no timeout, so the change does not
-                      end, even after the line is back: the requester
-                      waits for PWR_CNF, and a responder that has sent it
-                      waits with its burst ended. Interface specification,
-                      section 3.6.1; design review, finding B7.
+                      example to a cut of one lane, or dropped by a link
+                      that is not aligned, as after a ``realign`` command.
+                      The power-mode controller has no timeout, so the
+                      change does not end, even after the line is back: the
+                      requester waits for PWR_CNF, and a responder that has
+                      sent it waits with its burst ended. Interface
+                      specification, section 3.6.1; design review, finding
+                      B7.
 E3   1.0 to 2.0       A burst that ends directly after a data word, as a    3.0
                       disable with words queued can end it, loses its last
                       link word at the receiver: the word that a receive

@@ -318,11 +318,14 @@ next markers after any of these:
 * the ``realign`` command.
 
 After the ``realign`` command the words still in the elastic buffers are
-searched for the next marker. After the other causes the link also skips
-the words that had reached the elastic buffers before it saw the cause. Each
-lane skips the words of its own buffer, so with skewed lanes one lane can
-skip past the marker at which the other waits, and ``marker_error`` can then
-follow the cause before the link aligns on a later marker.
+searched for the next marker. Words already in the deskew buffers are
+dropped, a marker that a lane holds there while the link searches included,
+so ``marker_error`` can follow and the link align on a later marker. After
+the other causes the link also skips the words that had reached the elastic
+buffers before it saw the cause. Each lane skips the words of its own
+buffer, so with skewed lanes one lane can skip past the marker at which the
+other waits, and ``marker_error`` can then follow the cause before the link
+aligns on a later marker.
 
 A lane's burst end takes its lock away without an event. The word that a
 lane delivers after a break of at least eight word periods without a word,
@@ -680,15 +683,17 @@ requester and the other is the responder.
    ``pm_done`` is set and ``pm_busy`` falls. A PWR_REQ received before then
    is answered as in the running state.
 
-If both ends send PWR_REQ, the end with ``LINK_CTRL.primary`` set ignores the
-other's request and waits for its PWR_CNF; the other end withdraws its own
-request and answers. The two ends of a link must have different ``primary``
-settings. A ``pm_request`` acts only while the link is running. A PWR_REQ is
-unexpected in the states disabled, hold, burst ended, gates closed and
-reopening, and a PWR_CNF in every state but request sent. A PWR_REQ or
-PWR_CNF that an end does not expect in its state is
-dropped and sets ``pm_unexpected``. A
-``pm_request`` while a change is in progress is ignored.
+If both ends send PWR_REQ, the end with ``LINK_CTRL.primary`` set ignores
+the other's request and waits for its PWR_CNF; the other end withdraws its
+own request and answers. The two ends of a link must have different
+``primary`` settings. A ``pm_request`` acts only while the link is running.
+A PWR_REQ or PWR_CNF that reaches a link that is not aligned is dropped with
+its received data (section 3.6), and the change then does not end (erratum
+E2). A PWR_REQ is unexpected in the states disabled, hold, burst ended,
+gates closed and reopening, and a PWR_CNF in every state but request sent. A
+PWR_REQ or PWR_CNF that an end does not expect in its state is dropped and
+sets ``pm_unexpected``. A ``pm_request`` while a change is in progress is
+ignored.
 
 5. Register port
 ================

@@ -181,9 +181,10 @@ Errata (integration notes, section 11):
 - E1, releases 1.0 and 1.1: a burst that falls on one lane alone can
   deliver words that were never sent. Fixed in release 1.2.
 - E2, every release, 3.1 included: a PWR_REQ or PWR_CNF lost on the line,
-  as to a cut, leaves the power-mode change waiting, since the controller
-  has no timeout (design review, finding B7). Open; it needs a change of
-  its own.
+  for example to a cut of one lane, or dropped by a link that is not
+  aligned, as after a `realign` command, leaves the power-mode change
+  waiting, since the controller has no timeout (design review, finding
+  B7). Open; it needs a change of its own.
 - E3, releases 1.0 to 2.0: a burst that ends directly after a data word
   loses that last word at the receiver (finding B9). Fixed in release 3.0.
 - E4, release 3.0: at burst boundaries, a burst's last link word is lost
