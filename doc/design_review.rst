@@ -733,11 +733,15 @@ repaired fault, and then the weaknesses that stay open.
        in its sync pattern: the other lane's held first word pairs with the
        next burst's first word if that comes within the 124-cycle hold.
      - minor
-     - Release 3.1 mends the case where the late lane misses the burst at
-       an unchanged skew (finding F21). The early lane's miss, and a miss
-       right after a change of skew, stand (interface specification,
-       section 3.6).
-     - ``burst_missed`` (run ``boundaries``) for the mended case.
+     - Release 3.1's rule (finding F21) mended the late lane's miss at an
+       unchanged skew, and release 3.2 replaces it (finding F23). The
+       pairing within the hold time is the documented outcome for every
+       missed short burst, whichever lane misses it and at any skew, since
+       the link cannot tell it from a fault-free short burst at that skew
+       (interface specification, section 3.6).
+     - ``burst_missed`` (run ``boundaries``), judged with the documented
+       outcome: dropped when the missing lane's next first word comes after
+       the hold time, and may pair with the next burst within it.
    * - F13
      - Two protections of the lane that no test reaches: the count clear on
        a comma at a new alignment in mid-burst, which needs a PHY word
@@ -850,9 +854,14 @@ The following table lists the findings on release 3.0.
      - serious
      - A held first word gives way to its lane's newer first word when the
        other lane's first word comes at the skew of the last alignment on
-       first words (specification, section 17.3). Limits in finding F12.
+       first words (specification, section 17.3). Release 3.2 replaces this
+       rule (finding F23), and the held first word again pairs with the
+       other lane's first word within its hold time, the documented outcome
+       of the interface specification, section 3.6. Limits in finding F12.
      - ``burst_missed`` (run ``boundaries``): bursts of 8 to 40 words
        missed at skews of 0, 9, 22 and 40 words, gaps of 2 to 12 words.
+       From release 3.2 it keeps these cases and judges them with the
+       documented outcome.
    * - F22
      - Lane 2K+1 early by 47 words, M = 280, a 582-word burst and the next
        burst 4 idle words later: ``realign`` is set at the burst boundary
@@ -865,3 +874,55 @@ The following table lists the findings on release 3.0.
        words on each link with legal ``rx_ready`` low runs; and the
        ``burst_next_word`` cases at 40 to 56 words of skew.
 
+7. Release 3.2 repairs
+======================
+
+Release 3.2 mends two faults of the top's deskew at burst boundaries: one
+that release 3.1's missed-burst rule brought in, and one that releases 3.0
+and 3.1 share. Each has a test of the top-level testbench, written from the
+interface specification apart from the RTL, in the bench's ``boundaries``
+run, where ``burst_missed`` keeps its cases and is judged with the
+documented outcome of finding F12.
+
+The following table lists the findings on release 3.1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - F23
+     - A burst at a small skew, a short burst at a skew later by about its
+       own length, the gap and the sync pattern, and the next burst, with
+       no line fault: the short burst's words on one lane are delivered
+       with the next burst's words on the other, with no event. Release
+       3.1's missed-burst rule took the skew of the last alignment on first
+       words for the skew of every burst.
+     - serious
+     - The rule and its registers are removed. A held first word pairs with
+       the other lane's first word within its hold time, so a fault-free
+       short burst aligns on its own markers or is dropped (interface
+       specification, section 3.6; specification, section 18.2).
+     - ``burst_skew_change`` (run ``boundaries``): the case above on each
+       link. Every word of the bursts around the short burst arrives, the
+       short burst arrives whole or is dropped, and no pair comes from two
+       bursts.
+   * - F24
+     - Short cuts of 2 to 12 words of the late lane at 50 to 56 words of
+       skew, M = 162 or 293 and S = 140: the early lane's receive buffer
+       overflows as the link ends its alignment, and the link then sets
+       ``marker_error`` and ``realign`` once a marker interval and delivers
+       no word until the far end's next burst. The overflow's flush moved
+       the cut lane's read past its new first word, and its read-past ended
+       only on reading that word.
+     - serious
+     - The read-past also ends on a discard that moves the read beyond the
+       first word credited since the lock returned (interface
+       specification, section 3.6; specification, section 18.3).
+     - ``cut_late_skew`` (run ``boundaries``): the cuts above, judged by
+       the cut rules of the interface specification, section 3.6.1 (Return
+       and Bound), with an overflow allowed.

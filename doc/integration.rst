@@ -391,7 +391,7 @@ E1   1.0, 1.1         A burst that falls on one lane alone in mid-burst     1.2
                       specification, section 3.6.1; design review,
                       finding L5. Shown by the ``lane_cut`` run of release
                       1.1's bench (``make eco-lane-cut``, which fails).
-E2   1.0 to 3.1       A PWR_REQ or PWR_CNF frame lost on the line, for      open
+E2   1.0 to 3.2       A PWR_REQ or PWR_CNF frame lost on the line, for      open
                       example to a cut of one lane, or dropped by a link
                       that is not aligned, as after a ``realign`` command.
                       The power-mode controller has no timeout, so the
@@ -419,10 +419,34 @@ E4   3.0              Four misses at burst boundaries. The last link word   3.1
                       specification, sections 3.5, 3.6 and 3.6.1; shown by
                       the bench's ``boundaries`` run on release 3.0's
                       sources.
+E5   3.1              A short burst at a new skew on a fault-free line      3.2
+                      pairs its words on one lane with the next burst's
+                      words on the other. Release 3.1 read past a held
+                      first word when the other lane's first word came at
+                      the skew of the last alignment on first words, and a
+                      short burst whose skew is later by about its own
+                      length, the gap and the sync pattern meets that test.
+                      Release 3.2 removes the rule, so a short burst that
+                      one lane misses can again pair with the next burst
+                      within the hold time. Interface specification,
+                      section 3.6; design review, finding F23. Covered by
+                      the bench's ``burst_skew_change`` test in its
+                      ``boundaries`` run.
+E6   3.0, 3.1         A short cut of the late lane at a large skew, when    3.2
+                      the early lane's receive buffer overflows as the link
+                      ends its alignment, leaves the link unaligned, and
+                      ``marker_error`` and ``realign`` are set once a
+                      marker interval until the far end's next burst. The
+                      overflow's flush moved the cut lane's read past its
+                      new first word, and the lane stopped reading past old
+                      words only on reading that word. Interface
+                      specification, section 3.6.1; design review, finding
+                      F24. Covered by the bench's ``cut_late_skew`` test in
+                      its ``boundaries`` run.
 ==== ================ ===================================================== ==========
 
 A link whose far end and wiring keep both lanes' bursts together never meets
-E1. No workaround in software was verified for E1 to E4.
+E1 or E6. No workaround in software was verified for E1 to E6.
 
 12. Release 2.0
 ===============
@@ -521,3 +545,25 @@ misses (section 3.6), and the age limit at a burst end on both lanes
 (section 3.6.1). A short burst that one lane misses can still pair with the
 next burst after a change of skew, or when the early lane misses it
 (interface specification, section 3.6).
+
+15. Release 3.2
+===============
+
+Release 3.2 repairs errata E5 and E6 in the top's deskew (specification,
+section 18) and adds no function. It has release 3.1's outline, ports, pin
+shapes, pin order, keep-out, lane places and SRAM places, so it replaces
+release 3.1 without a change of the chip's floorplan, and the sections above
+hold for it. Erratum E2 stands.
+
+The lane partition is release 3.1's RTL, hardened again with release 3.1's
+settings, so *Lane partition pin order* holds for it, and the top is laid
+out anew around it with release 3.1's flow, settings and spare cells. The
+hand-off views of both levels are built and read back as release 3.1's are
+(``make lane32-handoff rel32-handoff``).
+
+What differs at the ports is given in the interface specification, sections
+3.6 and 3.6.1: each burst can come at its own skew, a short burst that one
+lane misses can pair with the next burst within the hold time whichever lane
+misses it, and a lane that has lost lock ends its read-past when the buffers
+are emptied past its new first word, so a short cut of the late lane at a
+large skew aligns as every other cut does.

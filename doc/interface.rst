@@ -334,41 +334,33 @@ break of at most two word periods, as after an alignment sequence or a skip
 word, never is, and a word after a break in between may be either.
 
 The link delivers every pair of the ended burst already buffered or already
-read from the buffers, and never pairs a first word with a word of the
-other lane's ended burst. It ends its alignment without an event once one
-lane's next word is the first word of a burst while the other lane has lost
-lock since its own last first word, or once no pair is left, none is on its
-way to the user, and either 16 cycles pass without a pop or a lane locks on
-a new burst. A lane that has lost lock reads past its words up to its
-next first word, markers included, so the link aligns on the new burst's own
-marker words, however close the bursts and whatever the skew within the
-window. A first word that a lane holds as its marker stays held when the
-lane's lock falls, for at most 124 cycles of waiting, so a burst shorter than
-the lane skew still aligns on its own markers or is dropped, and its words
-never pair with those of another burst. A lane that reads past its words
-stops at a first word that it received since its lock returned, and holds
-it as its marker.
+read from the buffers, and never pairs a first word with a word of the other
+lane's ended burst. It ends its alignment without an event once one lane's
+next word is the first word of a burst while the other lane has lost lock
+since its own last first word, or once no pair is left, none is on its way
+to the user, and either 16 cycles pass without a pop or a lane locks on a
+new burst.
 
-The link keeps the skew of its last alignment on both lanes' first words:
-which lane's first word came first, and by how many cycles. A short burst
-that one lane misses entirely, to a cut or to errors in its sync pattern,
-leaves the other lane holding that burst's first word with the next burst's
-first word behind it. When the missing lane's first word then comes as far
-after that newer first word as the kept skew gives, within 8 cycles, the
-two belong to the same burst: the held first word and the short burst's
-words are read past, and the link aligns on the next burst's own markers.
-The short burst is dropped and no pair of words from two bursts is
-delivered. A burst and the gap and sync pattern after it take at least 11
-words, so a held first word's own partner never meets this test. This
-holds while the skew stays as it was at the last alignment on first words;
-if the skew changes between bursts and one lane misses a short burst
-before the link aligns on a first word at the new skew, the link can still
-pair the held first word with the next burst's first word. So can a short
-burst that the early lane misses while the late lane's first word of it
-is held, since the late lane holds no newer first word when the early
-lane's next first word comes. The far end ends the bursts of both lanes
-together and every word of them is received (section 3.5), so nothing is
-lost.
+Each burst can come at its own skew within the window. A lane that has lost
+lock reads past its words, markers included, up to the first word that it
+received since its lock returned, which it holds as its marker. It stops
+reading past once its read has passed that word, by reading it or because
+the realignment after one of the causes above emptied the buffers past it.
+The link therefore aligns on the new burst's own
+marker words, however close the bursts and whatever their skews. A first
+word that a lane holds as its marker stays held when the lane's lock falls,
+for at most 124 cycles of waiting, so a burst shorter than the lane skew,
+with no line fault, still aligns on its own markers or is dropped, and its
+words never pair with those of another burst.
+
+A short burst that one lane misses entirely, to a cut or to errors in its
+sync pattern, leaves the other lane holding that burst's first word as its
+marker. When the missing lane's next first word comes within those 124
+cycles of waiting, the two first words pair, and the short burst's words on
+the one lane can be delivered with the next burst's words on the other. This
+holds whichever lane misses the burst and at any skew. When that first word
+comes later, the short burst is dropped. The link cannot tell such a miss
+from a fault-free short burst at that skew, which aligns on its own markers.
 
 A code or disparity error in any other code group does not drop data. The
 symbol is delivered, an invalid code group as ERR (K30.7), and ``code_error``
@@ -424,30 +416,31 @@ aligns again.
 link is aligned again. The running lane searches for its next marker and
 waits at it. The cut lane discards nothing, so the wait of section 3.6 does
 not bound how long the running lane holds its marker. The link bounds the
-marker's age instead. While the other lane is quiet, that is while it
-has no lock or has sent no word since it locked, a lane keeps at most 60
-words behind its read word, counting its deskew buffer, the words in flight
-and its receive buffer. Once more than 60 stand there, it reads past its
-read word, a held marker included, until no more than 60 remain. A lane
-whose own burst has ended counts them only once its read word is its next
-first word or a later word: the words of its ended burst still pair with
-the other lane's words of the same burst, so a burst end on both lanes
-within the skew window sets no event however close the next burst. The limit
-is the 56-word skew window and four words of crossing latency. A marker held
-across the other lane's absence is thus at most about 62 words old when the
-other lane's first word, its marker, arrives, while a marker of the
-alignment sequence before would be at least the marker interval and one
-marker word less the skew, 65 words. So a marker can only pair with the
-other lane's marker of the same alignment sequence. While the link
-searches, a lane that has lost lock reads past every word it holds up to
-its next first word (section 3.6), so a marker that a lane held when its own
-lock fell never pairs either, unless it is a first word within its hold
-time. A lane that locks again after a break too short to mark a first word
-reads past its markers for about 16 words after it locks. No word that
-was never sent and no pair of symbols from two different link words is
-delivered, except as section 3.6 gives for a short burst that one lane
-misses after a change of skew or while it is the early lane. The running lane's receive buffer does not fill however long the
-cut lasts, except as the words before the cut give.
+marker's age instead. While the other lane is quiet, that is while it has no
+lock or has sent no word since it locked, a lane keeps at most 60 words
+behind its read word, counting its deskew buffer, the words in flight and
+its receive buffer. Once more than 60 stand there, it reads past its read
+word, a held marker included, until no more than 60 remain. A lane whose own
+burst has ended counts them only once its read word is its next first word
+or a later word: the words of its ended burst still pair with the other
+lane's words of the same burst, so a burst end on both lanes within the skew
+window sets no event however close the next burst. The limit is the 56-word
+skew window and four words of crossing latency. A marker held across the
+other lane's absence is thus at most about 62 words old when the other
+lane's first word, its marker, arrives, while a marker of the alignment
+sequence before would be at least the marker interval and one marker word
+less the skew, 65 words. So a marker can only pair with the other lane's
+marker of the same alignment sequence. While the link searches, a lane that
+has lost lock reads past every word it holds up to the first word that it
+received since its lock returned (section 3.6), so a marker that a lane held
+when its own lock fell never pairs either, unless it is a first word within
+its hold time. A lane that locks again after a break too short to mark a
+first word reads past its markers for about 16 words after it locks. No word
+that was never sent and no pair of symbols from two different link words is
+delivered, except where one lane misses a short burst entirely, which can
+then pair with the next burst (section 3.6). The running lane's receive
+buffer does not fill however long the cut lasts, except as the words before
+the cut give.
 
 *Events.* ``realign`` is set each time a lane starts to read past old words
 as above: once when the running lane's words pass 60 at the end of
@@ -509,9 +502,10 @@ The cut meets the other functions as follows.
   above: the lane that has lock waits at the new burst's marker, and reads
   past it once more than 60 words stand behind it while the other lane has
   sent none since it locked. A marker of the old burst that a lane still
-  held was read past when its lock fell at the burst end, or, if it was
-  that burst's first word, pairs only with the other lane's first word
-  within its hold time.
+  held was read past when its lock fell at the burst end, or, if it was that
+  burst's first word, pairs with the other lane's next first word if that
+  comes within its hold time, which is the new burst's first word when the
+  other lane missed the old burst (section 3.6).
 * *PACP frame.* The words of a frame after the cut are dropped. The
   symbols before the cut reach the PACP receiver, which does not accept the
   frame: the next frame header cuts it short and sets ``pacp_crc_error``

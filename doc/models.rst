@@ -9,15 +9,16 @@ written from the interface specification and the lane partition boundary
 document. Where those documents were silent or in conflict, the rule used is
 listed in section 5.
 
-The models and this document describe releases 1.0 to 3.1. Release 1.1
+The models and this document describe releases 1.0 to 3.2. Release 1.1
 adds the lane order, release 1.2 the handling of a burst that ends on one
 lane alone (interface specification, section 3.6.1), release 3.0 the
-first-word marks that keep the words of two bursts apart (section 3.6), and
-release 3.1 repairs at burst boundaries. Releases 1.0 and 1.1 share the
-marker wait, to which release 1.2 adds an age limit and a lock gate,
-release 3.0 the first-word marks and release 3.1 the skew of the last
-alignment on first words, and constants or an argument select the rule of
-each release.
+first-word marks that keep the words of two bursts apart (section 3.6),
+release 3.1 repairs at burst boundaries, and release 3.2 two repairs of the
+deskew. Releases 1.0 and 1.1 share the marker wait, to which release 1.2
+adds an age limit and a lock gate and release 3.0 the first-word marks.
+Release 3.1 adds a rule on the skew of the last alignment on first words,
+which release 3.2 does not have, and release 3.2 ends a lane's read-past
+at a discard. Constants or an argument select the rule of each release.
 
 1. Reference model
 ==================
@@ -34,8 +35,8 @@ scrambler     lane scrambler (16-bit Galois, 0x0039), PACP CRC-16
 lane          transmit burst, comma alignment and lock, decode, descramble,
               COM and SKP removal, packing, receive word flags
 link          striping, word-level marker alignment with the rule of release
-              1.1, 1.2 or 3.0 and the burst end on one lane, destriping,
-              PACP frames
+              1.1, 1.2, 3.0, 3.1 or 3.2 and the burst end on one lane,
+              destriping, PACP frames
 channel       one burst through both lanes with skew and bit offsets
 power         power-mode exchange at message level, with the first rules
               available for replaying traces
@@ -44,7 +45,7 @@ lane_order    release 1.1: logical to PHY lanes in both directions, a crossed
               the receive path by cycle with cut wires on either PHY lane
 ============= ==============================================================
 
-The tests run in CI with ``python3 -m pytest -q tests`` and take about 20
+The tests run in CI with ``python3 -m pytest -q tests`` and take about 25
 seconds. They were seen to fail on two planted faults. The scrambler feedback
 was changed from 0x0039 to 0x0029, which failed ``test_first_mask_after_com``.
 The marker wait limit was raised by nine words, which failed
@@ -91,7 +92,7 @@ buffer are full, which sets ``rx_overflow``. Release 1.2 adds two rules:
   therefore drops a held marker only in release 1.2. Release 1.1 keeps it
   and pairs it with the other lane's marker when that arrives.
 
-``Deskew``, ``LinkReceiver`` and ``ReceivePath`` take the release, 3.0 by
+``Deskew``, ``LinkReceiver`` and ``ReceivePath`` take the release, 3.2 by
 default for the first two and 1.2 for ``ReceivePath``, and ``Deskew`` has a
 flag for each rule. The channel model passes
 no lock status, so its lanes count as locked and never quiet. On the 56
@@ -161,7 +162,7 @@ because a marker on one lane alone counts as that lane's next marker
 1.2 Burst boundaries
 --------------------
 
-Release 3.1 is the default of ``Deskew`` and ``LinkReceiver``. A lane word
+Release 3.2 is the default of ``Deskew`` and ``LinkReceiver``. A lane word
 that follows six or more steps without a word of its lane is the first word
 of a burst. Inside a burst a lane leaves out at most the two COM words of an
 alignment sequence, and a burst starts with eight sync words, so the figure
@@ -176,16 +177,28 @@ lane holds as its marker stays held across its own loss of lock for 64
 words. Its partner on the other lane comes within the skew window, and the
 next alignment sequence's marker at least M + 1 words later.
 
-Release 3.1 adds three rules. A lane that reads past its words stops at a
-first word that came since its lock returned, and holds it. The model keeps
-the skew of the last alignment on each lane's latest first words, in steps,
-and a held first word gives way to its lane's newer first word when the
-other lane's latest first word came that skew after the newer one, within
-2 steps and at most 64 steps ago. The age limit counts a lane's words only
-while the lane is not behind. The lane model takes a code group that starts
-a line word only together with the second, once both have arrived with the
-burst flag high, so no code group of a word that reaches past the burst is
-taken.
+Releases 3.1 and 3.2 add two rules to these. A lane that reads past its
+words stops at a first word that came since its lock returned, and holds it.
+The age limit counts a lane's words only while the lane is not behind. The
+lane model of both releases takes a code group that starts a line word only
+together with the second, once both have arrived with the burst flag high,
+so no code group of a word that reaches past the burst is taken.
+
+Release 3.1 also keeps the skew of the last alignment on each lane's latest
+first words, in steps, and a held first word gives way to its lane's newer
+first word when the other lane's latest first word came that skew after the
+newer one, within 2 steps and at most 64 steps ago. Each burst can come at
+its own skew within the skew window, so on a line without fault this pairs
+words of two bursts. Release 3.2 has no such rule. A held first word pairs
+with the other lane's first word within its hold time, as in release 3.0.
+
+In release 3.2 a lane also stops being behind when a discard drops the
+first word that came since its lock returned, as it does when it reads that
+word. A discard is the drop of every word held, by a realign command, an
+overflow, a marker error, a loss of lock or a lane reset. In release 3.1
+the lane stays behind until its next burst, since no later first word comes
+and the 16-word rule holds only for a lane that has no first word since its
+lock returned.
 
 The tests in ``test_model_burst_end.py`` cover the following cases.
 
@@ -204,10 +217,44 @@ The tests in ``test_model_burst_end.py`` cover the following cases.
   entirely, with the next burst 2 to 12 idle words later (48 cases).
   Release 3.1 drops the short burst and delivers the bursts around it
   whole, without an event. Release 3.0 pairs the early lane's held first
-  word with the late lane's first word of the next burst.
+  word with the late lane's first word of the next burst (1 case).
+* A burst of 8 to 60 words that the late lane misses at 0 to 40 words of
+  skew, or the early lane at 0 to 56, with the next burst 2 or 12 idle words
+  later (56 cases), in release 3.2. The steps from the held first word of
+  the short burst to the missing lane's first word of the next burst decide
+  the outcome. Up to 64 steps, the hold time, the two first words pair.
+  Each word delivered after them then pairs a symbol of the short burst
+  with one of the next burst, and the link sets ``realign`` and
+  ``marker_error`` and drops the rest of the next burst, which has no
+  marker (M = 0). Beyond 64 steps the short burst is dropped and the
+  bursts around it are delivered whole, without an event.
 * Four bursts of 20 to 800 words with lane 1 early by 47 words, M = 280 and
-  gaps of 2 to 8 idle words (12 cases), which release 3.1 delivers whole
-  without an event.
+  gaps of 2 to 8 idle words (12 cases each in releases 3.1 and 3.2), which
+  are delivered whole without an event.
+* A burst at a skew of 3 or 9 words, then a burst of 1 to 20 words 40 idle
+  words later and the next burst 4 or 7 idle words after it, both at a new
+  skew of 17 to 46 words with either lane late, S = 19 and M = 0 (32 cases
+  in each of releases 3.1 and 3.2). The line has no fault, and the late
+  lane's first word of the short burst comes the old skew after the early
+  lane's first word of the next burst. Release 3.2 aligns the short burst
+  on its own markers and delivers all three bursts whole, without an event.
+  Release 3.1 pairs each word of the short burst with a word of the next
+  burst and sets ``marker_error``.
+* A discard of a lane's new first word (8 cases). In the design a late lane
+  cut for 2 to 12 words at 50 to 56 words of skew can have the first word
+  that came after its lock returned in its deskew buffer, unread, when the
+  early lane's elastic buffer overflows as the alignment ends. The model
+  has no elastic buffers and ends an alignment at once, so a searching lane
+  reads its new first word as it arrives, and only a lane cut while the
+  link stays aligned, that is the early lane, has it waiting. The test cuts
+  the early lane, 50 or 56 words ahead, for 2 or 12 words before alignment
+  sequence 2 of a 1,200-word burst, with M = 162 or 293 and S = 140. The
+  lane locks again on that sequence while the link is aligned, and an
+  overflow is given two steps after its marker arrives. Release 3.2 aligns
+  on marker 3 after one ``marker_error``, within the bound of section
+  3.6.1, and delivers every word from there. Release 3.1 delivers no word
+  after the overflow and sets ``marker_error`` once every marker
+  interval.
 
 ``test_model_lane.py`` sends bursts at each of the 20 bit offsets with
 random bits before and after them, the PHY's burst flag high with every
@@ -223,6 +270,22 @@ bursts). With the hold time unbounded, 4 of the 24 cases of both lanes cut
 failed. The word-level model leaves out the design's credit-gap
 detection of a first word (11 core cycles without a credit) and its hold
 time in cycles (124), and takes both as word counts.
+
+Three planted faults were run on the 495 tests of the model files
+(``tests/test_model_*.py``), as the following table gives. No other test
+failed.
+
+=============================== ====== ====================================
+Fault                           Failed Failing tests
+=============================== ====== ====================================
+discard end off in release 3.2  8      discard of a lane's new first word
+                                       (8)
+skew rule of release 3.1 kept   54     short burst at a new skew (32),
+in release 3.2                         missed short burst in release 3.2
+                                       (22)
+hold time of 80 words           8      missed short burst in release 3.2
+                                       (8)
+=============================== ====== ====================================
 
 2. Power-mode exchange model
 ============================
@@ -339,11 +402,14 @@ while the pair register holds a pair. With ``PAIR_WAIT`` false, the rule of
 release 3.0, the alignment ends as soon as the lane without lock has no
 word in its buffers or in flight, and the flush then stops a pair that
 moved into the pair register in the same cycle. The model has no burst
-marks, first words or skew memory. Release 3.1's other two deskew rules,
-the age limit that waits until a lane's read has left its own ended burst
-and the held first word that gives way to its lane's newer first word at
-the kept skew, are therefore covered by the reference model and the
-testbench (run ``boundaries``), not by this model.
+marks or first words, and a cut lane's read-past ends when its lock
+returns, since it locks again only once it holds no word from before the
+cut. The deskew rules that rest on first words are therefore covered by the
+reference model and the testbench (run ``boundaries``), not by this model.
+They are the hold time of a held first word, the age limit that waits until
+a lane's read has left its own ended burst, and the end of a lane's
+read-past at its first word since its lock returned, by a read or, in
+release 3.2, by a discard.
 
 A state whose buffer rows are rotated, or whose sequence numbers are all
 shifted by one marker interval, behaves as the original does. Each state is
@@ -538,7 +604,7 @@ has no pipeline, so it has no test of this case.
 
 The following table gives the runs of ``make model``, which were made as
 its two targets ``model-pacp`` and ``model-deskew`` with the deskew model
-of release 3.1. The target needs the model checker (Debian package
+of release 3.1, which release 3.2 leaves unchanged. The target needs the model checker (Debian package
 ``rumur``) and a C compiler, and it is not run in CI. The verifiers use
 four threads, and each run is stopped at 300 s. A variant passes when it
 fails with the message given.

@@ -1081,17 +1081,18 @@ pair with the other lane's, and at a skew of 47 words a next burst a few
 words later had taken release 3.0's count over the limit.
 
 **First words of a missed burst.** Each lane counts the cycles since its
-latest first word was credited, up to 255. When the link aligns on two
-first words that are each lane's latest, it keeps which lane's first word
-came first and by how many cycles, up to 127. A lane that holds a first
-word from before its loss of lock, with a newer first word credited since
-its lock returned, reads past the held word when the other lane's latest
-first word came as far after that newer one as the kept skew gives, within
-8 cycles, and the other lane's first word is at most 127 cycles old; the
-comparison is registered. The lane then reads past the short burst's words
-up to its newer first word. A lane's latest first word credited since its
-lock returned is always a marker, whatever the hold count, so a lane that
-reads past its words stops there.
+latest first word was credited, up to 255. When the link aligns on two first
+words that are each lane's latest, it keeps which lane's first word came
+first and by how many cycles, up to 127. A lane that holds a first word from
+before its loss of lock, with a newer first word credited since its lock
+returned, reads past the held word when the other lane's latest first word
+came as far after that newer one as the kept skew gives, within 8 cycles,
+and the other lane's first word is at most 127 cycles old; the comparison is
+registered. The lane then reads past the short burst's words up to its newer
+first word. This rule and the registers in the table below are release
+3.1's, and release 3.2 removes them (section 18). A lane's latest first word
+credited since its lock returned is always a marker, whatever the hold
+count, so a lane that reads past its words stops there.
 
 The following table lists the registers that release 3.1 adds to each
 link's deskew, all on the link's gated core clock.
@@ -1130,3 +1131,103 @@ die and pins of release 1.0 and the core of section 16.9. Its top is laid
 out with release 3.0's settings around it, with release 2.0's floorplan and
 spare cells. The sizes and figures of both levels are those of run record
 r35, section 5.
+
+18. Release 3.2: deskew repairs
+===============================
+
+18.1 Function
+-------------
+
+Release 3.2 repairs two faults of the top's deskew at burst boundaries, one
+of release 3.1 alone and one of releases 3.0 and 3.1. It adds no function,
+and ``link_deskew`` is the only module that changes. The register map, the
+throughput of section 2 (1.9297 core cycles per link word at the workload in
+run record r35, against at most 1.93), the seven-cycle latency of section
+4.3 and the one-cycle release loop stand. Its sources are release 3.1's with
+the patches ``eco/repairs_3_2_rtl.patch`` and ``eco/repairs_3_2_tb.patch``
+applied after release 3.1's. The rules that the repairs follow are those of
+the interface specification, sections 3.6 and 3.6.1.
+
+18.2 First words of a missed burst
+----------------------------------
+
+The skew can change from one burst to the next, and a fault-free short burst
+at a new skew gives the lanes the same first words as a short burst at the
+old skew that one lane misses. Release 3.2 therefore removes release 3.1's
+rule for a missed burst (section 17.3) and its registers: the first-word age
+counters of both lanes, the skew register with its flags and the two
+newer-first-word flags, 27 registers in each link's deskew and 108 in all.
+The marker flags of the release loop lose the newer-first-word term. A first
+word that a lane holds from before its loss of lock pairs with the other
+lane's first word within its hold time of 124 cycles, as in release 3.0
+(section 16.2). A lane's latest first word credited since its lock returned
+is still always a marker, so a lane that reads past its words stops there.
+
+18.3 End of the read-past
+-------------------------
+
+A lane that has lost lock is behind and reads past its words, markers
+included, up to the first word credited since its lock returned, or for 31
+cycles after its lock returns when none is credited (section 16.2). The
+flush of a realignment discards the words of both lanes and moves each
+read to the write side of its deskew buffer. An idle end of alignment
+discards only the words of a lane that is not behind. In release 3.1 the read-past
+ended only when the read reached that first word, so a lane whose read a
+discard moved past it stayed behind. After a short cut of the late lane at a
+skew at which the early lane's receive buffer overflowed as the link ended
+its alignment, the link then realigned once a marker interval until the far
+end's next burst. In release 3.2 the read-past also ends on a discard that
+moves the read beyond the first word credited since the lock returned, where
+that word has been written or is written on the same edge. The condition
+compares the distances from the read to that word's place and to the write
+side in the pointer width, in which every word held, in flight or credited
+lies ahead, and it adds no register. After such a cut the link aligns on
+marker j, j + 1 or j + 2 within three marker intervals of the cut lane's
+return, as after every other cut (interface specification, section 3.6.1).
+
+18.4 Limits of the missed-burst handling
+----------------------------------------
+
+A short burst that one lane misses entirely, to a cut or to errors in its
+sync pattern, can pair with the next burst when the missing lane's next
+first word comes within the other lane's hold time of 124 cycles, whichever
+lane misses it and at any skew, and is dropped otherwise (interface
+specification, section 3.6). This general rule covers the cases that section
+17.4 left open, a miss by the early lane and a miss right after a change of
+skew, as well as the case that release 3.1's rule handled. The link cannot
+tell such a miss from a fault-free short burst at that skew, which aligns on
+its own markers, and it takes the fault-free reading.
+
+18.5 Verification
+-----------------
+
+The following table lists the tests of the bench's ``boundaries`` run that
+cover release 3.2's changes.
+
+===================== ======= ================================================
+Test                  Section Case and check
+===================== ======= ================================================
+``burst_skew_change`` 18.2    On each link, a burst at a small skew, a short
+                              burst at a skew later by about its own length,
+                              the gap and the sync pattern, and the next
+                              burst, with no line fault. Every word of the
+                              bursts around the short burst arrives, the
+                              short burst arrives whole or is dropped, no
+                              pair comes from two bursts and no event is set.
+``cut_late_skew``     18.3    Short cuts of 2 to 12 words of the late lane at
+                              50 to 56 words of skew, M = 162 and M = 293
+                              with S = 140, judged by the cut rules of the
+                              interface specification, section 3.6.1 (Return
+                              and Bound), with an overflow allowed.
+``burst_missed``      18.4    Kept from release 3.1. A short burst that the
+                              odd lane misses is dropped when that lane's
+                              next first word comes after the hold time, and
+                              may pair with the next burst within it.
+===================== ======= ================================================
+
+18.6 Layout
+-----------
+
+Release 3.2's lane partition is release 3.1's RTL and is hardened again with
+release 3.1's lane settings. Its top is laid out with release 3.1's settings
+around it.

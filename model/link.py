@@ -16,6 +16,7 @@ RELEASE_1_1  = "1.1"
 RELEASE_1_2  = "1.2"
 RELEASE_3_0  = "3.0"
 RELEASE_3_1  = "3.1"
+RELEASE_3_2  = "3.2"
 
 # A lane waits at its marker for at most this many words of the other lane,
 # the skew window of the interface specification, section 3.6.
@@ -44,11 +45,11 @@ RELOCK_WORDS = 16
 # alignment sequence's marker at least M + 1 words later.
 FIRST_HOLD   = 64
 
-# In release 3.1 a first word held across its own lane's loss of lock gives
-# way to a newer first word of its lane when the other lane's first word
-# comes as far after the newer one as the skew of the last alignment on
-# first words, within this many words. A burst and the gap and sync pattern
-# after it take at least 11 words.
+# In release 3.1 alone a first word held across its own lane's loss of lock
+# gives way to a newer first word of its lane when the other lane's first
+# word comes as far after the newer one as the skew of the last alignment
+# on first words, within this many words. A burst and the gap and sync
+# pattern after it take at least 11 words.
 SKEW_SPREAD  = 2
 
 # The other lane's first word counts for this only while it is this many
@@ -161,17 +162,24 @@ class Deskew:
     without a word since it locked, so the count stops then.
     """
 
-    def __init__(self, release=RELEASE_3_1):
+    def __init__(self, release=RELEASE_3_2):
         self.release = release
-        self.aged_flags = release in (RELEASE_1_2, RELEASE_3_0, RELEASE_3_1)
-        self.lock_gate = release in (RELEASE_1_2, RELEASE_3_0, RELEASE_3_1)
-        self.burst_marks = release in (RELEASE_3_0, RELEASE_3_1)
-        # Release 3.1: the age limit waits for a lane's own ended burst, and
-        # a held first word gives way to a newer one of the missed burst
-        self.age_behind = release == RELEASE_3_1
+        self.aged_flags = release in (RELEASE_1_2, RELEASE_3_0, RELEASE_3_1, RELEASE_3_2)
+        self.lock_gate = release in (RELEASE_1_2, RELEASE_3_0, RELEASE_3_1, RELEASE_3_2)
+        self.burst_marks = release in (RELEASE_3_0, RELEASE_3_1, RELEASE_3_2)
+        # Release 3.1 on: the age limit waits for a lane's own ended burst,
+        # and a lane's latest first word since its lock returned is a marker
+        self.age_behind = release in (RELEASE_3_1, RELEASE_3_2)
+        self.first_latest = release in (RELEASE_3_1, RELEASE_3_2)
+        # Release 3.1 alone: a held first word gives way to a newer one at
+        # the skew of the last alignment on first words
         self.first_skew = release == RELEASE_3_1
+        # Release 3.2: a discard past the first word that came since the
+        # lock returned ends the read-past
+        self.discard_ends = release == RELEASE_3_2
         self.now = 0
         self.first_step = [None, None]
+        self.first_word = [None, None]
         self.skew = None
         self.events = []
         self.aligned = False
@@ -188,12 +196,24 @@ class Deskew:
         self.hold_age = [0, 0]
 
     def _drop(self, *events):
+        if self.discard_ends:
+            self._discard_past_first()
         for queue in self.queues:
             queue.clear()
         self.held = [False, False]
         self.waits = [0, 0]
         self.aligned = False
         self.events.extend(("realign",) + events)
+
+    def _discard_past_first(self):
+        """Release 3.2: a discard that drops a lane's first word credited
+        since its lock returned ends the lane's read-past, as reading that
+        word does."""
+        for lane in (0, 1):
+            if not (self.locked[lane] and self.first_seen[lane]):
+                continue
+            if any(word is self.first_word[lane] for word in self.queues[lane]):
+                self.behind[lane] = False
 
     def _search(self, lane, word):
         queue = self.queues[lane]
@@ -264,7 +284,7 @@ class Deskew:
                     continue
                 if queue and queue[0].burst_start and self.hold_age[lane] <= FIRST_HOLD:
                     continue
-            if gate and self.first_skew and self._to_newer(lane):
+            if gate and self.first_latest and self._to_newer(lane):
                 continue
             if gate:
                 self.queues[lane].clear()
@@ -272,8 +292,8 @@ class Deskew:
                 self.waits[lane] = 0
 
     def _to_newer(self, lane):
-        """Release 3.1: a lane that reads past its words stops at a first word
-        credited since its lock returned, which it then holds."""
+        """Release 3.1 on: a lane that reads past its words stops at a first
+        word credited since its lock returned, which it then holds."""
         queue = self.queues[lane]
         if not self.first_seen[lane]:
             return False
@@ -290,7 +310,8 @@ class Deskew:
         return True
 
     def _newer_pairs(self, lane):
-        """Release 3.1: a held first word of a burst that the other lane missed.
+        """Release 3.1 alone: a held first word of a burst that the other lane
+        missed.
 
         The lane holds a first word from before its loss of lock and a newer
         first word behind it. When the other lane's latest first word came
@@ -375,8 +396,11 @@ class Deskew:
             lone = [w for w in (first, second)
                     if w.marker and not (w.code_error or w.disparity_error)]
             keep = [list(q) for q in self.queues]
+            behind = list(self.behind)
             self._drop("marker_error")
             if len(lone) == 1 and not (first.marker and second.marker):
+                # the kept words are searched again, not discarded
+                self.behind = behind
                 lane = 0 if first.marker else 1
                 for word in [lone[0]] + keep[lane]:
                     self._search(lane, word)
@@ -420,10 +444,12 @@ class Deskew:
             first = self.silent[lane] >= FIRST_GAP
             self.silent[lane] = 0
             self.first_seen[lane] |= first
+            word = LinkWord(word.first, word.second, word.marker, word.code_error,
+                            word.disparity_error, word.skip, first)
             if first:
                 self.first_step[lane] = self.now
-            marked.append(LinkWord(word.first, word.second, word.marker, word.code_error,
-                                   word.disparity_error, word.skip, first))
+                self.first_word[lane] = word
+            marked.append(word)
         return marked
 
     def step(self, words, events=(), locked=(True, True)):
@@ -502,7 +528,7 @@ class Deskew:
 
 class LinkReceiver:
 
-    def __init__(self, release=RELEASE_3_1):
+    def __init__(self, release=RELEASE_3_2):
         self.deskew = Deskew(release)
         self.events = []
         self.frames = []

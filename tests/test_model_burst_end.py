@@ -6,7 +6,7 @@ import pytest
 
 from model.lane import LaneReceiver, RxWord
 from model.lane_order import ReceivePath, cross, send
-from model.link import RELEASE_1_1, RELEASE_1_2, RELEASE_3_0, RELEASE_3_1, Deskew
+from model.link import RELEASE_1_1, RELEASE_1_2, RELEASE_3_0, RELEASE_3_1, RELEASE_3_2, Deskew
 
 # The smallest marker interval of the interface specification, section 3.3
 INTERVAL = 120
@@ -15,6 +15,10 @@ INTERVAL = 120
 # wait ends while the other lane is quiet (section 3.6.1)
 SKEW_WINDOW = 56
 AGE_LIMIT = 60
+
+# The word-level model's hold time of a first word held alone (124 core
+# cycles in the design)
+HOLD_TIME = 64
 
 WORDS = 700
 
@@ -437,30 +441,44 @@ def test_release_1_2_pairs_short_burst_with_next():
 
 
 # ---------------------------------------------------------------------------
-# Release 3.1: a short burst that one lane misses, and burst ends at a large
-# skew
+# A short burst that one lane misses, and burst ends at a large skew
 # ---------------------------------------------------------------------------
 
 # A long burst, a short burst of `length` words after 30 idle words that
-# the late lane (lane 1, `skew` words late) misses entirely, its burst flag
-# low from before its sync pattern to its end, and the next burst after
-# `gap` idle words, with M = 0
-def missed_burst(skew, length, gap, release):
+# lane `lose` misses entirely, its burst flag low from before its sync
+# pattern to its end, and the next burst after `gap` idle words, with lane 1
+# `skew` words late and M = 0
+def missed_burst(skew, length, gap, release, lose=1):
     bursts = [send(traffic(300), 0),
               send(traffic(length, 300), 0),
               send(traffic(300, 300 + length), 0)]
     lanes = [a + [None] * 30 + b + [None] * gap + c for a, b, c in zip(*bursts)]
-    first = len(bursts[0][1]) + 30 + skew
-    cut = (1, first, first + len(bursts[1][1]))
-    return run(lanes, (0, skew), [cut], release=release)
+    delays = (0, skew)
+    first = len(bursts[0][lose]) + 30 + delays[lose]
+    cut = (lose, first, first + len(bursts[1][lose]))
+    return run(lanes, delays, [cut], release=release)
 
 
-# Release 3.1 drops the short burst and aligns the next burst on its own
-# markers, without an event
+def missed_distance(skew, length, gap, lose=1):
+    """Steps from the other lane's first word of the missed burst to the
+    missing lane's first word of the next burst."""
+    words = len(send(traffic(length, 300), 0)[lose])
+    return words + gap + (skew if lose else -skew)
+
+
+def crosses_bursts(word, length):
+    """A delivered link word with one symbol of the short burst and one of
+    the next burst."""
+    index = sorted((word[0] // 2, word[1] // 2))
+    return 300 <= index[0] < 300 + length <= index[1]
+
+
+# Release 3.1's skew rule drops the short burst and aligns the next burst on
+# its own markers, without an event
 @pytest.mark.parametrize("skew", [0, 9, 22, 40])
 @pytest.mark.parametrize("length", [8, 11, 20, 40])
 @pytest.mark.parametrize("gap", [2, 7, 12])
-def test_missed_short_burst_aligns_next_burst(skew, length, gap):
+def test_release_3_1_drops_missed_short_burst(skew, length, gap):
     path = missed_burst(skew, length, gap, RELEASE_3_1)
     assert never_sent(path.delivered) == []
     assert path.delivered == traffic(300) + traffic(300, 300 + length)
@@ -474,13 +492,36 @@ def test_release_3_0_pairs_missed_burst_with_next():
     assert len(never_sent(path.delivered)) > 0
 
 
+# Release 3.2 takes the fault-free reading. The held first word of the short
+# burst pairs with the missing lane's first word of the next burst when that
+# comes within the hold time, whichever lane misses the burst, and the link
+# then realigns. Otherwise the held first word is read past and the short
+# burst is dropped without an event.
+@pytest.mark.parametrize("lose,skew", [(1, 0), (1, 9), (1, 22), (1, 40), (0, 0), (0, 22), (0, 56)])
+@pytest.mark.parametrize("length", [8, 20, 40, 60])
+@pytest.mark.parametrize("gap", [2, 12])
+def test_missed_short_burst_pairs_with_next_within_hold_time(lose, skew, length, gap):
+    path = missed_burst(skew, length, gap, RELEASE_3_2, lose)
+    delivered = path.delivered
+    if missed_distance(skew, length, gap, lose) > HOLD_TIME:
+        assert delivered == traffic(300) + traffic(300, 300 + length)
+        assert path.link.events == []
+        return
+    wrong = never_sent(delivered)
+    assert delivered[:300] == traffic(300)
+    assert wrong == delivered[300:]
+    assert all(crosses_bursts(word, length) for word in wrong)
+    assert set(path.link.events) == {"realign", "marker_error"}
+
+
 # Bursts of 20 to 800 words with lane 1 early by 47 words and M = 280, every
 # other one followed by a gap of 2 to 8 idle words: each burst end within
 # the skew window follows section 3.6, with every word delivered and no
 # event
+@pytest.mark.parametrize("release", [RELEASE_3_1, RELEASE_3_2])
 @pytest.mark.parametrize("gap", [2, 4, 8])
 @pytest.mark.parametrize("length", [20, 133, 582, 800])
-def test_burst_end_at_large_skew_sets_no_event(gap, length):
+def test_burst_end_at_large_skew_sets_no_event(release, gap, length):
     lengths = [length, 300, length, 450]
     lanes = [[], []]
     first = 0
@@ -489,6 +530,98 @@ def test_burst_end_at_large_skew_sets_no_event(gap, length):
         first += count
         for lane in (0, 1):
             lanes[lane] += burst[lane] + [None] * (gap if n % 2 == 0 else 40)
-    path = run(lanes, (47, 0), release=RELEASE_3_1)
+    path = run(lanes, (47, 0), release=release)
     assert path.delivered == traffic(first)
     assert path.link.events == []
+
+
+# ---------------------------------------------------------------------------
+# Skew of each burst, and a flush past a lane's new first word
+# ---------------------------------------------------------------------------
+
+# A burst at `old` words of skew, a burst of `length` words after 40 idle
+# words and the next burst `gap` idle words later, with S = 19 and M = 0.
+# The last two come at a new skew with lane `late` late, so that the late
+# lane's first word of the short burst comes `old` words after the early
+# lane's first word of the next burst. The line has no fault.
+def skew_change(old, length, gap, late, release):
+    bursts = [send(traffic(300), 0, skip_interval=19),
+              send(traffic(length, 300), 0, skip_interval=19),
+              send(traffic(300, 300 + length), 0, skip_interval=19)]
+    new = len(bursts[1][0]) + gap + old
+    lanes = []
+    for lane in (0, 1):
+        idle = 40 + (new - old if lane == late else 0)
+        lanes.append(bursts[0][lane] + [None] * idle + bursts[1][lane] + [None] * gap + bursts[2][lane])
+    delays = [0, 0]
+    delays[late] = old
+    return new, run(lanes, delays, release=release)
+
+
+# Release 3.2 holds the early lane's first word of the short burst for its
+# partner, which comes within the skew window and the hold time, so the
+# short burst is aligned on its own markers
+@pytest.mark.parametrize("late", [0, 1])
+@pytest.mark.parametrize("old", [3, 9])
+@pytest.mark.parametrize("length", [1, 5, 12, 20])
+@pytest.mark.parametrize("gap", [4, 7])
+def test_short_burst_at_new_skew_aligns_on_own_markers(late, old, length, gap):
+    new, path = skew_change(old, length, gap, late, RELEASE_3_2)
+    assert new <= SKEW_WINDOW
+    assert path.delivered == traffic(600 + length)
+    assert path.link.events == []
+
+
+# Release 3.1 takes the short burst for one that the late lane missed: the
+# early lane's held first word gives way to its first word of the next
+# burst, which pairs with the late lane's first word of the short burst
+@pytest.mark.parametrize("late", [0, 1])
+@pytest.mark.parametrize("old", [3, 9])
+@pytest.mark.parametrize("length", [1, 5, 12, 20])
+@pytest.mark.parametrize("gap", [4, 7])
+def test_release_3_1_pairs_short_burst_at_new_skew_with_next(late, old, length, gap):
+    _, path = skew_change(old, length, gap, late, RELEASE_3_1)
+    wrong = never_sent(path.delivered)
+    assert len(wrong) == length
+    assert all(crosses_bursts(word, length) for word in wrong)
+    assert "marker_error" in path.link.events
+
+
+# The design's late lane, cut for a few words at a large skew, read past its
+# words until its read reached the first word that came after its lock
+# returned. An overflow of the early lane as the alignment ended discarded
+# that word, so the read-past lasted to the end of the burst. The model has
+# no elastic buffers and ends an alignment at once, so there a searching
+# lane reads its new first word as it arrives. Only a lane cut while the
+# link is aligned, which locks again before its words run out, has its new
+# first word waiting in its deskew buffer. The test takes that lane, the
+# early one, cut for 2 or 12 words ahead of alignment sequence 2, and gives
+# an overflow two cycles after its marker 2 arrives, with S = 140.
+FLUSH_WORDS = 1200
+
+
+@pytest.mark.parametrize("interval", [162, 293])
+@pytest.mark.parametrize("skew", [50, 56])
+@pytest.mark.parametrize("length", [2, 12])
+def test_flush_past_new_first_word_ends_read_past(interval, skew, length):
+    far = send(traffic(FLUSH_WORDS), 0, skip_interval=140, marker_interval=interval)
+    markers = marker_cycles(far[0])
+    first = markers[2] - 10 - length
+    cuts = [(0, first, first + length)]
+    flush = {markers[2] + 2: ("overflow",)}
+    paths = [run(far, (0, skew), cuts, release, commands=flush) for release in (RELEASE_3_2, RELEASE_3_1)]
+
+    # Release 3.2 ends the read-past with the flush. The late lane's marker 2
+    # has lost its partner, so the link aligns on marker 3.
+    index = [w[0] // 2 for w in paths[0].delivered]
+    head = index.index(3 * interval)
+    assert never_sent(paths[0].delivered) == []
+    assert index[head:] == list(range(3 * interval, FLUSH_WORDS))
+    assert paths[0].link.events == ["realign", "rx_overflow", "realign", "marker_error"]
+
+    # Release 3.1 reads past every marker of the cut lane to the burst's
+    # end, and the late lane's wait ends with marker_error each interval
+    assert never_sent(paths[1].delivered) == []
+    assert restart_of(paths[1].delivered) is None
+    assert len(paths[1].delivered) < 2 * interval
+    assert paths[1].link.events.count("marker_error") >= (FLUSH_WORDS - 3 * interval) // interval
