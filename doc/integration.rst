@@ -544,7 +544,7 @@ lane's last word of a burst, whatever the line holds after it (section
 misses (section 3.6), and the age limit at a burst end on both lanes
 (section 3.6.1). A short burst that one lane misses can still pair with the
 next burst after a change of skew, or when the early lane misses it
-(interface specification, section 3.6).
+(specification, section 17.4).
 
 15. Release 3.2
 ===============
@@ -559,7 +559,9 @@ The lane partition is release 3.1's RTL, hardened again with release 3.1's
 settings, so *Lane partition pin order* holds for it, and the top is laid
 out anew around it with release 3.1's flow, settings and spare cells. The
 hand-off views of both levels are built and read back as release 3.1's are
-(``make lane32-handoff rel32-handoff``).
+(``make lane32-handoff rel32-handoff``). The figures of release 3.2 are
+those of run record r36, and its trunk plan is *Core clock trunk plan,
+release 3.2*.
 
 What differs at the ports is given in the interface specification, sections
 3.6 and 3.6.1: each burst can come at its own skew, a short burst that one

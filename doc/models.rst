@@ -604,10 +604,10 @@ has no pipeline, so it has no test of this case.
 
 The following table gives the runs of ``make model``, which were made as
 its two targets ``model-pacp`` and ``model-deskew`` with the deskew model
-of release 3.1, which release 3.2 leaves unchanged. The target needs the model checker (Debian package
-``rumur``) and a C compiler, and it is not run in CI. The verifiers use
-four threads, and each run is stopped at 300 s. A variant passes when it
-fails with the message given.
+of release 3.1, which release 3.2 leaves unchanged. The target needs the
+model checker (Debian package ``rumur``) and a C compiler, and it is not
+run in CI. The verifiers use four threads, and each run is stopped at
+600 s. A variant passes when it fails with the message given.
 
 ================ ================ ========= ======= ========================================
 Model            Variant          States    Time    Result

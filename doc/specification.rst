@@ -1142,7 +1142,7 @@ Release 3.2 repairs two faults of the top's deskew at burst boundaries, one
 of release 3.1 alone and one of releases 3.0 and 3.1. It adds no function,
 and ``link_deskew`` is the only module that changes. The register map, the
 throughput of section 2 (1.9297 core cycles per link word at the workload in
-run record r35, against at most 1.93), the seven-cycle latency of section
+run record r36, against at most 1.93), the seven-cycle latency of section
 4.3 and the one-cycle release loop stand. Its sources are release 3.1's with
 the patches ``eco/repairs_3_2_rtl.patch`` and ``eco/repairs_3_2_tb.patch``
 applied after release 3.1's. The rules that the repairs follow are those of
@@ -1169,21 +1169,19 @@ is still always a marker, so a lane that reads past its words stops there.
 A lane that has lost lock is behind and reads past its words, markers
 included, up to the first word credited since its lock returned, or for 31
 cycles after its lock returns when none is credited (section 16.2). The
-flush of a realignment discards the words of both lanes and moves each
-read to the write side of its deskew buffer. An idle end of alignment
-discards only the words of a lane that is not behind. In release 3.1 the read-past
-ended only when the read reached that first word, so a lane whose read a
-discard moved past it stayed behind. After a short cut of the late lane at a
-skew at which the early lane's receive buffer overflowed as the link ended
-its alignment, the link then realigned once a marker interval until the far
-end's next burst. In release 3.2 the read-past also ends on a discard that
-moves the read beyond the first word credited since the lock returned, where
+flush of a realignment discards the words of both lanes and moves each read
+to the write side of its deskew buffer, and an idle end of alignment
+discards only the words of a lane that is not behind. The read-past ends
+when the read passes the first word credited since the lock returned,
+either by reading it or by a discard that moves the read beyond it, where
 that word has been written or is written on the same edge. The condition
 compares the distances from the read to that word's place and to the write
 side in the pointer width, in which every word held, in flight or credited
-lies ahead, and it adds no register. After such a cut the link aligns on
-marker j, j + 1 or j + 2 within three marker intervals of the cut lane's
-return, as after every other cut (interface specification, section 3.6.1).
+lies ahead, and it adds no register. A short cut of the late lane at a skew
+at which the early lane's receive buffer overflows as the link ends its
+alignment is then handled as every other cut: the link aligns on marker j,
+j + 1 or j + 2 within three marker intervals of the cut lane's return
+(interface specification, section 3.6.1).
 
 18.4 Limits of the missed-burst handling
 ----------------------------------------
@@ -1229,5 +1227,6 @@ Test                  Section Case and check
 -----------
 
 Release 3.2's lane partition is release 3.1's RTL and is hardened again with
-release 3.1's lane settings. Its top is laid out with release 3.1's settings
-around it.
+release 3.1's lane settings, and its DEF, netlist and GDS are release 3.1's
+byte for byte (run record r36). Its top is laid out with release 3.1's
+settings around it.

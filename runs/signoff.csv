@@ -41,6 +41,20 @@ pa_lane_3_1,setup_slack_ns,0.196881
 pa_lane_3_1,synth_cells,12384
 pa_lane_3_1,timed_endpoints,12900
 pa_lane_3_1,wire_length_um,60630.6
+pa_lane_3_2,bench_cycles_per_word,1.9297
+pa_lane_3_2,cell_area_um2,2146.51
+pa_lane_3_2,core_area_um2,3569.42
+pa_lane_3_2,die_area_um2,3875.01
+pa_lane_3_2,excepted_endpoints,710
+pa_lane_3_2,exceptions,22
+pa_lane_3_2,hold_slack_ns,0.00846
+pa_lane_3_2,max_delays_ns,2.60404
+pa_lane_3_2,period_ns,0.88889
+pa_lane_3_2,power_mw,5.27111
+pa_lane_3_2,setup_slack_ns,0.196881
+pa_lane_3_2,synth_cells,12384
+pa_lane_3_2,timed_endpoints,12900
+pa_lane_3_2,wire_length_um,60630.6
 totana_pa,bench_cycles_per_word,1.9297
 totana_pa,cell_area_um2,4509.2
 totana_pa,core_area_um2,56797.6
@@ -112,6 +126,20 @@ totana_pa_3_1,setup_slack_ns,0.034743
 totana_pa_3_1,synth_cells,27162
 totana_pa_3_1,timed_endpoints,27855
 totana_pa_3_1,wire_length_um,258768
+totana_pa_3_2,bench_cycles_per_word,1.9297
+totana_pa_3_2,cell_area_um2,4806.92
+totana_pa_3_2,core_area_um2,56797.6
+totana_pa_3_2,die_area_um2,58153.9
+totana_pa_3_2,excepted_endpoints,856
+totana_pa_3_2,exceptions,10
+totana_pa_3_2,hold_slack_ns,0.008139
+totana_pa_3_2,max_delays_ns,2.60404
+totana_pa_3_2,period_ns,0.88889
+totana_pa_3_2,power_mw,97.9339
+totana_pa_3_2,setup_slack_ns,0.028409
+totana_pa_3_2,synth_cells,27044
+totana_pa_3_2,timed_endpoints,27423
+totana_pa_3_2,wire_length_um,265525
 totana_pa_eco,bench_cycles_per_word,1.9297
 totana_pa_eco,cell_area_um2,4599.87
 totana_pa_eco,core_area_um2,56797.6
