@@ -923,6 +923,7 @@ The following table lists the findings on release 3.1.
      - The read-past also ends on a discard that moves the read beyond the
        first word credited since the lock returned (interface
        specification, section 3.6; specification, section 18.3).
-     - ``cut_late_skew`` (run ``boundaries``): the cuts above, judged by
-       the cut rules of the interface specification, section 3.6.1 (Return
-       and Bound), with an overflow allowed.
+     - ``cut_late_skew`` (run ``boundaries``): the cuts above and a sweep
+       of the cut's end across the next alignment sequence on every link,
+       judged by the cut rules of the interface specification, section
+       3.6.1 (Return and Bound), with an overflow allowed.

@@ -1216,7 +1216,9 @@ Test                  Section Case and check
                               50 to 56 words of skew, M = 162 and M = 293
                               with S = 140, judged by the cut rules of the
                               interface specification, section 3.6.1 (Return
-                              and Bound), with an overflow allowed.
+                              and Bound), with an overflow allowed, and a
+                              sweep of the cut's end across the next
+                              alignment sequence on every link.
 ``burst_missed``      18.4    Kept from release 3.1. A short burst that the
                               odd lane misses is dropped when that lane's
                               next first word comes after the hold time, and

@@ -1,5 +1,5 @@
 diff --git a/tb/totana_pa_tb.sv b/tb/totana_pa_tb.sv
-index d79f571..ac25f72 100644
+index d79f571..85b9b76 100644
 --- a/tb/totana_pa_tb.sv
 +++ b/tb/totana_pa_tb.sv
 @@ -294,6 +294,7 @@ module totana_pa_tb;
@@ -137,7 +137,7 @@ index d79f571..ac25f72 100644
    endtask
  
    task automatic test_burst_missed();
-@@ -4794,6 +4836,153 @@ module totana_pa_tb;
+@@ -4794,6 +4836,157 @@ module totana_pa_tb;
      final_events('0);
    endtask
  
@@ -276,6 +276,10 @@ index d79f571..ac25f72 100644
 +    late_cut_round('{152, 40, 154, 100}, '{2, 12, 6, 12});
 +    late_cut_round('{70, 130, 10, 155}, '{8, 10, 2, 4});
 +    late_cut_round('{60, 90, 120, 155}, '{4, 6, 8, 2});
++    // The cut's end swept across the next alignment sequence, so that every
++    // link's cut lane locks again as its running lane's buffer overflows,
++    // wherever the wire phases put that point
++    for (int index = 148; index <= 156; index++) late_cut_round('{index, index, index, index}, '{4, 4, 4, 4});
 +    late_skew = '{55, 52, 56, 54};
 +    late_skew_start(140, 293);
 +    late_cut_round('{284, 282, 200, 150}, '{4, 4, 8, 12});
@@ -291,7 +295,7 @@ index d79f571..ac25f72 100644
    // ==========================================================================
    // Realignment across an alignment sequence
    // ==========================================================================
-@@ -6060,6 +6249,8 @@ module totana_pa_tb;
+@@ -6060,6 +6253,8 @@ module totana_pa_tb;
        "burst_line_noise": test_burst_line_noise();
        "burst_missed":     test_burst_missed();
        "burst_end_skew":   test_burst_end_skew();

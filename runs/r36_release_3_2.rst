@@ -187,12 +187,43 @@ included, but under the sign-off command's simulator the ``boundaries`` run
 passed with mutant 95: the cut positions of link 3's cases lie outside the
 narrow band in which the overflow moves the read past the new first word.
 
-5. Not run or open
+5. Better test for mutant 95
+============================
+
+After the release run, ``cut_late_skew`` gained a sweep: each link's late
+lane is cut for 4 words with the cut's end at data index 148 to 156 of the
+marker interval (M = 162), nine rounds on all four links at once, so that
+every link's cut lane locks again as its running lane's buffer overflows,
+wherever the wire phases put that point. The bench was built with the
+sign-off command's simulator as the sign-off command builds it, once as it
+stands and once with link 3's even-lane discard comparison forced to 0,
+and the ``boundaries`` run was repeated with the sign-off command's seed and
+random reset:
+
+==================================== ============ ============================
+Build                                Result       Lines
+==================================== ============ ============================
+release 3.2 with the sweep           BENCH PASS   0 errors, 58 us in 3.5 s
+mutant 95 forced, with the sweep     BENCH FAIL   15 errors, 12 on link 3
+==================================== ============ ============================
+
+::
+
+  ERROR 45348.751 ns: link3: LINK_STATUS 0000103e, not 00000001 under 00000001 after 3000 ns
+  ERROR 48348.949 ns: link3: delivered 0 of 200 symbols in 3000 ns
+
+With the project's simulator the sweep passes on release 3.2 at seeds 1 to
+3, and the forced mutant fails it at each. The sweep is in
+``eco/repairs_3_2_tb.patch`` from the commit after this record's first
+version; no whole sign-off run has judged it yet, so mutant 95 stays a
+survivor of run r36 until the next run's ``mutants`` check.
+
+6. Not run or open
 ==================
 
-* Mutant 95 of the top's control mutants survived (section 4): the cuts of
-  ``cut_late_skew`` on link 3 do not reach the discard past the new first
-  word under the sign-off command's simulator.
+* Mutant 95 of the top's control mutants survived run r36 (section 4).
+  The sweep of section 5 catches it in a forced build with the sign-off
+  command's simulator, and no sign-off ``mutants`` check has run on it.
 * The other surviving mutants (lane 15, 93, 97, 100 and 105; top 13, 15,
   29, 92 and 94) have no new test.
 * A short burst that one lane misses entirely can pair with the next burst

@@ -51,8 +51,8 @@ bench's two new tests, `burst_skew_change` and `cut_late_skew` in run
 checks; with the simulator each of them fails on release 3.1's sources.
 `signoff/pending` is empty. The record is `runs/r36_release_3_2.rst`
 (causes, tests, the development build and this run). The commits after
-`09f1a0d` are listed under *Open* where they change an input of the sign-off
-run.
+`09f1a0d` change the records, the README, documents and pictures, and one
+changes the bench (below, *Open*).
 
 | Target (run r36) | Limit | Release 3.2 | Source |
 |---|---|---|---|
@@ -81,9 +81,13 @@ run.
 
 Open in release 3.2, none of which a check fails on:
 - Control mutant 95 of the top, the new discard comparison of link 3's
-  even lane held at 0, survived run r36: `cut_late_skew`'s cuts on link 3
-  do not reach the discard past the new first word under the sign-off
-  command's simulator (run record r36, section 4).
+  even lane held at 0, survived run r36, since `cut_late_skew`'s cuts on
+  link 3 missed the discard past the new first word. The next commit adds
+  a sweep of the cut's end to `cut_late_skew` (a change of
+  `eco/repairs_3_2_tb.patch`, the bench alone). A build of the bench with
+  the sign-off command's simulator passes with it and fails with mutant 95
+  forced (run record r36, section 5), but no whole sign-off run has judged
+  the changed bench, so the figures above are those of commit `09f1a0d`.
 - Surviving mutants with no new test yet: lane 15, 93, 97, 100 and 105;
   top 13, 15 and 29 of 30 and 92 and 94 of 20 control mutants.
 - A short burst that one lane misses entirely pairs with the next burst
