@@ -77,7 +77,8 @@ bursts around it whole and no event; at 68 words or less the two bursts may
 pair, with ``realign`` and ``marker_error``, the burst before must arrive
 whole and a further burst must arrive whole with no event. On release 3.2,
 11 cases paired (at 19 to 61 words) and five were dropped (at 67 to 101
-words). The bench's scoreboard takes a window for this in which words that
+words). The bench allows the pairing within the hold time and does not
+require it, so a design that dropped those short bursts would also pass. The bench's scoreboard takes a window for this in which words that
 may be lost can pair across bursts.
 
 ``cut_late_skew`` is judged by the bench's cut rules of the interface
@@ -93,7 +94,8 @@ where the cut ends against the next alignment sequence: 16 of 252 and 37
 of 198 cut positions in two grids, and the test takes 11 cases from these
 bands.
 
-The seven runs passed on release 3.2's sources with the simulator. The
+The seven runs passed on release 3.2's sources with the simulator. After
+the release run ``cut_late_skew`` gained 36 more cuts (section 5). The
 ``boundaries`` run simulates 47.5 us, against 25.8 us in release 3.1.
 
 3. Development build
@@ -229,7 +231,8 @@ survivor of run r36 until the next run's ``mutants`` check.
 * A short burst that one lane misses entirely can pair with the next burst
   within the hold time, the documented outcome (interface specification,
   section 3.6). The bench judges ``burst_missed`` cases near the hold limit
-  as open.
+  as open, and within the hold time it allows the pairing without
+  requiring it.
 * On release 3.1 the ``cut_late_skew`` failures lie in bands two or three
   data indices wide, which move with the wire phases, so the test's power
   to tell the fault rests on where those bands fall in a given simulator.

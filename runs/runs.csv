@@ -64,3 +64,5 @@ r35_release_3_1,totana_pa_3_1,flat timing,27.0,0.0,8.7,,,,r35_release_3_1.rst
 r36_release_3_2,pa_lane_3_2,signoff,196.9,0.0,8.5,,0,2146.5,r36_release_3_2.rst
 r36_release_3_2,totana_pa_3_2,signoff,28.4,0.0,8.1,,0,4806.9,r36_release_3_2.rst
 r36_release_3_2,totana_pa_3_2,flat timing,28.0,0.0,8.3,,,,r36_release_3_2.rst
+r36_release_3_2,totana_pa_3_2,development slack,28.4,0.0,8.1,,,,r36_release_3_2.rst
+r36_release_3_2,totana_pa_3_2,bench mutant 95 forced,,,,,,,r36_release_3_2.rst

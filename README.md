@@ -94,7 +94,8 @@ Open in release 3.2, none of which a check fails on:
   when that lane's next first word comes within the other lane's hold
   time. This is the documented outcome (interface specification, section
   3.6; design review, finding F12), since the link cannot tell it from a
-  fault-free short burst at that skew.
+  fault-free short burst at that skew. The bench's `burst_missed` allows
+  that pairing within the hold time but does not require it.
 - Design review findings F13 to F18, minor, with no test.
 - Erratum E2 (power-mode exchange with no timeout).
 - Crosstalk: no check judges it.
