@@ -217,15 +217,17 @@ mutant 95 forced, with the sweep     BENCH FAIL   15 errors, 12 on link 3
 With the project's simulator the sweep passes on release 3.2 at seeds 1 to
 3, and the forced mutant fails it at each. The sweep is in
 ``eco/repairs_3_2_tb.patch`` from the commit after this record's first
-version; no whole sign-off run has judged it yet, so mutant 95 stays a
-survivor of run r36 until the next run's ``mutants`` check.
+version; CI on a clean clone of commit ``eb2073c`` passed in 43 minutes, and
+its sign-off ``mutants`` check of the top caught 18 of 20 control mutants,
+mutant 95 among them (survivors 92 and 94). No whole sign-off run has
+judged the changed bench.
 
 6. Not run or open
 ==================
 
 * Mutant 95 of the top's control mutants survived run r36 (section 4).
-  The sweep of section 5 catches it in a forced build with the sign-off
-  command's simulator, and no sign-off ``mutants`` check has run on it.
+  The sweep of section 5 catches it in CI's ``mutants`` check; no whole
+  sign-off run has judged the changed bench.
 * The other surviving mutants (lane 15, 93, 97, 100 and 105; top 13, 15,
   29, 92 and 94) have no new test.
 * A short burst that one lane misses entirely can pair with the next burst

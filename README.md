@@ -82,12 +82,12 @@ changes the bench (below, *Open*).
 Open in release 3.2, none of which a check fails on:
 - Control mutant 95 of the top, the new discard comparison of link 3's
   even lane held at 0, survived run r36, since `cut_late_skew`'s cuts on
-  link 3 missed the discard past the new first word. The next commit adds
-  a sweep of the cut's end to `cut_late_skew` (a change of
-  `eco/repairs_3_2_tb.patch`, the bench alone). A build of the bench with
-  the sign-off command's simulator passes with it and fails with mutant 95
-  forced (run record r36, section 5), but no whole sign-off run has judged
-  the changed bench, so the figures above are those of commit `09f1a0d`.
+  link 3 missed the discard past the new first word. Commit `eb2073c` adds
+  a sweep of the cut's end to `cut_late_skew` (the bench alone). CI on a
+  clean clone of `eb2073c` (43 minutes) passed, and its sign-off `bench`,
+  `coverage` and `mutants` checks of the top caught mutant 95 (control 18
+  of 20, survivors 92 and 94). No whole sign-off run has judged the changed
+  bench, so the figures above are those of commit `09f1a0d`.
 - Surviving mutants with no new test yet: lane 15, 93, 97, 100 and 105;
   top 13, 15 and 29 of 30 and 92 and 94 of 20 control mutants.
 - A short burst that one lane misses entirely pairs with the next burst
