@@ -927,3 +927,97 @@ The following table lists the findings on release 3.1.
        of the cut's end across the next alignment sequence on every link,
        judged by the cut rules of the interface specification, section
        3.6.1 (Return and Bound), with an overflow allowed.
+
+8. Release 3.3 repairs
+======================
+
+Release 3.3 mends three faults of the top's deskew that follow a fault on
+one lane of an aligned link, a loss of lock, a receive reset or a cut, and
+that releases 3.0 to 3.2 share. In each the faulty lane had lock in the
+burst before its fault and the other lane kept lock through that burst, so
+the link can tell the case from a short burst that one lane misses. Each
+has a test of the top-level testbench, written from the interface
+specification apart from the RTL, in the bench's ``returns`` run.
+
+The following table lists the findings on release 3.2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - F25
+     - Link 3, S = 0, M = 266, PHY lane 7 late by 41 words: five invalid
+       words on PHY lane 6, which locks again on the next alignment
+       sequence (marker j), seven words after j the burst ends, three idle
+       words, the next burst. Lane 6's first data word of the next burst
+       is delivered beside lane 7's first word after j, and the words after
+       it pair the two bursts. After a receive reset of the early lane
+       (link 0, M = 360, 44 words of skew) the link aligns only 360 words
+       into the next burst. The flush's read-past counted four words more
+       than the lane's credits, which fell on marker j, and the credits of a
+       lane in reset, which never arrive.
+     - serious
+     - A lane in reset counts nothing, and the count ends at the first word
+       credited since the lock returned, which is always a marker
+       (interface specification, section 3.6; specification, section
+       19.2).
+     - ``return_lock_lost`` and ``return_rx_reset`` (run ``returns``): the
+       two inputs above and sweeps over the skew, 12 to 56 words, the words
+       from j to the burst end, 1 to 30, and the faulty lane, early or
+       late, on every link. The early lane's cases with six or more words
+       after j must align on j.
+   * - F26
+     - Link 2, lane order swapped, S = 0, M = 359, PHY lane 5 late by 33
+       words: PHY lane 5 cut for 868 words, back 25 words before the
+       burst's last alignment sequence (marker j), four words after j the
+       burst ends, 78 idle words, the next burst. Lane 4 reads past its own
+       j once its lock has fallen at the burst end, and lane 5's j, a first
+       word held within its hold time, pairs with lane 4's first word of
+       the next burst. The first symbol delivered is lane 5's second word
+       after j, alone.
+     - serious
+     - Each lane's words are classed as of the aligned burst or of a later
+       one from the skew of the last alignment and the other lane's first
+       lock fall, and markers of two bursts never pair (interface
+       specification, section 3.6; specification, sections 19.3 and
+       19.4).
+     - ``return_cut_late`` (run ``returns``): the input above and cuts of
+       the late and the early lane back 8 to 40 words before j, burst end 1
+       to 12 words after j, gaps of 5 and 78 words, at every skew of the
+       sweep. The words after j arrive all or none, and the next burst
+       arrives whole.
+   * - F27
+     - Link 3, lane order swapped, S = 272, M = 173, PHY lane 7 early by 52
+       words: PHY lane 7 cut for 78 words, an alignment sequence (marker i)
+       9 words into the cut, the wire back 22 words before the burst end, 7
+       idle words, the next burst (marker m). Lane 6 holds i, and lane 7's
+       m, fewer than 60 words behind it, pairs with it: lane 6's words after
+       the cut are delivered beside lane 7's words of the next burst. The
+       age limit cannot tell the ending burst's marker from the next
+       burst's, which can come at any distance. At larger skews the cut
+       lane's m meets the link still aligned and sets ``marker_error``, and
+       the whole next burst is lost.
+     - serious
+     - The early lane's first word that comes while the other lane still
+       has lock waits for its copy there, and every marker the other lane
+       shows meanwhile is read past. A first word of a later burst, or the
+       early lane's waiting first word after a sync pattern, ends an
+       alignment as a burst end does (specification, sections 19.3 and
+       19.4).
+     - ``cut_end_early`` (run ``returns``): the input above and cuts of the
+       early and the late lane through the burst end, marker i 23 to 120
+       words before the end, gaps of 3 to 40 words, at every skew of the
+       sweep. None of the running lane's words after the cut arrives and
+       the next burst arrives whole.
+
+With the simulator all four tests fail on release 3.2's sources and pass on
+release 3.3's (run record r37). The late lane's cases of
+``return_lock_lost`` pass on both. Where the outcome of a case may be either
+alignment on marker j or the rest of the burst dropped, a design that always
+drops would pass that case, and the tests accept a loss of up to the skew and
+20 words before a loss of lock or a reset without checking it.

@@ -391,7 +391,7 @@ E1   1.0, 1.1         A burst that falls on one lane alone in mid-burst     1.2
                       specification, section 3.6.1; design review,
                       finding L5. Shown by the ``lane_cut`` run of release
                       1.1's bench (``make eco-lane-cut``, which fails).
-E2   1.0 to 3.2       A PWR_REQ or PWR_CNF frame lost on the line, for      open
+E2   1.0 to 3.3       A PWR_REQ or PWR_CNF frame lost on the line, for      open
                       example to a cut of one lane, or dropped by a link
                       that is not aligned, as after a ``realign`` command.
                       The power-mode controller has no timeout, so the
@@ -443,10 +443,23 @@ E6   3.0, 3.1         A short cut of the late lane at a large skew, when    3.2
                       specification, section 3.6.1; design review, finding
                       F24. Covered by the bench's ``cut_late_skew`` test in
                       its ``boundaries`` run.
+E7   3.0 to 3.2       After a loss of lock, a receive reset or a cut of one 3.3
+                      lane of an aligned link, the link pairs lane words of
+                      two bursts, or aligns later than marker j + 2 and
+                      drops the words in between, with no event for the
+                      wrong words. The read-past after the fault covered
+                      the returning lane's marker j, or the credits of a
+                      lane in reset; a returning lane's first word paired
+                      with the other lane's first word of the next burst;
+                      and a running lane's marker of the ending burst
+                      paired with a cut lane's first word of the next
+                      burst. Interface specification, sections 3.6 and
+                      3.6.1; design review, findings F25 to F27. Covered by
+                      the bench's ``returns`` run.
 ==== ================ ===================================================== ==========
 
 A link whose far end and wiring keep both lanes' bursts together never meets
-E1 or E6. No workaround in software was verified for E1 to E6.
+E1, E6 or E7. No workaround in software was verified for E1 to E7.
 
 12. Release 2.0
 ===============
@@ -569,3 +582,25 @@ lane misses can pair with the next burst within the hold time whichever lane
 misses it, and a lane that has lost lock ends its read-past when the buffers
 are emptied past its new first word, so a short cut of the late lane at a
 large skew aligns as every other cut does.
+
+16. Release 3.3
+===============
+
+Release 3.3 repairs erratum E7 in the top's deskew (specification, section
+19) and adds no function. It has release 3.2's outline, ports, pin shapes,
+pin order, keep-out, lane places and SRAM places, so it replaces release 3.2
+without a change of the chip's floorplan, and the sections above hold for
+it. Erratum E2 stands.
+
+The lane partition is release 3.1's RTL, hardened again with release 3.2's
+settings, so *Lane partition pin order* holds for it, and the top is laid
+out anew around it with release 3.2's flow, settings and spare cells, and a
+setup repair at global routing that keeps 20 ps in hand. The hand-off views
+of both levels are built and read back as release 3.2's are (``make
+lane33-handoff rel33-handoff``). The figures of release 3.3 are those of run
+record r37, and its trunk plan is *Core clock trunk plan, release 3.3*.
+
+What differs at the ports is given in the interface specification, sections
+3.6 and 3.6.1: after a loss of lock or a reset of one lane the link aligns
+on that lane's first marker since its lock returned, or drops the rest of
+the burst, as section 3.6 gives, and markers of two bursts never pair.

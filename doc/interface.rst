@@ -311,8 +311,8 @@ next markers after any of these:
 * a code or disparity error in either code group of a marker word (also
   sets ``marker_error``),
 * one lane waiting at its marker for more than 56 words that the other
-  lane discards (also sets ``marker_error``), so lane skew up to 56 words
-  (96 ns) is aligned,
+  lane discards while it has lock (also sets ``marker_error``), so lane skew
+  up to 56 words (96 ns) is aligned,
 * once aligned, a marker on one lane without a marker on the other lane in the
   same link word (also sets ``marker_error``),
 * the ``realign`` command.
@@ -325,7 +325,9 @@ the other causes the link also skips the words that had reached the elastic
 buffers before it saw the cause. Each lane skips the words of its own
 buffer, so with skewed lanes one lane can skip past the marker at which the
 other waits, and ``marker_error`` can then follow the cause before the link
-aligns on a later marker.
+aligns on a later marker. A lane in reset skips nothing, since the words in
+its buffers are lost with it, and a lane that has lost lock or was reset
+stops skipping at the first word that it receives after its lock returns.
 
 A lane's burst end takes its lock away without an event. The word that a
 lane delivers after a break of at least eight word periods without a word,
@@ -353,6 +355,43 @@ for at most 124 cycles of waiting, so a burst shorter than the lane skew,
 with no line fault, still aligns on its own markers or is dropped, and its
 words never pair with those of another burst.
 
+Markers of two bursts never pair. The link keeps the skew of its last
+alignment (the early lane and the words it holds beyond the late lane), and
+the words of a lane belong to the aligned burst until its lock falls. After
+a lane's lock falls, the first word that it receives once its lock returns
+belongs to the aligned burst or to a later one as follows.
+
+* While the other lane still has lock in the aligned burst, the word
+  belongs to that burst. When the lane is the early lane, the word waits
+  until its copy on the other lane is due, the skew less 10 cycles, and
+  belongs to a later burst if the other lane's lock falls first. While it
+  waits, the other lane reads past every marker it shows, and the words
+  that the other lane already held when the wait began do not count in
+  the wait.
+* Once the other lane's lock has fallen, the word belongs to the aligned
+  burst when it comes less than the skew plus 16 cycles after that fall on
+  the late lane, or less than 16 cycles less the skew on the early lane.
+  Otherwise it belongs to a later burst.
+
+A lane that shows a marker of the aligned burst reads past it when the other
+lane shows a marker of a later burst, and the words that it held behind that
+marker do not count in the other lane's wait. A first word of a later burst
+that reaches an aligned link while the other lane still runs in the aligned
+burst, or the early lane's waiting first word after a sync pattern, ends the
+alignment as a burst end does, without an event.
+
+After a loss of lock or a reset of one lane inside an aligned burst, the
+lane locks again on the next alignment sequence, and its first word there,
+marker j, is its marker. When that lane is the early lane, the link aligns
+on marker j of both lanes and delivers the words after it, provided the
+late lane's read reaches its own marker j before the late lane's lock falls
+at the burst end, that is, when the burst ends six words or more after
+marker j. When it is the late lane, the link aligns on marker j if the early
+lane still holds its marker j, and so still has lock, when the late lane's
+marker j arrives. Otherwise the rest of the burst is dropped, since the
+faulty lane's marker j belongs to the aligned burst and the other lane's
+next marker to the next one. The next burst aligns on its own markers.
+
 A short burst that one lane misses entirely, to a cut or to errors in its
 sync pattern, leaves the other lane holding that burst's first word as its
 marker. When the missing lane's next first word comes within those 124
@@ -361,6 +400,9 @@ the one lane can be delivered with the next burst's words on the other. This
 holds whichever lane misses the burst and at any skew. When that first word
 comes later, the short burst is dropped. The link cannot tell such a miss
 from a fault-free short burst at that skew, which aligns on its own markers.
+A first word that a lane receives after a fault of its own inside a burst
+in which the other lane kept lock is no such miss: it belongs to that burst
+and never pairs with the other lane's first word of the next burst.
 
 A code or disparity error in any other code group does not drop data. The
 symbol is delivered, an invalid code group as ERR (K30.7), and ``code_error``
@@ -409,7 +451,9 @@ section 2.5, and ``rx_overflow`` and ``realign`` are set. If the cut lane
 locks again before the link ends its alignment, which a cut shorter than
 the skew can do, its first word, a marker, meets a data word of the running
 lane, and ``marker_error`` and ``realign`` are set as for any marker
-mismatch. In every case no word after the cut is delivered before the link
+mismatch. A first word of a later burst (section 3.6), such as the next
+burst's marker after its sync pattern, ends the alignment as a burst end
+does instead, without an event. In every case no word after the cut is delivered before the link
 aligns again.
 
 *Words after the cut.* Every later word is dropped on both lanes until the
@@ -430,7 +474,9 @@ other lane's absence is thus at most about 62 words old when the other
 lane's first word, its marker, arrives, while a marker of the alignment
 sequence before would be at least the marker interval and one marker word
 less the skew, 65 words. So a marker can only pair with the other lane's
-marker of the same alignment sequence. While the link searches, a lane that
+marker of the same alignment sequence, or with a first word of a later
+burst, which can come at any distance and which the burst rule of section
+3.6 keeps apart. While the link searches, a lane that
 has lost lock reads past every word it holds up to the first word that it
 received since its lock returned (section 3.6), so a marker that a lane held
 when its own lock fell never pairs either, unless it is a first word within
@@ -464,7 +510,10 @@ cut lane locked again before the end of alignment, or when the running
 lane's buffer overflowed as the words before the cut give. Each of these
 but the last sets ``marker_error`` and ``realign``, and an overflow sets
 ``rx_overflow`` and ``realign``. The link never aligns later than marker
-j + 2, and never delivers a word from between the cut and that marker. With the marker interval
+j + 2, and never delivers a word from between the cut and that marker.
+When the far end ends the burst before either lane has reached that marker,
+the rest of the burst is dropped and the next burst aligns on its own
+markers. With the marker interval
 at zero the cut lane cannot lock again before the next burst, which aligns
 as any burst does.
 
@@ -481,7 +530,11 @@ stay within the lane skew until the late lane's marker arrives, and a lane
 that locks reads past what it holds from before up to its first word. A
 burst that ends while the link is still searching is dropped up to its end,
 since its lanes read past what they hold once their lock falls, unless a
-lane holds the burst's first word as its marker.
+lane holds the burst's first word as its marker. When the cut lane's wire
+comes back only after the burst end, the cut lane locks on the next burst's
+sync pattern, and the running lane's marker of the ended burst that it
+holds gives way to the cut lane's first word. The ended burst is dropped and
+the next burst aligns on its own markers.
 
 The cut meets the other functions as follows.
 
@@ -504,8 +557,9 @@ The cut meets the other functions as follows.
   sent none since it locked. A marker of the old burst that a lane still
   held was read past when its lock fell at the burst end, or, if it was that
   burst's first word, pairs with the other lane's next first word if that
-  comes within its hold time, which is the new burst's first word when the
-  other lane missed the old burst (section 3.6).
+  comes within its hold time and belongs to the same burst by the rule of
+  section 3.6. That is the new burst's first word only when the other lane
+  missed the old burst entirely.
 * *PACP frame.* The words of a frame after the cut are dropped. The
   symbols before the cut reach the PACP receiver, which does not accept the
   frame: the next frame header cuts it short and sets ``pacp_crc_error``

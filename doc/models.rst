@@ -9,16 +9,18 @@ written from the interface specification and the lane partition boundary
 document. Where those documents were silent or in conflict, the rule used is
 listed in section 5.
 
-The models and this document describe releases 1.0 to 3.2. Release 1.1
+The models and this document describe releases 1.0 to 3.3. Release 1.1
 adds the lane order, release 1.2 the handling of a burst that ends on one
 lane alone (interface specification, section 3.6.1), release 3.0 the
 first-word marks that keep the words of two bursts apart (section 3.6),
-release 3.1 repairs at burst boundaries, and release 3.2 two repairs of the
-deskew. Releases 1.0 and 1.1 share the marker wait, to which release 1.2
+release 3.1 repairs at burst boundaries, release 3.2 two repairs of the
+deskew, and release 3.3 the burst of a lane's words after a fault on one
+lane. Releases 1.0 and 1.1 share the marker wait, to which release 1.2
 adds an age limit and a lock gate and release 3.0 the first-word marks.
 Release 3.1 adds a rule on the skew of the last alignment on first words,
-which release 3.2 does not have, and release 3.2 ends a lane's read-past
-at a discard. Constants or an argument select the rule of each release.
+which releases 3.2 and 3.3 do not have, release 3.2 ends a lane's read-past
+at a discard, and release 3.3 pairs markers only within one burst.
+Constants or an argument select the rule of each release.
 
 1. Reference model
 ==================
@@ -35,7 +37,7 @@ scrambler     lane scrambler (16-bit Galois, 0x0039), PACP CRC-16
 lane          transmit burst, comma alignment and lock, decode, descramble,
               COM and SKP removal, packing, receive word flags
 link          striping, word-level marker alignment with the rule of release
-              1.1, 1.2, 3.0, 3.1 or 3.2 and the burst end on one lane,
+              1.1, 1.2, 3.0, 3.1, 3.2 or 3.3 and the burst end on one lane,
               destriping, PACP frames
 channel       one burst through both lanes with skew and bit offsets
 power         power-mode exchange at message level, with the first rules
@@ -45,11 +47,11 @@ lane_order    release 1.1: logical to PHY lanes in both directions, a crossed
               the receive path by cycle with cut wires on either PHY lane
 ============= ==============================================================
 
-The tests run in CI with ``python3 -m pytest -q tests`` and take about 25
-seconds. They were seen to fail on two planted faults. The scrambler feedback
-was changed from 0x0039 to 0x0029, which failed ``test_first_mask_after_com``.
-The marker wait limit was raised by nine words, which failed
-``test_skew_past_marker_wait``.
+The tests run in CI with ``python3 -m pytest -q tests``, and the tests of
+the model take about 30 seconds. They were seen to fail on two planted
+faults. The scrambler feedback was changed from 0x0039 to 0x0029, which
+failed ``test_first_mask_after_com``. The marker wait limit was raised by
+nine words, which failed ``test_skew_past_marker_wait``.
 
 The lane order model describes both releases: with ``lane_swap`` at 0, or
 with release 1.0 selected, it gives release 1.0's results on the existing
@@ -92,7 +94,7 @@ buffer are full, which sets ``rx_overflow``. Release 1.2 adds two rules:
   therefore drops a held marker only in release 1.2. Release 1.1 keeps it
   and pairs it with the other lane's marker when that arrives.
 
-``Deskew``, ``LinkReceiver`` and ``ReceivePath`` take the release, 3.2 by
+``Deskew``, ``LinkReceiver`` and ``ReceivePath`` take the release, 3.3 by
 default for the first two and 1.2 for ``ReceivePath``, and ``Deskew`` has a
 flag for each rule. The channel model passes
 no lock status, so its lanes count as locked and never quiet. On the 56
@@ -162,9 +164,9 @@ because a marker on one lane alone counts as that lane's next marker
 1.2 Burst boundaries
 --------------------
 
-Release 3.2 is the default of ``Deskew`` and ``LinkReceiver``. A lane word
-that follows six or more steps without a word of its lane is the first word
-of a burst. Inside a burst a lane leaves out at most the two COM words of an
+Releases 3.0 to 3.3 mark the first words of bursts. A lane word that
+follows six or more steps without a word of its lane is the first word of a
+burst. Inside a burst a lane leaves out at most the two COM words of an
 alignment sequence, and a burst starts with eight sync words, so the figure
 separates the two cases with room on both sides. A lane that loses its lock
 is behind its link until its next first word, and while the link searches it
@@ -285,6 +287,122 @@ in release 3.2                         missed short burst in release 3.2
                                        (22)
 hold time of 80 words           8      missed short burst in release 3.2
                                        (8)
+=============================== ====== ====================================
+
+1.3 Bursts after a fault on one lane
+------------------------------------
+
+Release 3.3 is the default of ``Deskew`` and ``LinkReceiver``. It keeps
+every rule of release 3.2 and adds the burst of a lane's words after a loss
+of lock, a receive reset or a cut of one lane (interface specification,
+sections 3.6 and 3.6.1). At each alignment the model records the early lane
+and the skew s, the words that the early lane holds behind its marker less
+those of the late lane. A lane's words belong to the aligned burst until its
+lock first falls after the alignment. The first word that such a lane
+delivers once its lock returns is then classed as it arrives:
+
+* while the other lane has kept lock since the alignment, the word belongs
+  to the aligned burst. On the early lane at a skew of more than 5 words it
+  is pending for s - 5 words, and it belongs to a later burst if the other
+  lane's lock falls in that time.
+* once the other lane's lock has fallen, the word belongs to a later burst
+  when it comes s + 4 words or more after that fall on the late lane, or
+  4 - s words or more after it on the early lane.
+
+A lane that still holds a first word when a newer one arrives keeps the
+class of the held word, and the classes clear at each alignment. Two held
+markers pair only when they belong to the same burst. Otherwise the lane of
+the aligned burst reads past its marker and searches the words behind it.
+While a lane's first word is pending, the other lane reads past every marker
+that it holds. Words read past in this way never count in the other lane's
+marker wait, because the model counts the held lane's own words.
+
+The design counts 16 and 10 core cycles, about 8 and 5 words. The 16 cycles
+run from a lock status that falls about 3 words before the lane's last word.
+The model's lock falls one word after it, so the model takes 4 words past
+the skew. Its limit then lies 5 words after the late lane's last word of the
+aligned burst and 4 words before the next burst's first word, which comes at
+least 9 words after that last word. With 8 words, the early lane's faults at
+a skew of 12 words and a burst end 7 words after marker j failed. The
+alignment on j recorded a skew of 7 words, the words that the early lane
+still held, and the early lane's first word of the next burst was taken for
+the aligned burst.
+
+The model has no counterpart of the design's read-past count after a flush,
+since it drops every word held at once and has no elastic buffers. The count
+rules of release 3.3 (a lane in reset counts nothing, and the count ends at
+a lane's first word since its lock returned) therefore change nothing in the
+model, and release 3.2's fault in the early lane's cases below cannot be
+shown at word level. While the link is aligned, a first word of a later
+burst meets the other lane's words as in release 3.2. A cut of the early
+lane through the burst end that is shorter than the skew therefore brings
+the next burst's first word to a data word of the late lane, which sets
+``marker_error`` in the model, as a cut that ends before the end of
+alignment does (section 3.6.1).
+
+The tests in ``test_model_returns.py`` cover the following cases. Each fault
+is given to either lane at skews of 12, 34 and 56 words, with M = 120 and a
+next burst of 300 words.
+
+* Loss of lock (six invalid PHY words) or a receive reset of the early lane
+  20 words ahead of marker j, with the burst end 1 to 30 words after j and
+  the next burst 4 idle words later (60 cases). Release 3.3 aligns on j and
+  delivers the next burst whole with ``realign`` alone. The model's late
+  lane reads its j before its lock falls, so the model aligns on j also at
+  1 and 3 words, where the design drops the rest of the burst. Release 3.2
+  gives the same words in the model.
+* The same faults of the late lane (60 cases). Release 3.3 aligns on j when
+  the burst ends at least the skew after j, and otherwise drops the rest of
+  the burst and delivers the next burst whole. Release 3.2 pairs the late
+  lane's word after j with the early lane's first word of the next burst in
+  each of the 52 cases with the burst end closer than the skew.
+* A cut of 98 words of the late lane, back on marker j, with the burst end
+  1, 3 or 7 words after j and the next burst 2 or 40 idle words later (36
+  cases). Release 3.3 drops the rest of the burst and delivers the next
+  burst whole. Release 3.2 pairs j with the early lane's first word of the
+  next burst in all 36.
+* A cut of the early lane from 60 words ahead of the burst's last marker i
+  through its burst end, with the burst end 1, 3 or 7 words after i and the
+  next burst 2 or 12 idle words later (36 cases). The late lane holds i and
+  the cut lane's first word is the next burst's marker m. Release 3.3 drops
+  the ended burst and aligns the next burst on m. Release 3.2 pairs i with
+  m at skews of 34 and 56 words (24 cases).
+* Without a fault, a burst of 133 or 582 words at 47 words of skew and a
+  burst at a new skew of 0 to 56 words with either lane late, 2 or 8 idle
+  words later, with M = 280 (32 cases), and the 32 short bursts at a new
+  skew of section 1.2. Release 3.3 delivers them whole without an event, as
+  release 3.2 does. The 325 tests of ``test_model_burst_end.py`` were also
+  run once with release 3.3 in place of release 3.2, and all passed.
+
+Random runs were also made once, outside the tests. Each of 1,500 runs sent
+three bursts of 150 to 400 words, each at its own skew of up to 56 words
+with M = 120, and gave one lane a loss of lock, a receive reset or a cut of
+5 to 150 words at a random cycle. Release 3.2 paired words of two bursts in
+18 runs and release 3.3 in one. In that run the late lane was cut through
+the start of a burst at 45 words of skew and locked again on the burst's
+second alignment sequence after the early lane's burst had ended. Its first
+word then paired with the early lane's first word of the following burst
+within the hold time, since every burst after the aligned one counts as a
+later burst. This is the short burst that one lane misses of section 3.6.
+
+The file holds 368 tests, and the 863 tests of the model files pass. Five
+planted faults were run on them, as the following table gives. No other
+test failed.
+
+=============================== ====== ====================================
+Fault                           Failed Failing tests
+=============================== ====== ====================================
+classes off in release 3.3      118    late lane's fault (52), cut of the
+                                       late lane (36), cut of the early
+                                       lane through the burst end (30)
+limit of 8 words past the skew  4      early lane's fault (4)
+no pending first word           34     cut of the early lane through the
+                                       burst end (30), early lane's fault
+                                       (4)
+pending word not read in the    30     cut of the early lane through the
+pairing                                burst end (30)
+held first word takes the       36     early lane's fault (36)
+newest class
 =============================== ====== ====================================
 
 2. Power-mode exchange model

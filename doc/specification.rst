@@ -1232,3 +1232,173 @@ Release 3.2's lane partition is release 3.1's RTL and is hardened again with
 release 3.1's lane settings, and its DEF, netlist and GDS are release 3.1's
 byte for byte (run record r36). Its top is laid out with release 3.1's
 settings around it.
+
+19. Release 3.3: deskew after a fault on one lane
+=================================================
+
+19.1 Function
+-------------
+
+Release 3.3 repairs three faults of the top's deskew that follow a fault on
+one lane of a link, a loss of lock, a receive reset or a cut, and that
+releases 3.0 to 3.2 share. It adds no function, and ``link_deskew`` is the
+only module that changes. The register map, the throughput of section 2,
+the seven-cycle latency of section 4.3 and the one-cycle release loop stand.
+Its sources are release 3.2's with the patches ``eco/repairs_3_3_rtl.patch``
+and ``eco/repairs_3_3_tb.patch`` applied after release 3.2's. The rules that
+the repairs follow are those of the interface specification, sections 3.6
+and 3.6.1.
+
+19.2 Read-past after a flush
+----------------------------
+
+After a flush for a lost or broken stream each lane reads past its credited
+and flying words and four more without looking for a marker (section 16.2).
+A lane in reset keeps no such count, since the reset drops its credited and
+flying words, and the count of a lane that has lost lock ends at the first
+word credited since its lock returned, which is then always a marker. The
+four extra words covered the credits still crossing from the lane, and a
+lane without lock sends none, so they fell on that first word.
+
+19.3 Burst of a lane's words
+----------------------------
+
+Each link keeps the skew of its last alignment: the early lane and the
+difference of the words that the two lanes hold behind their markers (deskew
+buffer, in flight and receive buffer) at the release. In core cycles the
+skew is taken as 1.94 cycles a word. Each lane records its first lock fall
+since the alignment and counts the cycles since, up to 255. When a lane whose
+lock has fallen credits its first word after the lock returns, it classes
+that word and the words after it.
+
+* The other lane has kept lock since the alignment: the word belongs to the
+  aligned burst. If the lane is the early lane and the skew exceeds 10
+  cycles, the word is pending for the skew less 10 cycles, and it belongs to
+  a later burst if the other lane's lock falls in that time.
+* The other lane's lock has fallen: the word belongs to the aligned burst if
+  the cycles since that fall are fewer than 16 plus the skew for the late
+  lane, or 16 less the skew for the early lane.
+
+A lane's status shows its lock falling about 6 cycles before its last word
+is credited, and the next burst's first word comes at least nine words, 17
+cycles, after the lane's last word of the burst. A late lane's first word of
+the aligned burst therefore comes at most the skew and 6 cycles after the
+other lane's lock fall, and one of the next burst at least the skew and 23
+cycles after it, and the limit of 16 lies between. A pending word's time
+ends 10 cycles before the other lane's copy of it can reach the read, and at
+least 7 cycles after that lane's lock fall where the word belongs to the
+next burst. A first word that a lane still holds when a newer one is
+credited keeps its class. The classes clear at each alignment, and before
+the first alignment no word belongs to a later burst.
+
+The following table lists the registers that the classes add to each link's
+deskew, 57 in each link and 228 in all.
+
+==================== ================================================ =========
+Register             Use                                              Bits
+==================== ================================================ =========
+``skew_lane``        early lane of the last alignment                 1
+``skew_words``       skew of the last alignment in words              6
+``fell``             lock fallen since the alignment, each lane       2
+``fall_age``         cycles since that fall, each lane                16
+``later_burst``      class of each lane's latest first word           2
+``later_before``     class of the first word before it                2
+``pending``          early lane's first word waiting                  2
+``pending_count``    its remaining wait, each lane                    14
+``synced``           first word after a sync pattern, each lane       2
+``waiting_prev``     a lane held its marker alone in the last cycle   1
+``hold_lane``        the lane that held it                            1
+``passed_words``     words read past that the wait does not count     8
+==================== ================================================ =========
+
+19.4 Pairing
+------------
+
+A lane's marker flag in the release loop is its marker condition of release
+3.2, with the first word since the lock returned added regardless of the
+read-past count, and cleared where the other lane shows a marker of a later
+burst while this lane's marker belongs to the aligned burst, or where the
+other lane's word is pending. The clearing term is formed from registers and
+the other lane's marker condition, so the release loop gains one gate level.
+A marker read past this way starts the other lane's wait afresh, and the
+words that the lane held behind it are read past without counting in that
+wait. Where the held marker is a pending word, the words that the other lane
+held when the wait began do not count either. The wait counts only words
+that the other lane discards while it has lock, since a lane whose lock has
+fallen reads past the words of its ended burst, which never pair with a held
+marker that is not a first word.
+
+While the link is aligned, a lane's latest first word that belongs to a
+later burst, or that is pending and came 15 cycles or more after the lane's
+lock returned, ends the alignment as the other lane's burst end does when it
+reaches the read. A lane credits its first word about 9 cycles after its
+lock returns on an alignment sequence and about 20 cycles after on a sync
+pattern, so the test picks out the next burst's first word of a lane that
+was cut through the burst end. A lane that locks again on an alignment
+sequence before the end of alignment still meets a data word of the other
+lane and sets ``marker_error`` (interface specification, section 3.6.1).
+
+19.5 Outcomes
+-------------
+
+The following table gives the outcome of a fault on one lane of an aligned
+link near a burst end, as the interface specification, sections 3.6 and
+3.6.1, states it.
+
+========================================= =====================================================
+Fault                                     Outcome
+========================================= =====================================================
+Loss of lock or receive reset of the      Aligned on marker j of both lanes when the burst ends
+early lane                                six words or more after j. Otherwise the rest of the
+                                          burst is dropped.
+Loss of lock, receive reset or cut of     Aligned on marker j when the early lane still holds
+the late lane                             its copy of j as the late lane's arrives. Otherwise
+                                          the rest of the burst is dropped.
+Cut of the early lane through the burst   The ended burst is dropped, and the next burst aligns
+end                                       on its own markers.
+========================================= =====================================================
+
+In every case the next burst aligns on its own markers and no pair of words
+from two bursts is delivered.
+
+19.6 Verification
+-----------------
+
+The bench's ``returns`` run holds the tests of release 3.3, each run on all
+four links at once with the faulty lane even on two links and odd on the
+others, both lane orders and skews of 12, 23, 34, 45 and 56 words. The
+following table lists them.
+
+==================== =========================================================
+Test                 Cases and check
+==================== =========================================================
+``return_lock_lost`` Five invalid words on the early or the late lane, marker
+                     j to burst end 1 to 30 words, M = 170 to 360, and the
+                     shortest input of each kind. The early lane's cases
+                     with six or more words after j must align on j.
+``return_rx_reset``  A receive reset of 54 words on either lane, the same
+                     sweep, next burst 12 or 100 words later.
+``return_cut_late``  A cut of the late lane, and of the early lane, of 213
+                     words or more, back 8 to 40 words before marker j,
+                     burst end 1 to 12 words after j, gaps of 5 and 78
+                     words. The words after j arrive all or none.
+``cut_end_early``    A cut of the early lane, and of the late lane, through
+                     the burst end, marker i of the running lane 23 to 120
+                     words before the end, gaps of 3 to 40 words, a quarter
+                     of the cases with S = 272. None of the running lane's
+                     words after the cut arrives.
+==================== =========================================================
+
+Every case checks that both symbols of a word share their fate, that no word
+from between the fault and the marker aligned on is delivered, that no word
+is delivered that was never sent, that the next burst arrives whole, and the
+events that the link sets. With the simulator, release 3.2's sources fail
+all four tests and release 3.3's pass, and the seven earlier runs pass on
+release 3.3 (run record r37).
+
+19.7 Layout
+-----------
+
+Release 3.3's lane partition is release 3.1's RTL and is hardened again with
+release 3.2's lane settings. Its top is laid out with release 3.2's settings
+around it (run record r37).

@@ -17,6 +17,7 @@ RELEASE_1_2  = "1.2"
 RELEASE_3_0  = "3.0"
 RELEASE_3_1  = "3.1"
 RELEASE_3_2  = "3.2"
+RELEASE_3_3  = "3.3"
 
 # A lane waits at its marker for at most this many words of the other lane,
 # the skew window of the interface specification, section 3.6.
@@ -55,6 +56,20 @@ SKEW_SPREAD  = 2
 # The other lane's first word counts for this only while it is this many
 # words old or younger
 FIRST_RECENT = 64
+
+# Release 3.3: a lane's first word after its lock fell is of a later burst
+# when it comes this many words and the skew of the last alignment after
+# the other lane's lock fell, or this many less the skew on the early lane.
+# The design counts 16 core cycles from a lock status that falls about 3
+# words ahead of the lane's last word. Here the lock falls one word after
+# it, so the limit is 8 - 4 words. It lies 5 words past the aligned burst's
+# last word on the late lane and 4 short of the next burst's first word.
+BURST_REACH  = 4
+
+# An early lane's first word that comes while the other lane has lock is
+# pending until this many words before its copy on the other lane is due
+# (10 core cycles)
+PENDING_LEAD = 5
 
 FILLER_SYMBOL = (1 << 16) | (0x9C << 8)
 
@@ -162,21 +177,24 @@ class Deskew:
     without a word since it locked, so the count stops then.
     """
 
-    def __init__(self, release=RELEASE_3_2):
+    def __init__(self, release=RELEASE_3_3):
         self.release = release
-        self.aged_flags = release in (RELEASE_1_2, RELEASE_3_0, RELEASE_3_1, RELEASE_3_2)
-        self.lock_gate = release in (RELEASE_1_2, RELEASE_3_0, RELEASE_3_1, RELEASE_3_2)
-        self.burst_marks = release in (RELEASE_3_0, RELEASE_3_1, RELEASE_3_2)
+        self.aged_flags = release in (RELEASE_1_2, RELEASE_3_0, RELEASE_3_1, RELEASE_3_2, RELEASE_3_3)
+        self.lock_gate = release in (RELEASE_1_2, RELEASE_3_0, RELEASE_3_1, RELEASE_3_2, RELEASE_3_3)
+        self.burst_marks = release in (RELEASE_3_0, RELEASE_3_1, RELEASE_3_2, RELEASE_3_3)
         # Release 3.1 on: the age limit waits for a lane's own ended burst,
         # and a lane's latest first word since its lock returned is a marker
-        self.age_behind = release in (RELEASE_3_1, RELEASE_3_2)
-        self.first_latest = release in (RELEASE_3_1, RELEASE_3_2)
+        self.age_behind = release in (RELEASE_3_1, RELEASE_3_2, RELEASE_3_3)
+        self.first_latest = release in (RELEASE_3_1, RELEASE_3_2, RELEASE_3_3)
         # Release 3.1 alone: a held first word gives way to a newer one at
         # the skew of the last alignment on first words
         self.first_skew = release == RELEASE_3_1
-        # Release 3.2: a discard past the first word that came since the
+        # Release 3.2 on: a discard past the first word that came since the
         # lock returned ends the read-past
-        self.discard_ends = release == RELEASE_3_2
+        self.discard_ends = release in (RELEASE_3_2, RELEASE_3_3)
+        # Release 3.3: markers pair only within one burst, judged from the
+        # lock falls since the last alignment and its skew
+        self.burst_classes = release == RELEASE_3_3
         self.now = 0
         self.first_step = [None, None]
         self.first_word = [None, None]
@@ -194,6 +212,13 @@ class Deskew:
         self.relocked = [0, 0]
         self.first_seen = [False, False]
         self.hold_age = [0, 0]
+        self.align_skew = None
+        self.early = None
+        self.fell = [False, False]
+        self.fall_step = [None, None]
+        self.later = [False, False]
+        self.later_before = [False, False]
+        self.pending = [None, None]
 
     def _drop(self, *events):
         if self.discard_ends:
@@ -338,6 +363,8 @@ class Deskew:
         return True
 
     def _release(self):
+        if self.burst_classes:
+            self._give_way()
         if self.held[0] and self.held[1] and self.first_skew:
             # the skew of an alignment on each lane's latest first word
             latest = [self.queues[lane][0].burst_start and
@@ -345,10 +372,87 @@ class Deskew:
             if all(latest) and None not in self.first_step:
                 self.skew = self.first_step[1] - self.first_step[0]
         if self.held[0] and self.held[1]:
+            if self.burst_classes:
+                self._clear_classes()
             self.queues[0].popleft()
             self.queues[1].popleft()
             self.held = [False, False]
             self.aligned = True
+
+    def _clear_classes(self):
+        """Skew of the new alignment. A lane without lock counts as fallen
+        long ago."""
+        behind = [len(queue) - 1 for queue in self.queues]
+        self.align_skew = abs(behind[0] - behind[1])
+        self.early = None if behind[0] == behind[1] else int(behind[1] > behind[0])
+        self.fell = [not locked for locked in self.locked]
+        self.fall_step = [None, None]
+        self.later = [False, False]
+        self.later_before = [False, False]
+        self.pending = [None, None]
+
+    def _lock_falls(self, previous):
+        # first fall since the alignment
+        for lane in (0, 1):
+            if previous[lane] and not self.locked[lane] and not self.fell[lane]:
+                self.fell[lane] = True
+                self.fall_step[lane] = self.now
+
+        # pending first words
+        for lane in (0, 1):
+            if self.pending[lane] is None:
+                continue
+            if self.fell[1 - lane]:
+                self.later[lane] = True
+                self.pending[lane] = None
+            elif self.now >= self.pending[lane]:
+                self.pending[lane] = None
+
+    def _classify(self, words):
+        """Burst of a first word on a lane whose lock fell since the alignment."""
+        if self.align_skew is None:
+            return
+        for lane, word in enumerate(words):
+            if word is None or not word.burst_start or not self.fell[lane]:
+                continue
+            other = 1 - lane
+            early = lane == self.early
+            self.later_before[lane] = self.later[lane]
+            self.pending[lane] = None
+            if not self.fell[other]:
+                self.later[lane] = False
+                if early and self.align_skew > PENDING_LEAD:
+                    self.pending[lane] = self.now + self.align_skew - PENDING_LEAD
+                continue
+            reach = BURST_REACH + (-self.align_skew if early else self.align_skew)
+            since = self.fall_step[other]
+            self.later[lane] = since is None or self.now - since >= reach
+
+    def _class(self, lane):
+        """Later burst and pending flags of the word a lane holds. A lane
+        still holding an older first word keeps that word's class."""
+        latest = not self.behind[lane] or self.queues[lane][0] is self.first_word[lane]
+        if not latest:
+            return self.later_before[lane], False
+        return self.later[lane], self.pending[lane] is not None
+
+    def _give_way(self):
+        """A held marker of the aligned burst is read past when the other lane
+        holds one of a later burst, and any held marker when the other
+        lane's first word is pending."""
+        while self.held[0] and self.held[1]:
+            later, pending = zip(*(self._class(lane) for lane in (0, 1)))
+            losers = [lane for lane in (0, 1)
+                      if pending[1 - lane] or (later[1 - lane] and not later[lane])]
+            if not losers:
+                return
+            for lane in losers:
+                rest = list(self.queues[lane])[1:]
+                self.queues[lane].clear()
+                self.held[lane] = False
+                self.waits[lane] = 0
+                for word in rest:
+                    self._search(lane, word)
 
     def _turn(self):
         """A first word on one lane once the other lane's burst has ended.
@@ -458,9 +562,14 @@ class Deskew:
         locked gives each lane's lock after the step. The quiet flags change
         only at the end of the step, as registers do.
         """
+        previous = self.locked
         self.locked = list(locked)
+        if self.burst_classes:
+            self._lock_falls(previous)
         if self.burst_marks:
             words = self._mark(words)
+        if self.burst_classes:
+            self._classify(words)
         if "overflow" in events:
             self._drop("rx_overflow")
         if "lock_lost" in events or "lane_reset" in events or "realign" in events:
@@ -528,7 +637,7 @@ class Deskew:
 
 class LinkReceiver:
 
-    def __init__(self, release=RELEASE_3_2):
+    def __init__(self, release=RELEASE_3_3):
         self.deskew = Deskew(release)
         self.events = []
         self.frames = []
