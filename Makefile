@@ -68,6 +68,8 @@ include flow/pa_lane_3_1.mk
 include flow/totana_pa_3_1.mk
 include flow/pa_lane_3_2.mk
 include flow/totana_pa_3_2.mk
+include flow/pa_lane_3_3.mk
+include flow/totana_pa_3_3.mk
 
 # ------------------------------------------------------------------------------
 # Stages of one level
@@ -270,6 +272,8 @@ $(eval $(call level,pa_lane_3_1))
 $(eval $(call level,totana_pa_3_1))
 $(eval $(call level,pa_lane_3_2))
 $(eval $(call level,totana_pa_3_2))
+$(eval $(call level,pa_lane_3_3))
+$(eval $(call level,totana_pa_3_3))
 
 # ------------------------------------------------------------------------------
 # Lane partition
@@ -407,10 +411,10 @@ $(HANDOFF_CHECK)/%/pass: $(call handoff_views,pa_lane) $(call handoff_views,tota
 	  --lef $(call check_lefs,$*) --lib $(call check_libs,$*)
 	touch $@
 
-# Release 3.2 from a clean build to GDS: the lane, the top around it, their
+# Release 3.3 from a clean build to GDS: the lane, the top around it, their
 # hand-off views and pictures, and the references of the chip's floorplan
 # (release 1.0's lane and release 2.0's floorplan). Then the sign-off runs,
-# the lane first, since the top's run reads its verdict, then release 3.2's
+# the lane first, since the top's run reads its verdict, then release 3.3's
 # own checks and measurements. The earlier releases are rebuilt and signed at
 # their own commits (README).
 SIGNOFF_JOBS ?= 8
@@ -423,12 +427,12 @@ SIGNOFF_LOGS := $(BUILD)/signoff-logs
 # A failing check does not stop the others; the target fails at the end.
 signoff:
 	$(MAKE) clean
-	$(MAKE) -j $(LAYOUT_JOBS) rel32-layouts lane32-handoff rel32-handoff rel32-picture
+	$(MAKE) -j $(LAYOUT_JOBS) rel33-layouts lane33-handoff rel33-handoff rel33-picture
 	@status=0; mkdir -p $(SIGNOFF_LOGS); \
-	$(SIGNOFF) run signoff/pa_lane_3_2.toml -j $(LANE_SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
-	$(SIGNOFF) run signoff/totana_pa_3_2.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) rel32-places rel32-spares || status=1; \
-	$(MAKE) measure-rel32 || status=1; \
+	$(SIGNOFF) run signoff/pa_lane_3_3.toml -j $(LANE_SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	$(SIGNOFF) run signoff/totana_pa_3_3.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) rel33-places rel33-spares || status=1; \
+	$(MAKE) measure-rel33 || status=1; \
 	exit $$status
 
 # ------------------------------------------------------------------------------
@@ -436,9 +440,9 @@ signoff:
 # ------------------------------------------------------------------------------
 # The lane from RTL through global placement and stitched chains, the flow
 # checks, equivalence with the RTL, then the floorplan and scan targets.
-ci-flow: $(LANE32_DIR)/reports/checks.ok $(LANE32_DIR)/equiv/pass $(LANE32_DIR)/reports/floorplan.ok
+ci-flow: $(LANE33_DIR)/reports/checks.ok $(LANE33_DIR)/equiv/pass $(LANE33_DIR)/reports/floorplan.ok
 
-early-defs: $(LANE32_DIR)/early.def $(BUILD)/totana_pa_3_2/early.def
+early-defs: $(LANE33_DIR)/early.def $(BUILD)/totana_pa_3_3/early.def
 
 # ------------------------------------------------------------------------------
 # Layout picture
@@ -501,7 +505,7 @@ CI_NICE       := nice -n 10
 # fails when either fails, once both have ended.
 .PHONY: ci ci-model ci-bench ci-early model
 ci: ci-model
-	$(MAKE) --no-print-directory rel32-src
+	$(MAKE) --no-print-directory rel33-src
 	status=0; \
 	$(MAKE) --no-print-directory ci-bench & bench=$$!; \
 	$(MAKE) --no-print-directory ci-flow ci-early || status=1; \
@@ -510,25 +514,25 @@ ci: ci-model
 
 ci-model:
 	$(PYTHON) -m pytest -q tests
-	$(SIGNOFF) validate signoff/pa_lane_3_2.toml
-	$(SIGNOFF) validate signoff/totana_pa_3_2.toml
+	$(SIGNOFF) validate signoff/pa_lane_3_3.toml
+	$(SIGNOFF) validate signoff/totana_pa_3_3.toml
 
-# Release 3.2's bench on the top, and on the lane for its coverage and mutants
+# Release 3.3's bench on the top, and on the lane for its coverage and mutants
 .PHONY: ci-bench-top ci-bench-lane
 ci-bench:
 	$(MAKE) -j 2 ci-bench-top ci-bench-lane
 
-ci-bench-top: rel32-src
-	$(SIGNOFF) run signoff/totana_pa_3_2.toml --only lock,design,bench,coverage,mutants -j $(CI_BENCH_JOBS) \
-	  --out $(CI_DIR)/totana_pa_3_2
+ci-bench-top: rel33-src
+	$(SIGNOFF) run signoff/totana_pa_3_3.toml --only lock,design,bench,coverage,mutants -j $(CI_BENCH_JOBS) \
+	  --out $(CI_DIR)/totana_pa_3_3
 
-ci-bench-lane: rel32-src
-	$(CI_NICE) $(SIGNOFF) run signoff/pa_lane_3_2.toml --only lock,design,coverage,mutants --out $(CI_DIR)/pa_lane_3_2
+ci-bench-lane: rel33-src
+	$(CI_NICE) $(SIGNOFF) run signoff/pa_lane_3_3.toml --only lock,design,coverage,mutants --out $(CI_DIR)/pa_lane_3_3
 
 # The top's early run reads the lane's timing views, so the lane is built first
-ci-early: early-defs $(pa_lane_3_2_HANDOFF)
-	$(SIGNOFF) run signoff/pa_lane_3_2.toml --early $(LANE32_DIR)/early.def --out $(CI_DIR)/pa_lane_3_2.early
-	$(SIGNOFF) run signoff/totana_pa_3_2.toml --early $(BUILD)/totana_pa_3_2/early.def --out $(CI_DIR)/totana_pa_3_2.early
+ci-early: early-defs $(pa_lane_3_3_HANDOFF)
+	$(SIGNOFF) run signoff/pa_lane_3_3.toml --early $(LANE33_DIR)/early.def --out $(CI_DIR)/pa_lane_3_3.early
+	$(SIGNOFF) run signoff/totana_pa_3_3.toml --early $(BUILD)/totana_pa_3_3/early.def --out $(CI_DIR)/totana_pa_3_3.early
 
 include mk/model.mk
 
@@ -552,6 +556,7 @@ clean:
 	  $(BUILD)/rel30 $(BUILD)/pa_lane_3_0 $(BUILD)/totana_pa_3_0 \
 	  $(BUILD)/rel31 $(BUILD)/pa_lane_3_1 $(BUILD)/totana_pa_3_1 \
   $(BUILD)/rel32 $(BUILD)/pa_lane_3_2 $(BUILD)/totana_pa_3_2 \
+  $(BUILD)/rel33 $(BUILD)/pa_lane_3_3 $(BUILD)/totana_pa_3_3 \
 	  $(BUILD)/flow/depth $(BUILD)/handoff
 
 FORCE:
@@ -565,3 +570,4 @@ include mk/release.mk
 include mk/release_3_0.mk
 include mk/release_3_1.mk
 include mk/release_3_2.mk
+include mk/release_3_3.mk

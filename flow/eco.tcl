@@ -17,13 +17,48 @@ foreach inst [$block getInsts] {
   }
 }
 
+set eco_nets {}
+
+# ------------------------------------------------------------------------------
+# Setup
+# ------------------------------------------------------------------------------
+# Setup on the extracted routes, where the level asks for a margin: cells on
+# the failing paths are sized up or swapped to a faster threshold voltage in
+# place, and every net of a changed cell is routed anew. It comes ahead of
+# the level's own changes, whose new nets have no routes to extract.
+if {[info exists ::env(ROUTED_SETUP_MARGIN)]} {
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $build_dir/5_3_eco.spef
+  read_spef $build_dir/5_3_eco.spef
+  set masters [dict create]
+  foreach inst [$block getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+  }
+  repair_timing -setup -setup_margin $::env(ROUTED_SETUP_MARGIN) -sequence sizeup,vt_swap \
+    -skip_buffering -skip_gate_cloning -skip_pin_swap -skip_buffer_removal
+  set resized {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $masters $name] && [dict get $masters $name] ne [[$inst getMaster] getName]} {
+      lappend resized $inst
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+          lappend eco_nets $net
+        }
+      }
+    }
+  }
+  set standing [lmap inst $standing {expr {$inst in $resized ? [continue] : $inst}}]
+  puts "eco: [llength $resized] cells resized for setup"
+}
+
 # ------------------------------------------------------------------------------
 # Changes
 # ------------------------------------------------------------------------------
 # The level's script edits the netlist and lists the nets it touched in
 # eco_nets, whose wires are then routed anew.
 global_route -start_incremental
-set eco_nets {}
 source flow/eco_$design.tcl
 
 # Hold on the extracted routes, where the level asks for it. The stage's
@@ -39,6 +74,9 @@ if {[info exists ::env(ROUTED_HOLD_REPAIR)]} {
     lane_hold_uncertainty
   }
   set margin $::env(HOLD_MARGIN)
+  if {[info exists ::env(ROUTED_HOLD_MARGIN)]} {
+    set margin $::env(ROUTED_HOLD_MARGIN)
+  }
   with_output_to_variable text {
     report_checks -path_delay min -corner fast -slack_max $margin -group_path_count 100000 \
       -endpoint_path_count 1 -format end

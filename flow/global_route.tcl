@@ -30,9 +30,15 @@ estimate_parasitics -global_routing
 # ------------------------------------------------------------------------------
 # Repair
 # ------------------------------------------------------------------------------
+# Setup repair keeps the level's margin in hand where it asks for one, since
+# detailed routing and extraction move the worst port paths by about 20 ps
+set setup_margin 0
+if {[info exists ::env(ROUTE_SETUP_MARGIN)]} {
+  set setup_margin $::env(ROUTE_SETUP_MARGIN)
+}
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin 0
+repair_timing -setup -setup_margin $setup_margin
 repair_hold
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/5_1_grt.congestion_after.rpt
