@@ -1242,9 +1242,10 @@ settings around it.
 Release 3.3 repairs three faults of the top's deskew that follow a fault on
 one lane of a link, a loss of lock, a receive reset or a cut, and that
 releases 3.0 to 3.2 share. It adds no function, and ``link_deskew`` is the
-only module that changes. The register map, the throughput of section 2,
-the seven-cycle latency of section 4.3 and the one-cycle release loop stand.
-Its sources are release 3.2's with the patches ``eco/repairs_3_3_rtl.patch``
+only module that changes. The register map, the throughput of section 2
+(1.9297 core cycles per link word at the workload in run record r37, against
+at most 1.93), the seven-cycle latency of section 4.3 and the one-cycle
+release loop stand. Its sources are release 3.2's with the patches ``eco/repairs_3_3_rtl.patch``
 and ``eco/repairs_3_3_tb.patch`` applied after release 3.2's. The rules that
 the repairs follow are those of the interface specification, sections 3.6
 and 3.6.1.
@@ -1400,5 +1401,11 @@ release 3.3 (run record r37).
 -----------
 
 Release 3.3's lane partition is release 3.1's RTL and is hardened again with
-release 3.2's lane settings. Its top is laid out with release 3.2's settings
-around it (run record r37).
+release 3.2's lane settings, and its DEF, netlist and GDS are release 3.2's
+byte for byte (run record r37). Its top is laid out with release 3.2's
+settings around it, with a setup margin of 20 ps at global routing, and its
+routed ECO stage sizes cells on paths under 20 ps of setup slack and buffers
+ends under 16 ps of hold slack, both on extracted routes. The worst setup
+paths run from ``linkK_rx_ready`` through the input's hold buffer into the
+destripe's skid registers and move by about 20 ps with the placement, which
+release 3.3's added deskew logic changes.

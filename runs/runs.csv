@@ -66,3 +66,8 @@ r36_release_3_2,totana_pa_3_2,signoff,28.4,0.0,8.1,,0,4806.9,r36_release_3_2.rst
 r36_release_3_2,totana_pa_3_2,flat timing,28.0,0.0,8.3,,,,r36_release_3_2.rst
 r36_release_3_2,totana_pa_3_2,development slack,28.4,0.0,8.1,,,,r36_release_3_2.rst
 r36_release_3_2,totana_pa_3_2,bench mutant 95 forced,,,,,,,r36_release_3_2.rst
+r37_release_3_3,pa_lane_3_3,signoff,196.9,0.0,8.5,,0,2146.5,r37_release_3_3.rst
+r37_release_3_3,totana_pa_3_3,signoff,20.6,0.0,9.7,,0,5083.5,r37_release_3_3.rst
+r37_release_3_3,totana_pa_3_3,flat timing,19.5,0.0,6.7,,,,r37_release_3_3.rst
+r37_release_3_3,totana_pa_3_3,development slack release 3.2 settings,1.0,0.0,8.7,,,,r37_release_3_3.rst
+r37_release_3_3,totana_pa_3_3,development slack global-routing margin,6.5,0.0,2.3,,,,r37_release_3_3.rst

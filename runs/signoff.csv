@@ -55,6 +55,20 @@ pa_lane_3_2,setup_slack_ns,0.196881
 pa_lane_3_2,synth_cells,12384
 pa_lane_3_2,timed_endpoints,12900
 pa_lane_3_2,wire_length_um,60630.6
+pa_lane_3_3,bench_cycles_per_word,1.9297
+pa_lane_3_3,cell_area_um2,2146.51
+pa_lane_3_3,core_area_um2,3569.42
+pa_lane_3_3,die_area_um2,3875.01
+pa_lane_3_3,excepted_endpoints,710
+pa_lane_3_3,exceptions,22
+pa_lane_3_3,hold_slack_ns,0.00846
+pa_lane_3_3,max_delays_ns,2.60404
+pa_lane_3_3,period_ns,0.88889
+pa_lane_3_3,power_mw,5.27111
+pa_lane_3_3,setup_slack_ns,0.196881
+pa_lane_3_3,synth_cells,12384
+pa_lane_3_3,timed_endpoints,12900
+pa_lane_3_3,wire_length_um,60630.6
 totana_pa,bench_cycles_per_word,1.9297
 totana_pa,cell_area_um2,4509.2
 totana_pa,core_area_um2,56797.6
@@ -140,6 +154,20 @@ totana_pa_3_2,setup_slack_ns,0.028409
 totana_pa_3_2,synth_cells,27044
 totana_pa_3_2,timed_endpoints,27423
 totana_pa_3_2,wire_length_um,265525
+totana_pa_3_3,bench_cycles_per_word,1.9297
+totana_pa_3_3,cell_area_um2,5083.52
+totana_pa_3_3,core_area_um2,56797.6
+totana_pa_3_3,die_area_um2,58153.9
+totana_pa_3_3,excepted_endpoints,856
+totana_pa_3_3,exceptions,10
+totana_pa_3_3,hold_slack_ns,0.009668
+totana_pa_3_3,max_delays_ns,2.60404
+totana_pa_3_3,period_ns,0.88889
+totana_pa_3_3,power_mw,98.7357
+totana_pa_3_3,setup_slack_ns,0.020634
+totana_pa_3_3,synth_cells,28774
+totana_pa_3_3,timed_endpoints,28367
+totana_pa_3_3,wire_length_um,275704
 totana_pa_eco,bench_cycles_per_word,1.9297
 totana_pa_eco,cell_area_um2,4599.87
 totana_pa_eco,core_area_um2,56797.6

@@ -8,94 +8,98 @@ engines with eight deskew SRAMs. The lane partition, `pa_lane`, holds one
 transmit and one receive lane with their elastic buffers; it is hardened once
 and placed eight times along the PHY edge.
 
-![Routed top level, release 3.2](runs/figures/totana_pa_3_2.png)
+![Routed top level, release 3.3](runs/figures/totana_pa_3_3.png)
 
-The picture shows the routed top of release 3.2 from run r36: eight lanes
+The picture shows the routed top of release 3.3 from run r37: eight lanes
 in PHY lane order along the south edge, the PLL keep-out between lanes 1
 and 2, each link's SRAM pair above the channel between its lanes, and the
 top's logic in the north strip, with the 13 spare cell groups boxed in
-magenta. Releases 1.0 to 3.1 have the same outline, lanes and SRAMs
-(`runs/figures/totana_pa*.png`). The routed lane of release 3.2 is in
-`runs/figures/pa_lane_3_2.png`.
+magenta. Releases 1.0 to 3.2 have the same outline, lanes and SRAMs
+(`runs/figures/totana_pa*.png`). The routed lane of release 3.3 is in
+`runs/figures/pa_lane_3_3.png`.
 
 ## Status
 
-**Release 3.2 is commit `09f1a0d`, run r36, signed off at both levels.** It
-repairs two faults of the top's deskew (integration notes, errata E5 and
-E6; design review, findings F23 and F24; specification, section 18): a
-fault-free short burst at a new skew no longer pairs with the next burst,
-and a short cut of the late lane at a large skew no longer leaves the link
-unaligned. The lane partition's RTL is release 3.1's, and it is hardened
-again with release 3.1's settings; its DEF, netlist and GDS came out byte
-for byte as release 3.1's lane of run r35. The top keeps release 3.1's
-floorplan and settings. One `make signoff` from a clean clone of commit
-`09f1a0d` rebuilt both levels to GDS with the hand-off views and ran in
-2 h 40 min:
+**Release 3.3 is commit `3cc7116`, run r37, signed off at both levels.** It
+repairs erratum E7 of the top's deskew (integration notes; design review,
+findings F25 to F27; specification, section 19): after a loss of lock, a
+receive reset or a cut of one lane, the link aligns on the faulty lane's
+first marker since its lock returned or drops the rest of the burst, as the
+interface specification, section 3.6, gives, and never pairs words of two
+bursts. The lane partition's RTL is release 3.1's, hardened again with
+release 3.2's settings; its DEF, netlist and GDS came out byte for byte as
+release 3.2's lane of run r36. The top keeps release 3.2's floorplan and
+settings, with a setup margin of 20 ps in hand at global routing and a
+setup and hold repair on the extracted routes of its routed ECO stage. One
+`make signoff` from a clean clone of commit `3cc7116` rebuilt both levels
+to GDS with the hand-off views and ran in 4 h 42 min:
 
 ```
-SIGNOFF PASS pa_lane_3_2: 27 passed; not applicable: lock, macros, antenna, rebuilt, levels, faults, record
-PASS  faults       7 of 7 items passed, 2145 s
-SIGNOFF PASS totana_pa_3_2: 30 passed; not applicable: lock, antenna, rebuilt, record
+SIGNOFF PASS pa_lane_3_3: 27 passed; not applicable: lock, macros, antenna, rebuilt, levels, faults, record
+PASS  faults       7 of 7 items passed, 5497 s
+SIGNOFF PASS totana_pa_3_3: 30 passed; not applicable: lock, antenna, rebuilt, record
 places: PASS, 8 lanes in place, 0 of 8 SRAMs moved, die equal
 spare cells: PASS, 13 groups, every input tied and every output open
 measure: pass
 ```
 
-`make lane32-handoff-check rel32-handoff-check`, run afterwards in the
+`make lane33-handoff-check rel33-handoff-check`, run afterwards in the
 release run's build folder, read the lane's and the top's views back
 cleanly. The frozen tables held (the top's ports, pins, pin order and
 outline against release 2.0, the lane's die, ports, pins and pin order
 against release 1.0, with the core as its one listed exception). The
-bench's two new tests, `burst_skew_change` and `cut_late_skew` in run
-`boundaries`, passed in the run's bench, coverage, mutant and gate-level
-checks; with the simulator each of them fails on release 3.1's sources.
-`signoff/pending` is empty. The record is `runs/r36_release_3_2.rst`
-(causes, tests, the development build and this run). The commits after
-`09f1a0d` change the records, the README, documents and pictures, and one
-changes the bench (below, *Open*).
+bench's new run `returns`, with `return_lock_lost`, `return_rx_reset`,
+`return_cut_late` and `cut_end_early`, passed in the run's bench, coverage,
+mutant and gate-level checks; with the simulator all four fail on release
+3.2's sources. `signoff/pending` is empty. The record is
+`runs/r37_release_3_3.rst` (causes, tests, the development build and this
+run). The commits after `3cc7116` change the records, the README, documents
+and pictures.
 
-| Target (run r36) | Limit | Release 3.2 | Source |
+| Target (run r37) | Limit | Release 3.3 | Source |
 |---|---|---|---|
 | Cycles per link word, workload | at most 1.93 | 1.9297 | bench, lane and top |
-| Setup slack, both modes, SS | not negative; top at least +15 ps | lane +196.9 ps, top +28.4 ps | sign-off `slack` |
-| Hold slack, both modes, FF | not negative; top at least +4 ps | lane +8.5 ps, top +8.1 ps | sign-off `slack` |
-| Flat timing across both levels | setup at least +15 ps, hold at least +4 ps | setup +28.0 ps (func SS), hold +8.3 ps (FF) | `make measure-rel32` |
-| Core insertion delay | at most 600 ps | 438.2 ps | `make measure-rel32` |
-| Regional and divider gate input spread | within 30 ps | 9.2 ps | `make measure-rel32` |
-| Core skew, top and lanes together | at most 100 ps | 62.6 ps | `make measure-rel32` |
-| Each lane clock's skew | at most 80 ps | clk_tx 34.2 ps, each clk_rx 4.7 ps | `make measure-rel32` |
-| Core-clock flops behind a regional gate | at least 90% | 92.9% of 17,023 | `make measure-rel32` |
-| SLVT share | at most 25% | lane 0.3%, top 4.6% | `make measure-rel32` |
-| Lane utilization | 58%, within 0.5 points at the floorplan | 58.1% at the floorplan (60.7% routed) | `make measure-rel32` |
-| Channels between partitions | at most 10 um | 7.99 to 8.13 um | `make measure-rel32` |
-| Static IR drop, each rail | 3% (lane 1.0%, top 2.0%) | lane 0.22%, top 1.41% | sign-off `ir` |
-| SRAM power in the IR run | at least 1.5 mW each | 4.73 to 4.76 mW (estimates) | `make measure-rel32` |
-| Scan chains | 31, shift intact | 31 chains, 29,634 cells, all intact | `make measure-rel32` |
-| Control outputs after reset, four-state | none unknown | 0 of 512 checks | `make measure-rel32` |
-| Coverage, lines and branches | at least 90% | top 99.3% / 98.1%, lane 100% / 100% | sign-off `coverage` |
-| Mutants caught | 85% of 30, 70% of 20 | top 90% / 85%, lane 96.7% / 80% | sign-off `mutants` |
+| Setup slack, both modes, SS | not negative; top at least +15 ps | lane +196.9 ps, top +20.6 ps | sign-off `slack` |
+| Hold slack, both modes, FF | not negative; top at least +4 ps | lane +8.5 ps, top +9.7 ps | sign-off `slack` |
+| Flat timing across both levels | setup at least +15 ps, hold at least +4 ps | setup +19.5 ps (func SS), hold +6.7 ps (FF) | `make measure-rel33` |
+| Core insertion delay | at most 600 ps | 439.3 ps | `make measure-rel33` |
+| Regional and divider gate input spread | within 30 ps | 9.2 ps | `make measure-rel33` |
+| Core skew, top and lanes together | at most 100 ps | 69.2 ps | `make measure-rel33` |
+| Each lane clock's skew | at most 80 ps | clk_tx 40.9 ps, each clk_rx 4.7 ps | `make measure-rel33` |
+| Core-clock flops behind a regional gate | at least 90% | 93.0% of 17,259 | `make measure-rel33` |
+| SLVT share | at most 25% | lane 0.3%, top 5.2% | `make measure-rel33` |
+| Lane utilization | 58%, within 0.5 points at the floorplan | 58.1% at the floorplan (60.7% routed) | `make measure-rel33` |
+| Channels between partitions | at most 10 um | 7.99 to 8.13 um | `make measure-rel33` |
+| Static IR drop, each rail | 3% (lane 1.0%, top 2.0%) | lane 0.22%, top 1.34% | sign-off `ir` |
+| SRAM power in the IR run | at least 1.5 mW each | 4.73 to 4.75 mW (estimates) | `make measure-rel33` |
+| Scan chains | 31, shift intact | 31 chains, 29,870 cells, all intact | `make measure-rel33` |
+| Control outputs after reset, four-state | none unknown | 0 of 512 checks | `make measure-rel33` |
+| Coverage, lines and branches | at least 90% | top 99.3% / 98.0%, lane 100% / 100% | sign-off `coverage` |
+| Mutants caught | 85% of 30, 70% of 20 | top 90% / 90%, lane 96.7% / 80% | sign-off `mutants` |
 | Die area (outline at RTL freeze) | lane 3,876 um2, top 58,160 um2 | 3,875.0 and 58,153.9 um2 | sign-off `goals` |
-| Placed cells | about 178,000 (lane 20,000, top 18,000) | 138,840: lane 13,343 x 8, top 32,096 with 585 spare cells | sign-off `placement` |
-| Lanes' places, outline, pins | release 2.0's top, release 1.0's lane die and pins | equal; no SRAM moved | sign-off `frozen`, `make rel32-places` |
-| Spare cells | a 16-bit counter with compare and control on any link | 13 groups, 585 cells | `make rel32-spares` |
+| Placed cells | about 178,000 (lane 20,000, top 18,000) | 141,019: lane 13,343 x 8, top 34,275 with 585 spare cells | sign-off `placement` |
+| Lanes' places, outline, pins | release 2.0's top, release 1.0's lane die and pins | equal; no SRAM moved | sign-off `frozen`, `make rel33-places` |
+| Spare cells | a 16-bit counter with compare and control on any link | 13 groups, 585 cells | `make rel33-spares` |
 
-Open in release 3.2, none of which a check fails on:
-- Control mutant 95 of the top, the new discard comparison of link 3's
-  even lane held at 0, survived run r36, since `cut_late_skew`'s cuts on
-  link 3 missed the discard past the new first word. Commit `eb2073c` adds
-  a sweep of the cut's end to `cut_late_skew` (the bench alone). CI on a
-  clean clone of `eb2073c` (43 minutes) passed, and its sign-off `bench`,
-  `coverage` and `mutants` checks of the top caught mutant 95 (control 18
-  of 20, survivors 92 and 94). No whole sign-off run has judged the changed
-  bench, so the figures above are those of commit `09f1a0d`.
-- Surviving mutants with no new test yet: lane 15, 93, 97, 100 and 105;
-  top 13, 15 and 29 of 30 and 92 and 94 of 20 control mutants.
+Open in release 3.3, none of which a check fails on:
+- Surviving mutants with no new test: lane 15 of 30 and 93, 97, 100 and
+  105 of 20 control mutants; top 13, 15 and 29 of 30 and 92 and 95 of 20.
+  The top's control mutant 95 writes the first-word mark of the next
+  credit in every cycle, which differs from the design only with a full
+  receive buffer whose oldest word is a burst's first word (run record
+  r37, section 4).
+- The new tests accept either outcome where the documents allow alignment
+  on marker j or the rest of the burst dropped, so a design that always
+  drops would pass those cases.
 - A short burst that one lane misses entirely pairs with the next burst
   when that lane's next first word comes within the other lane's hold
   time. This is the documented outcome (interface specification, section
   3.6; design review, finding F12), since the link cannot tell it from a
   fault-free short burst at that skew. The bench's `burst_missed` allows
   that pairing within the hold time but does not require it.
+- The reference model leaves out the end of alignment on a later burst's
+  first word and the read-past count after a flush (models document,
+  section 1.3).
 - Design review findings F13 to F18, minor, with no test.
 - Erratum E2 (power-mode exchange with no timeout).
 - Crosstalk: no check judges it.
@@ -103,11 +107,11 @@ Open in release 3.2, none of which a check fails on:
   block, which also matches the SRAMs, and its lane pin alignment stops
   after eight buffers without an error, leaving the miss to flat timing.
   Both want a mend, a rebuild and a sign-off.
-- The simulator's conversion of the bench takes about 30 minutes, and CI
-  passed on commit `09f1a0d` in 51 minutes with the release run beside it,
-  against its aim of 20.
-- The per-release settings files `flow/totana_pa_3_2.mk` and
-  `flow/pa_lane_3_2.mk` repeat the form of release 3.1's, each over the
+- The simulator's conversion of the bench takes 30 minutes or more, and the
+  bench's eight runs take 71 s; CI passed on commit `3cc7116` in 77
+  minutes with the release run beside it, against its aim of 20.
+- The per-release settings files `flow/totana_pa_3_3.mk` and
+  `flow/pa_lane_3_3.mk` repeat the form of release 3.2's, each over the
   release before.
 
 Not checked: the lanes are timed at the top by their Liberty views, so
@@ -115,9 +119,20 @@ flat timing is the project's own measurement; IR drop is static, and the
 SRAM figures rest on a typical-only model, so SRAM power, IR drop and SRAM
 timing are estimates.
 
-`make signoff` and CI at this commit build release 3.2 alone. Commit
-`766570b` rebuilds release 3.1, commit `d609510` release 3.0, and commit
-`09d407d` releases 1.0 to 2.0.
+`make signoff` and CI at this commit build release 3.3 alone. Commit
+`09458aa` rebuilds release 3.2, commit `766570b` release 3.1, commit
+`d609510` release 3.0, and commit `09d407d` releases 1.0 to 2.0.
+
+### Release 3.2
+
+**Release 3.2 is commit `09f1a0d`, run r36, signed off at both levels.** It
+repairs two faults of the top's deskew (integration notes, errata E5 and
+E6; design review, findings F23 and F24; specification, section 18) and
+keeps release 3.1's floorplan and settings. One `make signoff` from a clean
+clone of commit `09f1a0d` rebuilt both levels and passed (lane 27 checks,
+top 30, with 7 of 7 planted faults caught). Its targets table and figures
+are in run record r36, and its faults after a fault on one lane are
+erratum E7.
 
 ### Release 3.1
 
@@ -203,7 +218,7 @@ the lane again; its top was last signed in run r28. Its targets table is in
 Errata (integration notes, section 11):
 - E1, releases 1.0 and 1.1: a burst that falls on one lane alone can
   deliver words that were never sent. Fixed in release 1.2.
-- E2, every release, 3.2 included: a PWR_REQ or PWR_CNF lost on the line,
+- E2, every release, 3.3 included: a PWR_REQ or PWR_CNF lost on the line,
   for example to a cut of one lane, or dropped by a link that is not
   aligned, as after a `realign` command, leaves the power-mode change
   waiting, since the controller has no timeout (design review, finding
@@ -221,6 +236,10 @@ Errata (integration notes, section 11):
   skew with an overflow of the early lane's buffer, the link stays
   unaligned until the far end's next burst (finding F24). Fixed in
   release 3.2.
+- E7, releases 3.0 to 3.2: after a loss of lock, a receive reset or a cut
+  of one lane, the link can pair lane words of two bursts, or align later
+  than marker j + 2 and drop the words between, with no event for the
+  wrong words (findings F25 to F27). Fixed in release 3.3.
 
 Open in release 2.0, and not blocking it:
 - Release 2.0 leaves the router's cures against switching neighbours off,
@@ -297,9 +316,9 @@ estimate in run record r29, section 4, before the first layout run:
 
 The test command is `.ci/run`, which installs what it needs and runs
 `make ci`: the reference model's tests and the project's script tests, and a
-read of release 3.2's sign-off configurations; then release 3.2's sources
-(`make rel32-src`) and, side by side, the sign-off command's `lock`,
-`design`, `bench`, `coverage` and `mutants` checks on release 3.2's top and
+read of release 3.3's sign-off configurations; then release 3.3's sources
+(`make rel33-src`) and, side by side, the sign-off command's `lock`,
+`design`, `bench`, `coverage` and `mutants` checks on release 3.3's top and
 its `lock`, `design`, `coverage` and `mutants` checks on the lane, beside
 the lane's flow through global placement with the flow checks, the
 equivalence check of that netlist against the RTL and the floorplan and
@@ -309,12 +328,13 @@ r32, section 3).
 
 Only `make signoff` runs the layouts to GDS, the sign-off command's other
 checks (layout, timing, power, IR drop, DRC, LVS, gate-level simulation, the
-frozen table and goals, the planted faults), release 3.2's place and spare
+frozen table and goals, the planted faults), release 3.3's place and spare
 checks and the measurements. The targets of releases 1.0 to 2.0 in the
 following table build at commit `09d407d`, release 3.0's (`rel30-*`,
-`lane30-*`) at commit `d609510` and release 3.1's (`rel31-*`, `lane31-*`)
-at commit `766570b`; at this commit they are defined, and
-neither `make signoff` nor CI builds them.
+`lane30-*`) at commit `d609510`, release 3.1's (`rel31-*`, `lane31-*`)
+at commit `766570b` and release 3.2's (`rel32-*`, `lane32-*`) at commit
+`09458aa`; at this commit they are defined, and neither `make signoff` nor
+CI builds them.
 
 | Command | What it does |
 |---|---|
@@ -322,11 +342,11 @@ neither `make signoff` nor CI builds them.
 | `make eco`, `make eco12` | release 1.1 on release 1.0's routed top, and release 1.2 on release 1.1's: the patched RTL synthesized, the changed cones brought into the routed top, placed, repaired and routed, then GDS and scan chains; checks the frozen table against the committed one. One template in `mk/eco.mk` serves both |
 | `make eco-src`, `make eco12-src` | the frozen RTL and bench copied under `build/eco/src` or `build/eco12/src` and the release's patches of `eco/` applied in order |
 | `make released-check` | the GDS of the lane and of the tops of releases 1.0, 1.1 and 1.2 against their released checksums, `eco/released.sha256` |
-| `make signoff` | release 3.2's lane and top from a clean build folder to GDS with the hand-off views and pictures, with the references of the chip's floorplan (release 1.0's lane, release 2.0's top); the sign-off command on the lane, then on the top; then `make rel32-places rel32-spares` and `make measure-rel32` |
-| `make rel32-layouts`, `make rel32-src` | release 3.2's lane and top to GDS, or only its sources (release 1.2's with the patches of releases 3.0, 3.1 and 3.2) under `build/rel32/src` |
-| `make rel32-places`, `make rel32-spares` | every lane where release 2.0 placed it, SRAMs that moved reported; every spare group whole, inputs tied, outputs open |
-| `make measure-rel32` | the project's own measurements of the targets table on release 3.2 (it reads the top's sign-off power report) |
-| `make lane32-handoff rel32-handoff`, `make lane32-handoff-check rel32-handoff-check` | release 3.2's hand-off views of both levels, and their readback |
+| `make signoff` | release 3.3's lane and top from a clean build folder to GDS with the hand-off views and pictures, with the references of the chip's floorplan (release 1.0's lane, release 2.0's top); the sign-off command on the lane, then on the top; then `make rel33-places rel33-spares` and `make measure-rel33` |
+| `make rel33-layouts`, `make rel33-src` | release 3.3's lane and top to GDS, or only its sources (release 1.2's with the patches of releases 3.0 to 3.3) under `build/rel33/src` |
+| `make rel33-places`, `make rel33-spares` | every lane where release 2.0 placed it, SRAMs that moved reported; every spare group whole, inputs tied, outputs open |
+| `make measure-rel33` | the project's own measurements of the targets table on release 3.3 (it reads the top's sign-off power report) |
+| `make lane33-handoff rel33-handoff`, `make lane33-handoff-check rel33-handoff-check` | release 3.3's hand-off views of both levels, and their readback |
 | `make rel20` | release 2.0's top from synthesis of release 1.2's sources to GDS (`flow/totana_pa_2_0.mk` holds its settings), then `rel20-places` (every lane where release 1.2 placed it, SRAMs that moved reported) and `rel20-spares` (every spare group whole, inputs tied, outputs open) |
 | `make measure`, `make measure-eco`, `make measure-eco12`, `make measure-rel20` | the project's own measurements listed in the targets table, on the top of release 1.0, 1.1, 1.2 or 2.0 |
 | `make handoff` | GDS, LEF, Liberty at SS, TT and FF, netlists with and without physical cells, SPEF and SDC of the lane and the four tops, the trunk plans and the lane pin order |
@@ -366,6 +386,6 @@ pytest: the one named by `PYTHON`, `python3` on the path, then the system's
 | `doc/constraints.rst` | budgets, bounds and exceptions |
 | `doc/design_review.rst` | the plan and change review findings and what covers each |
 | `doc/models.rst` | the protocol models and what they found |
-| `doc/trunk_plan.rst`, `doc/trunk_plan_eco.rst`, `doc/trunk_plan_1_2.rst`, `doc/trunk_plan_2_0.rst`, `doc/trunk_plan_3_0.rst`, `doc/trunk_plan_3_1.rst`, `doc/trunk_plan_3_2.rst`, `doc/lane_pins.rst` | hand-off documents of the tops of releases 1.0 to 3.2 and of the lane, generated (`make rel32-handoff-docs` writes release 3.2's) |
-| `eco/` | the patches of the RTL and the bench of releases 1.1 (`lane_order_*`), 1.2 (`burst_end_*`), 3.0 (`repairs_3_0_*`), 3.1 (`repairs_3_1_*`) and 3.2 (`repairs_3_2_*`), and the released GDS checksums |
+| `doc/trunk_plan.rst`, `doc/trunk_plan_eco.rst`, `doc/trunk_plan_1_2.rst`, `doc/trunk_plan_2_0.rst`, `doc/trunk_plan_3_0.rst`, `doc/trunk_plan_3_1.rst`, `doc/trunk_plan_3_2.rst`, `doc/trunk_plan_3_3.rst`, `doc/lane_pins.rst` | hand-off documents of the tops of releases 1.0 to 3.3 and of the lane, generated (`make rel33-handoff-docs` writes release 3.3's) |
+| `eco/` | the patches of the RTL and the bench of releases 1.1 (`lane_order_*`), 1.2 (`burst_end_*`), 3.0 (`repairs_3_0_*`), 3.1 (`repairs_3_1_*`), 3.2 (`repairs_3_2_*`) and 3.3 (`repairs_3_3_*`), and the released GDS checksums |
 | `runs/` | run records and the table of runs |
