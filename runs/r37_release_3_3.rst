@@ -188,6 +188,10 @@ gave the development build's figures.
   spare cells: PASS, 13 groups, every input tied and every output open
   measure: pass
 
+``make lane33-handoff-check rel33-handoff-check``, run afterwards in the
+release run's build folder (1 min 19 s), read the views of both levels back
+cleanly (``handoff check: pass``).
+
 The run took 4 h 42 min against run r36's 2 h 40 min. The simulator's
 conversions of the larger bench set the time: the top's bench check passed
 after 85 minutes beside the other checks' conversions, and the seven planted
