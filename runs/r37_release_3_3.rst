@@ -197,6 +197,11 @@ conversions of the larger bench set the time: the top's bench check passed
 after 85 minutes beside the other checks' conversions, and the seven planted
 faults' conversions, which started once those had ended, after 92 more.
 
+Release 3.3's bench holds release 3.2's ``cut_late_skew`` with the sweep
+that commit ``eb2073c`` added after run r36, which no whole sign-off had
+judged before; it passed in this run's bench, coverage, mutant and
+gate-level checks.
+
 The following table gives the release run's figures beside run r36's.
 
 ================================ ============ ============

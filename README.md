@@ -132,7 +132,9 @@ keeps release 3.1's floorplan and settings. One `make signoff` from a clean
 clone of commit `09f1a0d` rebuilt both levels and passed (lane 27 checks,
 top 30, with 7 of 7 planted faults caught). Its targets table and figures
 are in run record r36, and its faults after a fault on one lane are
-erratum E7.
+erratum E7. The sweep that commit `eb2073c` added to `cut_late_skew` after
+run r36 is part of release 3.3's bench, so run r37 is the first whole
+sign-off that judged it; it passed there.
 
 ### Release 3.1
 
